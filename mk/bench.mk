@@ -12,7 +12,7 @@ BENCH_BINARY := $(BENCH_DIR)/obj/Vcarob_jam_tb
 BENCH_SHIFT_BINARY := $(BENCH_DIR)/obj_shift/Vcarob_jam_tb
 PYTHON ?= python3
 
-.PHONY: cases bench bench-build
+.PHONY: cases bench bench-build bench-starts
 
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
@@ -49,5 +49,32 @@ bench: $(BENCH_BINARY) $(BENCH_SHIFT_BINARY)
 			result=FAIL; failed=1; \
 		fi; \
 		printf '%-10s %-5s %6.1f s  %s\n' $$test $$result $$seconds "$$(grep '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
+	done; \
+	exit $$failed
+
+# The same runs from flops and bench variables that wake up all ones and from
+# three random starts, as the gate-level runs of sign-off start; nothing may be
+# judged before the reset has acted. The shift run is left out: its chains are
+# flushed from an unknown start by design.
+BENCH_STARTS := ones:+verilator+rand+reset+1 seed1:+verilator+rand+reset+2+verilator+seed+1 \
+	seed2:+verilator+rand+reset+2+verilator+seed+2 seed3:+verilator+rand+reset+2+verilator+seed+3
+
+bench-starts: $(BENCH_BINARY)
+	@failed=0; \
+	for test in $(BENCH_TESTS); do \
+		for start in $(BENCH_STARTS); do \
+			name=$${start%%:*}; args=$$(echo "$${start#*:}" | sed 's/+verilator/ +verilator/g'); \
+			log=$(BENCH_DIR)/$$test.$$name.log; \
+			$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) $$args > $$log 2>&1; \
+			status=$$?; \
+			last=$$(grep -v '^- ' $$log | tail -1); \
+			if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
+				! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
+				result=pass; \
+			else \
+				result=FAIL; failed=1; \
+			fi; \
+			printf '%-10s %-6s %-5s %s\n' $$test $$name $$result "$$(grep -m1 'check failed' $$log)"; \
+		done; \
 	done; \
 	exit $$failed

@@ -13,7 +13,7 @@ ci: ci-function-carob_jam ci-function-jam_port ci-flow
 ci-function-carob_jam ci-function-jam_port: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$* -j $(CI_THREADS)
 
-ci-flow: check-placed-jam_port check-floorplan-jam_port check-floorplan-negative \
+ci-flow: bench-starts check-placed-jam_port check-floorplan-jam_port check-floorplan-negative \
 	idle-ratio-negative slvt-share-negative xsim-negative scan-sim-negative
 
 ci-early: place-jam_port synth-carob_jam

@@ -357,9 +357,11 @@ module jam_scoreboard #(
   end
 
   // a core reset restarts the flit phase and the pacing
+  // The power-up reset comes before the monitor is on: the TX pins then hold whatever the
+  // flops woke up with, which is no flit, so only a later reset can cut one.
   always @(negedge core_rst_n) begin
     reset_cycle = core_cycle;
-    cut_by_reset = beat != 0 || tx_valid === 1'b1;
+    cut_by_reset = monitor_on && (beat != 0 || tx_valid === 1'b1);
     grid_known = 1'b0;
     pace_started = 1'b0;
   end
