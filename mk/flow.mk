@@ -38,7 +38,7 @@ TAPCELL_SETTINGS := TAP_CELL_NAME SRAM_HALO
 PDN_SETTINGS := SRAM_HALO
 GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GLOBAL_PLACEMENT_ARGS
 SCAN_SETTINGS := SCAN_CHAINS
-DETAIL_PLACE_SETTINGS := ROW_MIN_WIDTH
+DETAIL_PLACE_SETTINGS := ROW_MIN_WIDTH IO_STRIP
 CTS_SETTINGS := ADDITIONAL_LIBS PARTITION_LIBS
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
 FINAL_SETTINGS := FILL_CELLS TAP_CELL_NAME
@@ -88,10 +88,7 @@ $(eval $(call stage,$(1),8_cts,$(FLOW_DIR)/$(1)/7_detail_place.odb $(CONSTRAINTS
 $(eval $(call stage,$(1),9_global_route,$(FLOW_DIR)/$(1)/8_cts.odb $(FLOW_SCRIPTS)/corners.tcl,global_route,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),10_detail_route,$(FLOW_DIR)/$(1)/9_global_route.odb $(FLOW_SCRIPTS)/corners.tcl,detail_route,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),11_eco,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl,eco,$(ROUTE_SETTINGS)))
-# The ECO stage on the routed layout stops in detailed routing (DRT-1231 on
-# pins beside the changed cells), so the final stage reads the routed layout
-# until it is mended; make eco-LEVEL runs it on its own.
-$(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl,final,$(FINAL_SETTINGS)))
+$(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/11_eco.odb $(FLOW_SCRIPTS)/corners.tcl,final,$(FINAL_SETTINGS)))
 
 # The GDS is merged by the flow's own stream-out from the final DEF.
 $(FLOW_DIR)/$(1)/6_final.gds: $(FLOW_DIR)/$(1)/6_final.odb $(4)
@@ -146,7 +143,7 @@ abstract-jam_port: $(PARTITION_VIEWS)
 
 # The partition's outline is sized with the top's synthesised area in view.
 $(eval $(call level,jam_port,$(FLOW_DIR)/carob_jam/1_2_yosys.v,,))
-$(eval $(call level,carob_jam,$(PARTITION_VIEWS),$(PARTITION_VIEWS) $(FLOW_SCRIPTS)/clock_trunk.tcl,$(FLOW_DIR)/jam_port/6_final.gds))
+$(eval $(call level,carob_jam,$(PARTITION_VIEWS),$(PARTITION_VIEWS) $(FLOW_SCRIPTS)/clock_trunk.tcl,$(FLOW_DIR)/jam_port/6_final.gds $(FLOW_DIR)/jam_port/jam_port.lef))
 
 .PHONY: synth place final images
 synth: synth-jam_port synth-carob_jam

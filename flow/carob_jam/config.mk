@@ -31,6 +31,12 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export PARTITION_LEFS = $(PARTITION_DIR)/jam_port.lef
 export PARTITION_LIBS = $(PARTITION_DIR)/jam_port_slow.lib
 export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds
+# The stream-out reads the macros' sizes from the LEFs in its technology
+# file: without the partition's, KLayout makes a dummy of no size, and the
+# mirrored copies land one partition width west of their places.
+ifneq ($(filter do-gds do-klayout,$(MAKECMDGOALS)),)
+export ADDITIONAL_LEFS += $(PARTITION_LEFS)
+endif
 
 # clock gates
 export CLOCK_GATE_MIN_FLOPS = 8
