@@ -19,7 +19,7 @@ global_connect
 check_placement -verbose
 
 if { ![design_is_routed] } {
-  utl::error FLW 150 "nets are left unrouted"
+  utl::error FLW 166 "nets are left unrouted"
 }
 report_design_area
 write_db $::env(RESULTS_DIR)/10_detail_route.odb

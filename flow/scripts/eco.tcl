@@ -26,95 +26,40 @@ if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
 }
 
 remove_fillers
-# cells and nets as routed, to find what the ECO changes
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-  }
-  return [lsort $pins]
-}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-set routed_pins [dict create]
-foreach net [$block getNets] {
-  if { ![$net isSpecial] } {
-    dict set routed_pins [$net getName] [net_pins $net]
-  }
 }
 
 trim_tx_delay
 
 # hold
-repair_hold 0 2
+repair_hold 4 4
 
-# legalisation and routing of what moved
+# legalisation and routing
 detailed_placement
-
-# Nets whose pins changed, and the nets of every cell that is new, moved or
-# resized, are routed again. A changed cell can also take the pin access of
-# a neighbour's unchanged net (DRT-1231), so the nets of cells within 1 um
-# of each change are routed again too.
-set reach [dbu 1.0]
-set bucket [dbu 4.0]
-set buckets [dict create]
-foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  dict lappend buckets "[expr { $x / $bucket }],[expr { $y / $bucket }]" $inst
-}
-set changed {}
+set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { ![dict exists $before $name]
        || [dict get $before $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
-    lappend changed $inst
+    incr changed
   }
 }
-set touched {}
+utl::info FLW 164 "$changed cells new, moved or resized"
+
+# Rerouting only the changed cells' nets, and then their neighbours' too,
+# stopped in detailed routing on pins of untouched nets without an access
+# point (DRT-1231): the kept wires block the access that pin analysis needs.
+# Every wire is destroyed, so the pins are analysed as in the first routing.
+set destroyed 0
 foreach net [$block getNets] {
-  set name [$net getName]
-  if { ![$net isSpecial] && (![dict exists $routed_pins $name] || [dict get $routed_pins $name] != [net_pins $net]) } {
-    dict set touched $name $net
-  }
-}
-foreach inst $changed {
-  set box [$inst getBBox]
-  lassign [$inst getLocation] x y
-  set column [expr { $x / $bucket }]
-  set row [expr { $y / $bucket }]
-  foreach dx {-1 0 1} {
-    foreach dy {-1 0 1} {
-      set key "[expr { $column + $dx }],[expr { $row + $dy }]"
-      if { ![dict exists $buckets $key] } {
-        continue
-      }
-      foreach other [dict get $buckets $key] {
-        set near [$other getBBox]
-        if { [$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
-             || [$near yMax] < [$box yMin] - $reach || [$near yMin] > [$box yMax] + $reach } {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if { $net != "NULL" && ![$net isSpecial] } {
-            dict set touched [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-}
-foreach net [dict values $touched] {
-  if { [$net getWire] != "NULL" } {
+  if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-utl::info FLW 161 "[dict size $touched] nets rerouted"
+utl::info FLW 161 "$destroyed nets rerouted"
 # The router's incremental mode loses the routed pins of changed nets, so the
 # guides are made again for every net and only the nets without wires are
 # routed afresh.

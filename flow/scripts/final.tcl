@@ -1,6 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
-open_corners 10_detail_route
+open_corners 11_eco
 set_propagated_clock [all_clocks]
 
 # hand-off views
