@@ -210,6 +210,44 @@ proc build_trunk { partitions } {
       $iterm connect [lindex $taps $row]
     }
   }
+
+  # scan_clk branches to the rx clock entries
+  # In shift, scan_clk reaches the core registers through the core_clk trunk,
+  # and each port's capture and store registers through its rx multiplexer
+  # at the die edge. Left as one net from the north edge, it reached those
+  # registers 368 ps after the mean clock arrival (run R16), which the RDI
+  # inputs' 0 ns minimum delay in shift could not hold. The same shape as the
+  # trunk brings it there with about the core registers' insertion: an entry
+  # buffer at the pin, a spine buffer at the die's centre and, in each row, a
+  # buffer on the central column for each side's multiplexer.
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  set entries {}
+  foreach iterm [$scan_net getITerms] {
+    if { [$iterm isInputSignal] && [string match {g_rx_clock*u_select} [[$iterm getInst] getName]] } {
+      lappend entries $iterm
+    }
+  }
+  # The multiplexers drive the partitions' rx_clk pins, and in LVT they take
+  # about a third off the 72 ps at FF that RVT took (a placed estimate).
+  if { [llength $entries] > 0 } {
+    set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+    set scan_entry_net [clock_buffer scan_trunk_entry BUFx16f_ASAP7_75t_L \
+      [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] [expr { $mux_y - [dbu 1.08] }] $scan_net]
+    set scan_spine [clock_buffer scan_trunk_spine BUFx24_ASAP7_75t_L [expr { $column_x - [dbu 2.16] }] \
+      [expr { ([$die yMin] + [$die yMax]) / 2 }] $scan_entry_net]
+    foreach iterm $entries {
+      set inst [$iterm getInst]
+      $inst swapMaster [vt_twin $inst L]
+      lassign [$inst getLocation] x y
+      set west [expr { $x < $column_x }]
+      set side [expr { $west ? "west" : "east" }]
+      set branch [clock_buffer scan_trunk_row[row_of $y]_$side BUFx16f_ASAP7_75t_L \
+        [expr { $column_x + ($west ? -1 : 1) * [dbu 4.32] }] $y $scan_spine]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    utl::info FLW 167 "scan_clk branches to [llength $entries] rx clock entries"
+  }
   detailed_placement
 
   set tree_nets $taps
@@ -295,6 +333,47 @@ proc balance_trunk { } {
     estimate_parasitics -placement
   }
   utl::info FLW 149 [format "partition core_clk pins aimed at %.0f ps, %.0f to %.0f ps inside" $target $inside_min $inside_max]
+
+  # cfg_clk root delay for shift
+  # In shift, scan_clk reaches the cfg registers through their own short
+  # tree, while the core registers, which set the mean arrival that the
+  # tester works to, come some 300 ps later. The request synchroniser then
+  # missed hold from the cfg request level by 172 ps at FF, and reg_ack its
+  # output hold (run R16). In func the cfg domain is timed against itself
+  # alone: its port budgets follow its own mean arrival and its crossings are
+  # bounded without clock latency. A chain of BUFx2 at the cfg tree's root
+  # brings the cfg registers' mean to the core registers' at SS.
+  set cfg_arrivals [lmap pin [all_registers -clock_pins -rise_clock cfg_clk -edge_triggered] {
+    get_property $pin arrival_max_rise }]
+  set core_arrivals [lmap sink [top_sinks] { lindex $sink 0 }]
+  set cfg_mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$cfg_arrivals]] / [llength $cfg_arrivals] }]
+  set core_mean [expr { [tcl::mathfunc::double [::tcl::mathop::+ {*}$core_arrivals]] / [llength $core_arrivals] }]
+  set count [expr { int(($core_mean - $cfg_mean) / [step_delay] + 0.5) }]
+  set block [ord::get_db_block]
+  set multiplexer [$block findInst u_cfg_clock_mux.u_select]
+  if { $multiplexer == "NULL" } {
+    utl::error FLW 169 "no cfg_clk multiplexer u_cfg_clock_mux.u_select"
+  }
+  if { $count > 0 } {
+    set root [[$multiplexer findITerm Y] getNet]
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    lassign [$multiplexer getLocation] x y
+    set input $root
+    for { set i 0 } { $i < $count } { incr i } {
+      set input [clock_buffer cfg_clock_delay_$i BUFx2_ASAP7_75t_L $x $y $input]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  utl::info FLW 170 [format "cfg_clk registers at a mean of %.0f ps, core registers %.0f ps: %d delay buffers at the cfg root" \
+    $cfg_mean $core_mean $count]
   detailed_placement
   estimate_parasitics -placement
 }

@@ -94,11 +94,39 @@ proc repair_hold { margin tx_margin } {
   unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
   set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
   set_false_path -hold -to [get_ports rdi_tx*]
+  # Shift-mode hold of the scan inputs: the flow times the func constraints,
+  # where scan_in is held at 0, but in shift the tester drives it from 0 ns
+  # after the mean clock arrival at the registers. The same minimum delay
+  # against core_clk, which carries scan_clk in shift, gets it repaired here.
+  set scan_inputs [get_ports -quiet {scan_in[*]}]
+  if { [llength $scan_inputs] > 0 } {
+    unset_case_analysis $scan_inputs
+    set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+  }
+  # In shift the register port's outputs are held from the mean arrival at
+  # all registers, which the core registers set, while in func they are held
+  # from the cfg registers' own, which come earlier (run R16: -61 ps on
+  # reg_ack in shift). Their minimum delay is moved by the difference, taken
+  # at SS, for this repair.
+  set register_outputs [get_ports -quiet -filter "direction == output" reg_*]
+  if { [llength $register_outputs] > 0 } {
+    set controller [at_mean_arrival cfg_clk]
+    set offset [expr { [get_property [lindex [at_mean_arrival core_clk] end] arrival_max_rise]
+                       - [get_property [lindex $controller end] arrival_max_rise] }]
+    set_output_delay {*}$controller -min [expr { -max($offset, 0.0) }] $register_outputs
+  }
   repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
+  if { [llength $scan_inputs] > 0 } {
+    unset_input_delay -min $scan_inputs
+    set_case_analysis 0 $scan_inputs
+  }
+  if { [llength $register_outputs] > 0 } {
+    set_output_delay {*}$controller -min 0 $register_outputs
+  }
 
   unset_path_exceptions -hold -to [get_ports rdi_tx*]
-  # At the top, the RDI outputs cross the die-edge strip, which has no rows
-  # for delay cells, so their hold is left to the partitions' own.
+  # At the top, the RDI outputs' hold is left to the partitions, whose TX
+  # window is timed at their pins; the io strips hold only the port buffers.
   if { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 } {
     unset_dont_use [get_lib_cells *]
     set_dont_use $::env(DONT_USE_CELLS)
@@ -162,18 +190,22 @@ proc trim_tx_delay { } {
 # cells off the rows
 # Global placement stops with a tenth of the cells overflowing, and at the
 # top many of those sit over partitions and SRAMs, where its density field is
-# flat; repair can also put buffers there or in the die-edge strip. Each cell
-# that stands where no row of at least 14 um runs is put on the nearest such
-# row, since legalisation searches only a short way from where a cell stands.
+# flat; repair can also put buffers there. Each cell that stands where no
+# row runs is put on the nearest row of at least 14 um, or of the top's io
+# strips, since legalisation searches only a short way from where a cell
+# stands. Every row left after the floorplan has its taps.
 proc move_to_rows { } {
   set block [ord::get_db_block]
   set rows {}
   set segments [dict create]
   set height [[[lindex [$block getRows] 0] getSite] getHeight]
   set bottom [[[lindex [$block getRows] 0] getBBox] yMin]
+  set core [$block getCoreArea]
+  set strip [dbu $::env(IO_STRIP)]
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if { [um [$box dx]] >= $::env(ROW_MIN_WIDTH) } {
+    set in_strip [expr { [$box xMax] <= [$core xMin] + $strip || [$box xMin] >= [$core xMax] - $strip }]
+    if { [um [$box dx]] >= $::env(ROW_MIN_WIDTH) || $in_strip } {
       lappend rows $box
       dict lappend segments [expr { ([$box yMin] - $bottom) / $height }] [list [$box xMin] [$box xMax]]
     }

@@ -6,15 +6,43 @@ set block [ord::get_db_block]
 move_to_rows
 
 # port buffers
-# Every port of the partition that switches has a buffer of its own.
-# buffer_ports leaves out the inputs under case analysis, so the scan inputs,
-# which switch in shift, are freed for it. At the top, the RDI ports run
-# straight across the die-edge strip to the partitions' own port buffers,
-# and the strip has no rows for more.
-if { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] == 0 } {
-  unset_case_analysis [get_ports {scan_in[*]}]
-  buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
-  set_case_analysis 0 [get_ports {scan_in[*]}]
+# Every port that switches has a buffer of its own. buffer_ports leaves out
+# the inputs under case analysis, so the scan inputs, which switch in shift,
+# are freed for it. At the top the buffers stand in the io strips, whose
+# rows the floorplan kept under a blockage that comes off here; each buffer
+# starts at its pin, so legalisation puts it in the strip row beside it.
+set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
+if { $top } {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+unset_case_analysis [get_ports {scan_in[*]}]
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
+# RDI input delay for shift
+# In shift the tester drives the RDI inputs from the mean clock arrival at
+# the registers, while scan_clk reaches the capture registers through the rx
+# multiplexers at the die edges, some 65 ps later at FF even on its own
+# branches (a placed estimate). The top's RDI input buffers are therefore
+# the kit's longest delay buffer, about 30 ps more at FF than BUFx2 and
+# about 60 ps more at SS, out of the receive window's 500 ps of setup room.
+if { $top } {
+  set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  set swapped 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match rdi_rx* [$bterm getName]] || [$bterm getIoType] != "INPUT" } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      if { [$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        [$iterm getInst] swapMaster $delay_master
+        incr swapped
+      }
+    }
+  }
+  utl::info FLW 168 "$swapped RDI input buffers made delay buffers"
 }
 
 # electrical repair
@@ -22,6 +50,7 @@ estimate_parasitics -placement
 repair_design
 
 # legalisation
+move_to_rows
 detailed_placement
 optimize_mirroring
 check_placement -verbose

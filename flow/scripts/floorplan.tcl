@@ -294,9 +294,7 @@ if { $::env(DESIGN_NAME) == "carob_jam" } {
 
   # rx clock entries
   # Each port's rx clock multiplexer stands in the die-edge strip beside its
-  # partition's rx_clk pin, after the end cap, and the strip's other rows go.
-  # The global placer otherwise fills the strip with flops that it pushes
-  # right across the partitions from the crowded centre.
+  # partition's rx_clk pin, after the end cap.
   set tap_width [[$db findMaster $::env(TAP_CELL_NAME)] getWidth]
   set middle_x [expr { ($core_x0 + $core_x1) / 2 }]
   set entry_rows {}
@@ -345,11 +343,22 @@ if { $::env(DESIGN_NAME) == "carob_jam" } {
       }
     }
   }
+  # io strips
+  # The strips' rows stay for the top's port buffers, which detailed placement
+  # puts beside their pins. Until then a blockage keeps the global placer out,
+  # which would otherwise fill the strips with flops pushed right across the
+  # partitions from the crowded centre. Other rows under 14 um go.
+  set strip_west [dbu [expr { $core_x0 + $io_strip }]]
+  set strip_east [dbu [expr { $core_x1 - $io_strip }]]
   foreach row [$block getRows] {
-    if { [um [[$row getBBox] dx]] < $::env(ROW_MIN_WIDTH) && $row ni $entry_rows } {
+    set box [$row getBBox]
+    set in_strip [expr { [$box xMax] <= $strip_west || [$box xMin] >= $strip_east }]
+    if { [um [$box dx]] < $::env(ROW_MIN_WIDTH) && $row ni $entry_rows && !$in_strip } {
       odb::dbRow_destroy $row
     }
   }
+  odb::dbBlockage_create $block [dbu $core_x0] [dbu $core_y0] $strip_west [dbu $core_y1]
+  odb::dbBlockage_create $block $strip_east [dbu $core_y0] [dbu $core_x1] [dbu $core_y1]
 
   set channel_x0 [expr { $core_x0 + $io_strip + $width + $halo + $sram_width }]
   set channel_x1 [expr { $channel_x0 + $channel }]
