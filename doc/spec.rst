@@ -223,6 +223,14 @@ Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx
 
 At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre, which drives two buffers on the central column in each row: a tap for the row's own sinks and a feed for the core_clk pins of the row's two partitions. A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets, and the free and gated branches are then balanced with BUFx2 chains against the latest top sink at SS, each SRAM clock pin on a buffer of its own beside its flop's leaf. The feeds are aimed so that the partitions' own insertion (194 to 265 ps at SS from their timing views) brackets the top's sinks. With the stock tree the latest core_clk sink through the hierarchy was 860 ps and the skew 325 ps; with the trunk they are 552 ps and 78 ps after the tree stage on the placed top (run R14).
 
+Three more pieces of the top's tree serve the shift mode and the reset, each from a sign-off finding of the first full pass (run R16):
+
+- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side, and the multiplexers are LVT. As one unbuffered net from the north edge it reached the capture registers 368 ps after the mean clock arrival that the tester works to, and the RDI inputs, which the tester drives from 0 ns in shift, missed hold by as much. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the rest, which the receive window's 500 ps of setup room pays for.
+- A BUFx2 chain at the root of the cfg_clk tree brings the cfg registers' mean arrival to the core registers' at SS. In func the cfg domain is timed only against itself and its port budgets, which follow its own mean arrival; in shift its registers share scan_clk with the core registers, and the request synchroniser and reg_ack missed hold against them.
+- The second stage of the core reset synchroniser is clocked above its leaf buffer's balancing chain. The released core reset reaches the clock gates' enables through its fanout tree, and the gates sit near the branch roots, where the clock comes early; from a balanced leaf the gating checks missed setup by 62 ps. The first stage stays on the register tree, so the path between the two stages only gains hold.
+
+Every top port has a buffer of its own. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin.
+
 The TX launch path has the tightest ratio. The partition's budget (at least 290 ps at FF, at most 621 ps at SS once the uncertainty is taken, both from its core_clk pin) allows an overall ratio of about 1.88. With the kit's tables the worst ratios (slowest edge at SS over fastest edge at FF, middle slew, 2.9 fF, from scripts/delay_ratio.py) are:
 
 ============  =====  =====  =====
@@ -235,7 +243,7 @@ HB2xp67        2.16   1.96   1.84
 HB4xp67        2.48   2.20   1.99
 ============  =====  =====  =====
 
-The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells. After routing, an ECO stage removes a TX delay cell wherever a TX output misses setup at SS and its hold slack at FF can spare the cell's delay, repairs what hold is left and routes the changed nets again.
+The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells. After routing, an ECO stage reads the extracted parasitics, removes a TX delay cell wherever a TX output misses setup at SS and its hold slack at FF can spare the cell's delay, repairs what hold is left with 4 ps of margin, and routes every net again: rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231).
 
 Floorplan, power and sizes
 --------------------------

@@ -30,6 +30,17 @@ $(BENCH_BINARY) $(BENCH_SHIFT_BINARY): $(BENCH_TB) $(BENCH_RTL)
 		$(BENCH_TB) $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
 
+# A run passes when it exits 0, its last line of its own is BENCH PASS, and
+# it printed no BENCH FAIL or Verilator error. Used as $(call bench_verdict,LOG)
+# after status=$$? in a recipe; sets result and failed.
+bench_verdict = last=$$(grep -v '^- ' $(1) | tail -1); \
+	if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
+		! grep -q -e 'BENCH FAIL' -e '%Error' $(1); then \
+		result=pass; \
+	else \
+		result=FAIL; failed=1; \
+	fi
+
 # Each run starts from the project's root, as sign-off runs it, and passes
 # only when its last line of its own is BENCH PASS.
 bench: $(BENCH_BINARY) $(BENCH_SHIFT_BINARY)
@@ -41,13 +52,7 @@ bench: $(BENCH_BINARY) $(BENCH_SHIFT_BINARY)
 		$$binary +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
 		status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
-		last=$$(grep -v '^- ' $(BENCH_DIR)/$$test.log | tail -1); \
-		if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
-			! grep -q -e 'BENCH FAIL' -e '%Error' $(BENCH_DIR)/$$test.log; then \
-			result=pass; \
-		else \
-			result=FAIL; failed=1; \
-		fi; \
+		$(call bench_verdict,$(BENCH_DIR)/$$test.log); \
 		printf '%-10s %-5s %6.1f s  %s\n' $$test $$result $$seconds "$$(grep '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
@@ -67,13 +72,7 @@ bench-starts: $(BENCH_BINARY)
 			log=$(BENCH_DIR)/$$test.$$name.log; \
 			$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) $$args > $$log 2>&1; \
 			status=$$?; \
-			last=$$(grep -v '^- ' $$log | tail -1); \
-			if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && \
-				! grep -q -e 'BENCH FAIL' -e '%Error' $$log; then \
-				result=pass; \
-			else \
-				result=FAIL; failed=1; \
-			fi; \
+			$(call bench_verdict,$$log); \
 			printf '%-10s %-6s %-5s %s\n' $$test $$name $$result "$$(grep -m1 'check failed' $$log)"; \
 		done; \
 	done; \

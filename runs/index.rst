@@ -22,4 +22,5 @@ R13  carob_jam  a6cd6c0      tree                 -80.1   -66.8   -43.0    -    
 R14  carob_jam  a6cd6c0      tree, trunk          +3.2    0       -0.55    -         -    3,010 hold buffers, 2,185 clock delay       r14_top_trunk
 R15  jam_port   a6cd6c0      signed off, OPEN     -3.9    -0.005  -30.9    0         0    27,587 placed, 110.2 x 86.4 um, 58.2%       r15_partition_full_pass
 R16  carob_jam  a6cd6c0      GDS                  -61.9   -0.29   -17.1    0         0    260,942 cells, 296.8 x 349.9 um, 55.1%      r16_top_full_pass
+R17  jam_port   a6cd6c0      signed off, OPEN     -16.5   -0.095  -22.1    0         0    27,759 placed, 110.2 x 86.4 um, 58.0%       r17_partition_eco
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ==========================================  =========================
