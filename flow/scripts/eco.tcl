@@ -26,6 +26,34 @@ if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
 }
 
 remove_fillers
+
+# TX nets as routed
+# Each net from an rdi_tx port back through its buffers and delay cells to
+# the TX flop, with its pins, so that the ones the repair leaves alone keep
+# their wires (below).
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set tx_pins [dict create]
+foreach bterm [$block getBTerms] {
+  if { ![string match rdi_tx* [$bterm getName]] } {
+    continue
+  }
+  set net [$bterm getNet]
+  while { $net != "NULL" } {
+    dict set tx_pins [$net getName] [net_pins $net]
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -51,15 +79,36 @@ utl::info FLW 164 "$changed cells new, moved or resized"
 # Rerouting only the changed cells' nets, and then their neighbours' too,
 # stopped in detailed routing on pins of untouched nets without an access
 # point (DRT-1231): the kept wires block the access that pin analysis needs.
-# Every wire is destroyed, so the pins are analysed as in the first routing.
+# Every wire is destroyed, so the pins are analysed as in the first routing,
+# except those of the TX nets whose pins and cells the repair left as they
+# were: routed again, they moved the TX window by up to 20 ps (run R17),
+# while kept they routed clean (run R19).
+proc unchanged { net } {
+  global before
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    if { ![dict exists $before $name]
+         || [dict get $before $name] != [list [$inst getLocation] [[$inst getMaster] getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
 set destroyed 0
+set kept 0
 foreach net [$block getNets] {
+  set name [$net getName]
+  if { [dict exists $tx_pins $name] && [dict get $tx_pins $name] == [net_pins $net] && [unchanged $net] } {
+    incr kept
+    continue
+  }
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
     odb::dbWire_destroy [$net getWire]
     incr destroyed
   }
 }
-utl::info FLW 161 "$destroyed nets rerouted"
+utl::info FLW 161 "$destroyed nets rerouted, $kept TX nets kept"
 # The router's incremental mode loses the routed pins of changed nets, so the
 # guides are made again for every net and only the nets without wires are
 # routed afresh.
