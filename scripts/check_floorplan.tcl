@@ -166,8 +166,13 @@ foreach inst $macros {
   set west [expr { [$box xMax] <= $middle }]
   set name [$inst getName]
   if { [[$inst getMaster] getName] == "jam_port" } {
+    # The port reaches the pin straight or through its io-strip buffer.
     set port ""
     set valid [[$inst findITerm rdi_rx_valid] getNet]
+    set driver [$valid getFirstOutput]
+    if { $driver != "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]] } {
+      set valid [[[$driver getInst] findITerm A] getNet]
+    }
     foreach bterm [$valid getBTerms] {
       regexp {^rdi_rx([0-9]+)_valid$} [$bterm getName] -> port
     }
