@@ -23,6 +23,6 @@ R14  carob_jam  a6cd6c0      tree, trunk          +3.2    0       -0.55    -    
 R15  jam_port   a6cd6c0      signed off, OPEN     -3.9    -0.005  -30.9    0         0    27,587 placed, 110.2 x 86.4 um, 58.2%       r15_partition_full_pass
 R16  carob_jam  a6cd6c0      GDS                  -61.9   -0.29   -17.1    0         0    260,942 cells, 296.8 x 349.9 um, 55.1%      r16_top_full_pass
 R17  jam_port   a6cd6c0      signed off, OPEN     -16.5   -0.095  -22.1    0         0    27,759 placed, 110.2 x 86.4 um, 58.0%       r17_partition_eco
-R18  carob_jam  a6cd6c0      GDS, sign-off FAIL   -29.2   -0.043  -4.9     0         0    266,822 cells, 296.8 x 349.9 um, 58.3%      r18_top_second_pass
+R18  carob_jam  a6cd6c0      GDS, sign-off OPEN   -29.2   -0.043  -4.9     0         0    266,822 cells, 296.8 x 349.9 um, 58.3%      r18_top_second_pass
 R19  jam_port   a6cd6c0      ECO trial, final     -17.9   -       -2.0     0         0    R17's partition, unchanged TX wires kept    r19_partition_eco_keep_tx
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ==========================================  =========================

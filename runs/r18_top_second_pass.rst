@@ -28,9 +28,7 @@ hold WNS at FF, flow's final report    -4.9 ps on 5 RDI outputs                -
 detailed route, ECO                    0 violations                            0 (no ECO)
 =====================================  ======================================  ======================
 
-Sign-off ran as two runs side by side on the same layout, to fit the session: every group but the DRC deck (``--only project,function,logic,layout,lvs,timing``), and the DRC deck alone (``--only drc``). Their verdict lines are quoted in the README's status and below; runs/signoff.csv has no top row, since ``--record`` takes only a whole run.
-
-Verdict lines of the two runs::
+Sign-off first ran as two runs side by side on the same layout, every group but the DRC deck (``--only project,function,logic,layout,lvs,timing``) and the deck alone (``--only drc``), and then whole with ``--record``, which wrote the top's rows in runs/signoff.csv. Verdict lines of the split runs::
 
     PASS  lock, placement, size, grid, structure, design, equiv, bench, crossings, parasitics,
           corners, coverage, macros, routing, rtl, lvs, power, gatesim, mutants, clocks,
@@ -45,7 +43,16 @@ Verdict lines of the two runs::
     FAIL  drc          3 of 4 items passed  (a pending row under which nothing failed;
           the deck ran on 210 of the die's 1,050 windows, as it draws them)
 
-The electrical and ir rows had been taken out of signoff/pending before the run, in the expectation that port buffers and a passing workload would clear them; they are back with the figures below, as is the drc row's removal. The whole group list took 35 minutes on 6 threads, most of it in the timing audit; the DRC deck 27 minutes on 8. Power on the final netlist is 280.2 mW for the top with its partitions.
+The electrical and ir rows had been taken out of signoff/pending before those runs, in the expectation that port buffers and a passing workload would clear them; they went back with the figures below, the drc row came out, and the whole run followed::
+
+    OPEN  electrical   7 of 13 items passed
+    OPEN  slack        34 of 39 items passed
+    OPEN  ir           0 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  levels       0 of 1 items passed
+    SIGNOFF OPEN carob_jam (not signed off): 25 passed; open: ir, slack, electrical, levels
+
+The whole run took 45 minutes on 8 threads, most of it in the timing audit, which is single-threaded. Power on the final netlist is 280.2 mW for the top with its partitions.
 
 What the top's run settled: equivalence with the synthesised netlist and with the RTL, LVS, routing, the bench on both netlists from every start (gatesim 16 of 16) and power on the final netlist all pass; the electrical check's port-buffer item passes. What it found:
 

@@ -8,7 +8,7 @@ The picture is the routed top (run R18, cell outlines): partitions at the west a
 
 ## Targets
 
-Figures name the run in runs/ that made them. Nothing is signed off yet. The partition's whole sign-off run on its second full pass (R17) is OPEN on the TX window alone. The top's second full pass (R18) went through the sign-off command as two runs side by side, the DRC deck apart, and ended SIGNOFF FAIL: DRC, LVS, routing, equivalence with the synthesised netlist and with the RTL, the bench on both netlists from every start, power, clocks and the constraint checks pass (24 groups and the deck); IR drop and slew fail, slack and levels are open, and the record is missing (signoff/pending).
+Figures name the run in runs/ that made them. Nothing is signed off yet. The partition's whole sign-off run on its second full pass (R17) is OPEN on the TX window alone. The top's second full pass (R18) went through the sign-off command whole and ended SIGNOFF OPEN with 25 groups passed: DRC, LVS, routing, equivalence with the synthesised netlist and with the RTL, the bench on both netlists from every start, power, clocks and the constraint checks among them; IR drop, slew and slack are open, and so is levels while the partition's run is OPEN (signoff/pending).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -37,7 +37,7 @@ RTL freeze: the RTL is frozen as of commit a6cd6c0, the last commit that changed
 
 Die: 296.784 x 349.920 um (103,852 um2), core 2.16 um inside it, from run R18 (the same as R16). The top misses its 52% utilisation in it (58.3%): meeting it takes about 1,600 um2 more core, a central column about 5 um wider, which would change the width; see signoff/pending.
 
-Open, each a row in signoff/pending: the partition's TX window, which the ECO stage meets on the extracted layout and then loses by up to 20 ps when it routes every net again; the top's IR drop at the SRAMs; the top's tie-cell and long-wire slews; a clock-gating check fed from a partition's register bus across long wires; shift-mode hold at the top's RDI and scan inputs and on cfg-to-core paths, where the rx and cfg clocks in shift still arrive apart from the core registers' mean; core_clk skew through the hierarchy; the top's utilisation; the top's sign-off record, since its run was split in two; flat timing through the hierarchy, which finds the register bus into the partitions 98.2 ps late at SS where the partitions' views showed no miss; and the cell count, which ends at 266,822 against about 201,000 at the lowest rule count that the specification accepts, because every partition port has a buffer, the TX window needs about 1,600 SLVT delay cells a partition, and the top now buffers its 4,274 ports.
+Open, each a row in signoff/pending: the partition's TX window, which the ECO stage meets on the extracted layout and then loses by up to 20 ps when it routes every net again; the top's IR drop at the SRAMs; the top's tie-cell and long-wire slews; a clock-gating check fed from a partition's register bus across long wires; shift-mode hold at the top's RDI and scan inputs and on cfg-to-core paths, where the rx and cfg clocks in shift still arrive apart from the core registers' mean; core_clk skew through the hierarchy; the top's utilisation; flat timing through the hierarchy, which finds the register bus into the partitions 98.2 ps late at SS where the partitions' views showed no miss; and the cell count, which ends at 266,822 against about 201,000 at the lowest rule count that the specification accepts, because every partition port has a buffer, the TX window needs about 1,600 SLVT delay cells a partition, and the top now buffers its 4,274 ports.
 
 Figures come from the runs they name, at the commits in runs/index.rst.
 
