@@ -76,7 +76,11 @@ $(eval $(call input-hashes,$(1),1_synth,$(sort $(wildcard $(RTL_DIR)/*.sv)) \
 	$(CONSTRAINTS_DIR)/$(1).func.sdc $(FLOW_SCRIPTS)/synth.tcl,$(SYNTH_SETTINGS)))
 $(FLOW_DIR)/$(1)/1_2_yosys.v: $(FLOW_DIR)/$(1)/1_synth.inputs
 	rm -f $(FLOW_DIR)/$(1)/clock_period.txt
-	$$(call elapsed,$(1),1_synth) $$(call orfs,$(1)) do-yosys-canonicalize do-yosys
+	# Two runs of the flow, one goal each: given both goals at once, a make
+	# with a job server starts them side by side, and synthesis then finds no
+	# canonical RTLIL yet.
+	$$(call elapsed,$(1),1_1_canonicalize) $$(call orfs,$(1)) do-yosys-canonicalize
+	$$(call elapsed,$(1),1_synth) $$(call orfs,$(1)) do-yosys
 
 $(eval $(call stage,$(1),2_floorplan,$(FLOW_DIR)/$(1)/1_2_yosys.v $(CONSTRAINTS_DIR)/$(1).func.sdc $(2),floorplan,$(FLOORPLAN_SETTINGS)))
 $(eval $(call stage,$(1),3_tapcell,$(FLOW_DIR)/$(1)/2_floorplan.odb,tapcell,$(TAPCELL_SETTINGS)))
