@@ -229,7 +229,7 @@ Three more pieces of the top's tree serve the shift mode and the reset, each fro
 - A BUFx2 chain at the root of the cfg_clk tree brings the cfg registers' mean arrival to the core registers' at SS. In func the cfg domain is timed only against itself and its port budgets, which follow its own mean arrival; in shift its registers share scan_clk with the core registers, and the request synchroniser and reg_ack missed hold against them.
 - The second stage of the core reset synchroniser is clocked above its leaf buffer's balancing chain. The released core reset reaches the clock gates' enables through its fanout tree, and the gates sit near the branch roots, where the clock comes early; from a balanced leaf the gating checks missed setup by 62 ps. The first stage stays on the register tree, so the path between the two stages only gains hold.
 
-Every top port has a buffer of its own. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin.
+Every top port has a buffer of its own. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin. Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs, so before global placement each load instance of a tie cell gets a tie cell of its own at its first pin (204 at the top).
 
 The TX launch path has the tightest ratio. The partition's budget (at least 290 ps at FF, at most 621 ps at SS once the uncertainty is taken, both from its core_clk pin) allows an overall ratio of about 1.88. With the kit's tables the worst ratios (slowest edge at SS over fastest edge at FF, middle slew, 2.9 fF, from scripts/delay_ratio.py) are:
 
@@ -243,12 +243,22 @@ HB2xp67        2.16   1.96   1.84
 HB4xp67        2.48   2.20   1.99
 ============  =====  =====  =====
 
-The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells. After routing, an ECO stage reads the extracted parasitics, removes a TX delay cell wherever a TX output misses setup at SS and its hold slack at FF can spare the cell's delay, repairs what hold is left with 4 ps of margin, and routes every net again: rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231).
+The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells. After routing, an ECO stage reads the extracted parasitics and works in this order:
+
+#. A session with the shift constraints alone repairs shift-mode hold. Under the func constraints the paths between clock domains have no hold check, while in shift every domain takes scan_clk through its own tree. At the top the partitions' inputs are left out of this repair, since their delay cells would have to stand in the io strips.
+#. A TX delay cell is removed wherever a TX output misses setup at SS and its hold slack at FF can spare the cell's delay.
+#. Slew and capacitance are repaired, then setup on every endpoint but the TX outputs, then hold with 4 ps of margin.
+#. Every net is routed again, except the TX nets whose cells and pins the repair left as they were. Rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231), and rerouting the TX nets moved the TX window by up to 20 ps (run R17).
+#. On the routed layout, extracted again, a TX bit that still misses setup at SS or hold at FF by less than 3 ps of margin gets one cell of its output path swapped to the next faster or slower threshold voltage, at most three rounds a bit. The flavours share footprint and pins, so no wire moves, and slower stops at LVT.
+
+The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 
 Floorplan, power and sizes
 --------------------------
 
-The floorplan, clock tree and power grid follow the plan's floorplan: each row holds one partner pair, west partition, its four SRAMs in a 2 x 2 block, the central column, the partner's SRAMs and the mirrored partner partition. The static IR budget of 2.5% per rail is split as 2.0% for the top and 0.5% inside a partition, because the drops add. Each SRAM is taken at 1.2 mW. Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58, and the top's own cells at 1.15 times theirs over 0.52. A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, and placement, the clock trees and hold repair add more, so ``MATCH_RULES`` is 4, the nearest setting to 201,000 placed cells (run R05).
+The floorplan, clock tree and power grid follow the plan's floorplan: each row holds one partner pair, west partition, its four SRAMs in a 2 x 2 block, the central column, the partner's SRAMs and the mirrored partner partition. The static IR budget of 2.5% per rail is split as 2.0% for the top and 0.5% inside a partition, because the drops add. Each SRAM is taken at 1.2 mW.
+
+The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells. Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58, and the top's own cells at 1.15 times theirs over 0.52. A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, and placement, the clock trees and hold repair add more, so ``MATCH_RULES`` is 4, the nearest setting to 201,000 placed cells (run R05).
 
 Retry models
 ------------

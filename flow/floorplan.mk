@@ -8,8 +8,12 @@ export PARTITION_MARGIN = 1.08
 # cell area from the scanned synthesis to the routed layout, in run R10:
 # the clock trees, timing repair and hold delay (the TX window's buffers and
 # the SRAM inputs' hold) come after placement
+# The top's own cells grew 1.30 times in run R18, with the port buffers, the
+# clock delay chains and the hold cells; its tie cells and the ECO's buffers
+# come on top. The partition's rows, which also follow this figure, are the
+# same at 1.15 and 1.35.
 export PARTITION_GROWTH = 1.20
-export TOP_GROWTH = 1.15
+export TOP_GROWTH = 1.35
 export TOP_MARGIN = 2.16
 
 # SRAM blocks and channels

@@ -36,6 +36,18 @@ views: $(PARTITION_VIEWS) $(TOP_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds $(FLOW_D
 	done
 	ls -l $(VIEWS_DIR)/*
 
+# bump feed points
+# The [power] sources of signoff/carob_jam.toml are this file's lines,
+# written from the top's final layout, since each point must lie on an M9
+# strap of its own rail.
+BUMP_FILE := $(abspath $(BUILD))/reports/bump_sources.toml
+$(BUMP_FILE): $(FLOW_DIR)/carob_jam/6_final.odb scripts/bump_sources.tcl
+	mkdir -p $(@D)
+	BUMP_DB=$< BUMP_FILE=$@ openroad -no_init -no_splash -exit scripts/bump_sources.tcl
+
+.PHONY: bump-sources
+bump-sources: $(BUMP_FILE)
+
 .PHONY: signoff signoff-jam_port signoff-carob_jam own-reports
 signoff-jam_port: views
 	signoff run signoff/jam_port.toml --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS)

@@ -88,7 +88,7 @@ text = ["end else if (writing && !input_valid) begin"]
 reason = "every released flit reaches the buffer as eight consecutive beats, also through flushes and resets, and core_rst_n resets the buffer with the partition, so a beat goes missing only from a faulty partition; the branch is the buffer's guard against that"
 
 # the chip's bumps on M9, 50 um apart for each rail: feed points for the static drop,
-# written by scripts/bump_sources.tcl from the top's final layout (BUMP_DB, BUMP_FILE)
+# written by scripts/bump_sources.tcl from the top's final layout (make bump-sources)
 [power]
 sources.VDD = [["M9", 139.660, 125.000], ["M9", 139.660, 175.000], ["M9", 139.660, 225.000], ["M9", 139.660, 25.000], ["M9", 139.660, 275.000], ["M9", 139.660, 325.000], ["M9", 139.660, 75.000], ["M9", 189.660, 125.000], ["M9", 189.660, 175.000], ["M9", 189.660, 225.000], ["M9", 189.660, 25.000], ["M9", 189.660, 275.000], ["M9", 189.660, 325.000], ["M9", 189.660, 75.000], ["M9", 239.660, 125.000], ["M9", 239.660, 175.000], ["M9", 239.660, 225.000], ["M9", 239.660, 25.000], ["M9", 239.660, 275.000], ["M9", 239.660, 325.000], ["M9", 239.660, 75.000], ["M9", 289.660, 125.000], ["M9", 289.660, 175.000], ["M9", 289.660, 225.000], ["M9", 289.660, 25.000], ["M9", 289.660, 275.000], ["M9", 289.660, 325.000], ["M9", 289.660, 75.000], ["M9", 39.660, 125.000], ["M9", 39.660, 175.000], ["M9", 39.660, 225.000], ["M9", 39.660, 25.000], ["M9", 39.660, 275.000], ["M9", 39.660, 325.000], ["M9", 39.660, 75.000], ["M9", 89.660, 125.000], ["M9", 89.660, 175.000], ["M9", 89.660, 225.000], ["M9", 89.660, 25.000], ["M9", 89.660, 275.000], ["M9", 89.660, 325.000], ["M9", 89.660, 75.000]]
 sources.VSS = [["M9", 114.660, 100.000], ["M9", 114.660, 150.000], ["M9", 114.660, 200.000], ["M9", 114.660, 250.000], ["M9", 114.660, 300.000], ["M9", 114.660, 50.000], ["M9", 164.660, 100.000], ["M9", 164.660, 150.000], ["M9", 164.660, 200.000], ["M9", 164.660, 250.000], ["M9", 164.660, 300.000], ["M9", 164.660, 50.000], ["M9", 214.660, 100.000], ["M9", 214.660, 150.000], ["M9", 214.660, 200.000], ["M9", 214.660, 250.000], ["M9", 214.660, 300.000], ["M9", 214.660, 50.000], ["M9", 264.660, 100.000], ["M9", 264.660, 150.000], ["M9", 264.660, 200.000], ["M9", 264.660, 250.000], ["M9", 264.660, 300.000], ["M9", 264.660, 50.000], ["M9", 64.660, 100.000], ["M9", 64.660, 150.000], ["M9", 64.660, 200.000], ["M9", 64.660, 250.000], ["M9", 64.660, 300.000], ["M9", 64.660, 50.000]]

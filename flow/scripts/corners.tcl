@@ -98,10 +98,19 @@ proc repair_hold { margin tx_margin } {
   # where scan_in is held at 0, but in shift the tester drives it from 0 ns
   # after the mean clock arrival at the registers. The same minimum delay
   # against core_clk, which carries scan_clk in shift, gets it repaired here.
+  # A partition's scan inputs are held from the clock edge at its own pins
+  # instead, since the top drives them from there (run R18: -105 ps at the
+  # top on the rx chains, which the partition had held from its mean).
+  set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
   set scan_inputs [get_ports -quiet {scan_in[*]}]
   if { [llength $scan_inputs] > 0 } {
     unset_case_analysis $scan_inputs
-    set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+    if { $top } {
+      set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+    } else {
+      set_input_delay -clock core_clk -min 0 $scan_inputs
+      set_input_delay -clock rx_clk -min 0 -add_delay $scan_inputs
+    }
   }
   # In shift the register port's outputs are held from the mean arrival at
   # all registers, which the core registers set, while in func they are held
@@ -117,7 +126,12 @@ proc repair_hold { margin tx_margin } {
   }
   repair_timing -hold -hold_margin $margin -allow_setup_violations -max_buffer_percent 40
   if { [llength $scan_inputs] > 0 } {
-    unset_input_delay -min $scan_inputs
+    if { $top } {
+      unset_input_delay -min $scan_inputs
+    } else {
+      unset_input_delay -min -clock [get_clocks core_clk] $scan_inputs
+      unset_input_delay -min -clock [get_clocks rx_clk] $scan_inputs
+    }
     set_case_analysis 0 $scan_inputs
   }
   if { [llength $register_outputs] > 0 } {
@@ -127,7 +141,7 @@ proc repair_hold { margin tx_margin } {
   unset_path_exceptions -hold -to [get_ports rdi_tx*]
   # At the top, the RDI outputs' hold is left to the partitions, whose TX
   # window is timed at their pins; the io strips hold only the port buffers.
-  if { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 } {
+  if { $top } {
     unset_dont_use [get_lib_cells *]
     set_dont_use $::env(DONT_USE_CELLS)
     unset_dont_use [get_lib_cells */SDF*]

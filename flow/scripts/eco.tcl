@@ -1,10 +1,5 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
-open_corners 10_detail_route
-set_propagated_clock [all_clocks]
-set_thread_count $::env(NUM_CORES)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set block [ord::get_db_block]
 
 # parasitics of the routed layout
 set spef $::env(RESULTS_DIR)/11_eco_before.spef
@@ -12,15 +7,26 @@ set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/10_detail_route.odb
 set ::env(EXTRACT_SPEF) $spef
 exec [info nameofexecutable] -no_init -no_splash -exit [file dirname [info script]]/extract.tcl \
   >@ stdout 2>@ stderr
+
+# shift-mode hold
+exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+  [file dirname [info script]]/eco_shift.tcl >@ stdout 2>@ stderr
+
+open_corners 11_eco_shift
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 report_tns
 report_wns
 report_worst_slack -min
 
-# Nothing is changed when setup and hold are met.
-if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0 } {
-  utl::info FLW 163 "setup and hold met on the routed layout, no ECO"
+# Nothing is changed when setup, hold and slew are met.
+if { [sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+     && [sta::max_slew_violation_count] == 0 } {
+  utl::info FLW 163 "setup, hold and slew met on the routed layout, no ECO"
   write_db $::env(RESULTS_DIR)/11_eco.odb
   exit
 }
@@ -60,6 +66,16 @@ foreach inst [$block getInsts] {
 }
 
 trim_tx_delay
+
+# slew and capacitance
+# Nets that came out longer after routing than placement estimated them.
+repair_design -slew_margin 10 -cap_margin 10
+
+# setup
+# The TX outputs are left to their own window trim after routing (below).
+set_false_path -setup -to [get_ports rdi_tx*]
+repair_timing -setup -setup_margin 2 -skip_last_gasp -max_passes 200
+unset_path_exceptions -setup -to [get_ports rdi_tx*]
 
 # hold
 repair_hold 4 4
@@ -126,4 +142,85 @@ check_placement -verbose
 if { ![design_is_routed] } {
   utl::error FLW 162 "nets are left unrouted after the ECO"
 }
+write_db $::env(RESULTS_DIR)/11_eco.odb
+
+# TX window trim by threshold voltage
+# A TX bit that still misses setup at SS or hold at FF on the routed layout
+# gets one cell of its output path swapped to the next faster or slower
+# flavour. The flavours share footprint and pins, so the wires stay as they
+# are. Slower stops at LVT, which the TX window's delay ratio needs.
+set spef $::env(RESULTS_DIR)/11_eco.spef
+set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/11_eco.odb
+set ::env(EXTRACT_SPEF) $spef
+exec [info nameofexecutable] -no_init -no_splash -exit [file dirname [info script]]/extract.tcl \
+  >@ stdout 2>@ stderr
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# The slowest setup is at SS and the fastest hold at FF. Paths found by
+# find_timing_paths after a swap crashed the session, so the port's own
+# worst slacks are read.
+proc window_slack { port } {
+  return [list [get_property $port slack_max] [get_property $port slack_min]]
+}
+
+# buffers, delay cells and inverters from a port back to its launch
+proc tx_path { bterm } {
+  set found {}
+  set net [$bterm getNet]
+  while { $net != "NULL" } {
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    lappend found [$driver getInst]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $found
+}
+
+set margin 3.0
+set faster {R L L SL}
+set slower {SL L}
+set swapped 0
+foreach port [get_ports rdi_tx*] {
+  for { set round 0 } { $round < 3 } { incr round } {
+    lassign [window_slack $port] setup hold
+    if { min($setup, $hold) >= $margin } {
+      break
+    }
+    set steps [expr { $setup < $hold ? $faster : $slower }]
+    set best_score [expr { min($setup, $hold) }]
+    set best ""
+    foreach inst [tx_path [[ord::get_db_block] findBTerm [get_full_name $port]]] {
+      set master [[$inst getMaster] getName]
+      if { ![regexp {^(BUF|HB|INV)} $master]
+           || ![regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavour]
+           || ![dict exists $steps $flavour] } {
+        continue
+      }
+      set twin [vt_twin $inst [dict get $steps $flavour]]
+      if { $twin == "NULL" } {
+        continue
+      }
+      set cell [get_cells [$inst getName]]
+      replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+      lassign [window_slack $port] trial_setup trial_hold
+      set score [expr { min($trial_setup, $trial_hold) }]
+      if { $score > $best_score } {
+        set best_score $score
+        set best [list $cell [$twin getName]]
+      }
+      replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    }
+    if { $best == "" } {
+      break
+    }
+    replace_cell [lindex $best 0] [lindex [get_lib_cells */[lindex $best 1]] 0]
+    incr swapped
+  }
+}
+utl::info FLW 169 "$swapped TX path cells swapped to another threshold voltage"
+report_worst_slack -max
+report_worst_slack -min
 write_db $::env(RESULTS_DIR)/11_eco.odb

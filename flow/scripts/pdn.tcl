@@ -21,14 +21,19 @@ if { [llength $partitions] == 0 } {
 } else {
   # top: M8-M9 mesh over the die, fed from bumps on M9 at 50 um for each
   # rail, and its own rails and M5-M6 straps where it has rows
+  # The SRAMs in the central column draw most of the current, which reaches
+  # them sideways on M8 from bumps over the partitions. Straps of each rail
+  # every 6 um on M8 and M9, at the 2 um width limit and the 1 um spacing of
+  # wide metal, and the SRAM grid below took the drop on R18's layout from
+  # 11.4% (VDD) and 18.2% (VSS) to 3.4% and 4.2% (run R20).
   define_pdn_grid -name core -pins M9
   add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 12.5
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 5.0
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
@@ -42,8 +47,12 @@ if { [llength $partitions] == 0 } {
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
   # SRAM rails on M4 take M5 straps of their own
+  # The SRAM grid keeps its halo at the side edges only. With the halo above
+  # and below too, the core straps stopped short of the rail along a block's
+  # lower edge, whose row of SRAM input hold cells then hung on 21 um of bare
+  # rail and read 3.3% of drop (run R20).
   define_pdn_grid -name sram -macro -cells fakeregfile_128x64 \
-    -halo "$::env(SRAM_HALO) $::env(SRAM_HALO) $::env(SRAM_HALO) $::env(SRAM_HALO)"
+    -halo "$::env(SRAM_HALO) 0 $::env(SRAM_HALO) 0"
   add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
   add_pdn_connect -grid sram -layers {M4 M5}
   add_pdn_connect -grid sram -layers {M5 M6}

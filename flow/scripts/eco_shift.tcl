@@ -1,0 +1,53 @@
+source [file dirname [info script]]/open.tcl
+source [file dirname [info script]]/corners.tcl
+
+# Shift-mode hold, in a session with the shift constraints alone. Under the
+# func constraints the paths between the rx and the core domain have no hold
+# check, while in shift both domains take scan_clk, one through the rx tree
+# and one through the core tree (run R17: -7.2 ps on Gray pointer bits into
+# the core synchronisers).
+set ::env(SDC_FILE) $::env(CONSTRAINTS_DIR)/$::env(DESIGN_NAME).shift.sdc
+open_corners 10_detail_route
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(EXTRACT_SPEF)
+read_spef -corner fast $::env(EXTRACT_SPEF)
+report_worst_slack -min
+set block [ord::get_db_block]
+
+proc net_pins { net } {
+  lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+}
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+
+# At the top the misses at the partitions' inputs are left out, since
+# their delay cells would have to stand in the io strips, which hold only
+# the port buffers.
+set partition_inputs [get_pins -quiet -filter "direction == input" \
+  -of_objects [get_cells -quiet -filter "ref_name == jam_port" *]]
+if { [llength $partition_inputs] > 0 } {
+  set_false_path -hold -to $partition_inputs
+}
+
+unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
+set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
+repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 5
+report_worst_slack -min
+
+# A net that the repair split must be routed again by the ECO stage. The
+# repair drops such a net's wire itself; any wire left is removed here.
+set cleared 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [dict exists $before $name] && [dict get $before $name] == [net_pins $net] } {
+    continue
+  }
+  if { [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+utl::info FLW 172 "$cleared wires cleared after shift-mode hold repair"
+write_db $::env(RESULTS_DIR)/11_eco_shift.odb
