@@ -249,7 +249,7 @@ The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX fl
 #. A TX delay cell is removed wherever a TX output misses setup at SS and its hold slack at FF can spare the cell's delay.
 #. Slew and capacitance are repaired, then setup on every endpoint but the TX outputs, then hold with 4 ps of margin.
 #. Every net is routed again, except the TX nets whose cells and pins the repair left as they were. Rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231), and rerouting the TX nets moved the TX window by up to 20 ps (run R17).
-#. On the routed layout, extracted again, a TX bit that still misses setup at SS or hold at FF by less than 3 ps of margin gets one cell of its output path swapped to the next faster or slower threshold voltage, at most three rounds a bit. The flavours share footprint and pins, so no wire moves, and slower stops at LVT.
+#. On the routed layout, extracted again, a TX bit with less than 3 ps of setup at SS or hold at FF gets one cell of its output path swapped to the next faster or slower threshold voltage, at most eight rounds a bit. A swap is kept only where the worse of the two slacks gains. The flavours share footprint and pins, so no wire moves.
 
 The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 

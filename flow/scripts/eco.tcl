@@ -65,7 +65,48 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-trim_tx_delay
+# TX delay trim
+# A TX bit within 3 ps of missing setup at SS loses the delay cell whose
+# delay at FF its hold slack can spare with 3 ps left, one cell a round.
+# After routing only threshold voltages change (below), which cannot speed
+# up a path that is all SLVT (run R21: three bits 1 to 3 ps short of setup,
+# with 20 ps of hold to spare).
+# The slowest setup is at SS and the fastest hold at FF. Paths found by
+# find_timing_paths after a swap crashed the session, so the port's own
+# worst slacks are read.
+proc window_slack { port } {
+  return [list [get_property $port slack_max] [get_property $port slack_min]]
+}
+
+set margin 3.0
+set removed 0
+foreach port [get_ports rdi_tx*] {
+  for { set round 0 } { $round < 4 } { incr round } {
+    lassign [window_slack $port] setup hold
+    if { $setup >= $margin } {
+      break
+    }
+    set points [get_property [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0] points]
+    set arrivals [lmap point $points { get_property $point arrival }]
+    set pins [lmap point $points { get_full_name [get_property $point pin] }]
+    set cell ""
+    set cell_delay 0.0
+    for { set index 1 } { $index < [llength $pins] } { incr index } {
+      set delay [expr { [lindex $arrivals $index] - [lindex $arrivals [expr { $index - 1 }]] }]
+      if { [regexp {^(hold\d+)/Y$} [lindex $pins $index] -> name]
+           && $delay <= $hold - $margin && $delay > $cell_delay } {
+        set cell $name
+        set cell_delay $delay
+      }
+    }
+    if { $cell == "" } {
+      break
+    }
+    remove_buffers $cell
+    incr removed
+  }
+}
+utl::info FLW 173 "$removed TX delay cells removed"
 
 # slew and capacitance
 # Nets that came out longer after routing than placement estimated them.
@@ -78,7 +119,12 @@ repair_timing -setup -setup_margin 2 -skip_last_gasp -max_passes 200
 unset_path_exceptions -setup -to [get_ports rdi_tx*]
 
 # hold
-repair_hold 4 4
+# The TX outputs get no hold margin here. Their delay cells come in steps of
+# 15 ps at FF and 35 ps at SS, so a margin of a few ps cost bits their setup
+# (run R21: a cell for 1.5 ps of hold left three bits 1 to 3 ps short of
+# setup); what hold they lose in routing, the threshold-voltage trim after
+# routing adds back in smaller steps.
+repair_hold 4 0
 
 # legalisation and routing
 detailed_placement
@@ -145,10 +191,14 @@ if { ![design_is_routed] } {
 write_db $::env(RESULTS_DIR)/11_eco.odb
 
 # TX window trim by threshold voltage
-# A TX bit that still misses setup at SS or hold at FF on the routed layout
-# gets one cell of its output path swapped to the next faster or slower
-# flavour. The flavours share footprint and pins, so the wires stay as they
-# are. Slower stops at LVT, which the TX window's delay ratio needs.
+# A TX bit with less than 3 ps of setup at SS or hold at FF on the routed
+# layout gets one cell of its output path swapped to the next faster or
+# slower flavour, one cell a round, and a swap is kept only where the worse
+# of the two slacks gains. The flavours share footprint and pins, so the
+# wires stay as they are. Routing took up to 20 ps of hold from some bits
+# (runs R22 and R23), so a bit may take up to eight rounds, and a cell may
+# go down to RVT when the bit has the setup to pay for RVT's wider delay
+# ratio.
 set spef $::env(RESULTS_DIR)/11_eco.spef
 set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/11_eco.odb
 set ::env(EXTRACT_SPEF) $spef
@@ -156,13 +206,6 @@ exec [info nameofexecutable] -no_init -no_splash -exit [file dirname [info scrip
   >@ stdout 2>@ stderr
 read_spef -corner slow $spef
 read_spef -corner fast $spef
-
-# The slowest setup is at SS and the fastest hold at FF. Paths found by
-# find_timing_paths after a swap crashed the session, so the port's own
-# worst slacks are read.
-proc window_slack { port } {
-  return [list [get_property $port slack_max] [get_property $port slack_min]]
-}
 
 # buffers, delay cells and inverters from a port back to its launch
 proc tx_path { bterm } {
@@ -179,12 +222,11 @@ proc tx_path { bterm } {
   return $found
 }
 
-set margin 3.0
 set faster {R L L SL}
-set slower {SL L}
+set slower {SL L L R}
 set swapped 0
 foreach port [get_ports rdi_tx*] {
-  for { set round 0 } { $round < 3 } { incr round } {
+  for { set round 0 } { $round < 8 } { incr round } {
     lassign [window_slack $port] setup hold
     if { min($setup, $hold) >= $margin } {
       break
