@@ -250,6 +250,7 @@ The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX fl
 #. Slew and capacitance are repaired, then setup on every endpoint but the TX outputs, then hold with 4 ps of margin.
 #. Every net is routed again, except the TX nets whose cells and pins the repair left as they were. Rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231), and rerouting the TX nets moved the TX window by up to 20 ps (run R17).
 #. On the routed layout, extracted again, a TX bit with less than 3 ps of setup at SS or hold at FF gets one cell of its output path swapped to the next faster or slower threshold voltage, at most eight rounds a bit. A swap is kept only where the worse of the two slacks gains. The flavours share footprint and pins, so no wire moves.
+#. A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. Routing every net again moves long paths at the top by up to 100 ps, so the setup that the ECO repaired on the first routing's parasitics does not always hold.
 
 The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 

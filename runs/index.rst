@@ -25,4 +25,9 @@ R16  carob_jam  a6cd6c0      GDS                  -61.9   -0.29   -17.1    0    
 R17  jam_port   a6cd6c0      signed off, OPEN     -16.5   -0.095  -22.1    0         0    27,759 placed, 110.2 x 86.4 um, 58.0%       r17_partition_eco
 R18  carob_jam  a6cd6c0      GDS, sign-off OPEN   -29.2   -0.043  -4.9     0         0    266,822 cells, 296.8 x 349.9 um, 58.3%      r18_top_second_pass
 R19  jam_port   a6cd6c0      ECO trial, final     -17.9   -       -2.0     0         0    R17's partition, unchanged TX wires kept    r19_partition_eco_keep_tx
+R20  carob_jam  a6cd6c0      grid trials, drop    -       -       -        -         -    R18's layout, drop 3.4% VDD, 4.2% VSS       r20_top_grid_trial
+R21  jam_port   a6cd6c0      signed off, OPEN     -3.1    -0.007  +0.25    0         0    27,812 placed, 110.2 x 86.4 um, 58.4%       r21_partition_third_pass
+R22  jam_port   a6cd6c0      ECO, final           +1.7    0       -11.2    0         0    R21's routed partition, no TX hold margin   r22_partition_tx_margin
+R23  jam_port   a6cd6c0      ECO, final           +1.7    0       -4.5     0         0    as R22, eight trim rounds                   r22_partition_tx_margin
+R24  jam_port   a6cd6c0      signed off, PASS     +1.7    0       +1.9     0         0    27,748 placed, 110.2 x 86.4 um, 58.0%       r24_partition_signed_off
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ==========================================  =========================

@@ -90,5 +90,5 @@ reason = "every released flit reaches the buffer as eight consecutive beats, als
 # the chip's bumps on M9, 50 um apart for each rail: feed points for the static drop,
 # written by scripts/bump_sources.tcl from the top's final layout (make bump-sources)
 [power]
-sources.VDD = [["M9", 139.660, 125.000], ["M9", 139.660, 175.000], ["M9", 139.660, 225.000], ["M9", 139.660, 25.000], ["M9", 139.660, 275.000], ["M9", 139.660, 325.000], ["M9", 139.660, 75.000], ["M9", 189.660, 125.000], ["M9", 189.660, 175.000], ["M9", 189.660, 225.000], ["M9", 189.660, 25.000], ["M9", 189.660, 275.000], ["M9", 189.660, 325.000], ["M9", 189.660, 75.000], ["M9", 239.660, 125.000], ["M9", 239.660, 175.000], ["M9", 239.660, 225.000], ["M9", 239.660, 25.000], ["M9", 239.660, 275.000], ["M9", 239.660, 325.000], ["M9", 239.660, 75.000], ["M9", 289.660, 125.000], ["M9", 289.660, 175.000], ["M9", 289.660, 225.000], ["M9", 289.660, 25.000], ["M9", 289.660, 275.000], ["M9", 289.660, 325.000], ["M9", 289.660, 75.000], ["M9", 39.660, 125.000], ["M9", 39.660, 175.000], ["M9", 39.660, 225.000], ["M9", 39.660, 25.000], ["M9", 39.660, 275.000], ["M9", 39.660, 325.000], ["M9", 39.660, 75.000], ["M9", 89.660, 125.000], ["M9", 89.660, 175.000], ["M9", 89.660, 225.000], ["M9", 89.660, 25.000], ["M9", 89.660, 275.000], ["M9", 89.660, 325.000], ["M9", 89.660, 75.000]]
-sources.VSS = [["M9", 114.660, 100.000], ["M9", 114.660, 150.000], ["M9", 114.660, 200.000], ["M9", 114.660, 250.000], ["M9", 114.660, 300.000], ["M9", 114.660, 50.000], ["M9", 164.660, 100.000], ["M9", 164.660, 150.000], ["M9", 164.660, 200.000], ["M9", 164.660, 250.000], ["M9", 164.660, 300.000], ["M9", 164.660, 50.000], ["M9", 214.660, 100.000], ["M9", 214.660, 150.000], ["M9", 214.660, 200.000], ["M9", 214.660, 250.000], ["M9", 214.660, 300.000], ["M9", 214.660, 50.000], ["M9", 264.660, 100.000], ["M9", 264.660, 150.000], ["M9", 264.660, 200.000], ["M9", 264.660, 250.000], ["M9", 264.660, 300.000], ["M9", 264.660, 50.000], ["M9", 64.660, 100.000], ["M9", 64.660, 150.000], ["M9", 64.660, 200.000], ["M9", 64.660, 250.000], ["M9", 64.660, 300.000], ["M9", 64.660, 50.000]]
+sources.VDD = [["M9", 126.160, 125.000], ["M9", 126.160, 175.000], ["M9", 126.160, 225.000], ["M9", 126.160, 25.000], ["M9", 126.160, 275.000], ["M9", 126.160, 325.000], ["M9", 126.160, 75.000], ["M9", 174.160, 125.000], ["M9", 174.160, 175.000], ["M9", 174.160, 225.000], ["M9", 174.160, 25.000], ["M9", 174.160, 275.000], ["M9", 174.160, 325.000], ["M9", 174.160, 75.000], ["M9", 222.160, 125.000], ["M9", 222.160, 175.000], ["M9", 222.160, 225.000], ["M9", 222.160, 25.000], ["M9", 222.160, 275.000], ["M9", 222.160, 325.000], ["M9", 222.160, 75.000], ["M9", 24.160, 125.000], ["M9", 24.160, 175.000], ["M9", 24.160, 225.000], ["M9", 24.160, 25.000], ["M9", 24.160, 275.000], ["M9", 24.160, 325.000], ["M9", 24.160, 75.000], ["M9", 276.160, 125.000], ["M9", 276.160, 175.000], ["M9", 276.160, 225.000], ["M9", 276.160, 25.000], ["M9", 276.160, 275.000], ["M9", 276.160, 325.000], ["M9", 276.160, 75.000], ["M9", 72.160, 125.000], ["M9", 72.160, 175.000], ["M9", 72.160, 225.000], ["M9", 72.160, 25.000], ["M9", 72.160, 275.000], ["M9", 72.160, 325.000], ["M9", 72.160, 75.000]]
+sources.VSS = [["M9", 147.160, 100.000], ["M9", 147.160, 150.000], ["M9", 147.160, 200.000], ["M9", 147.160, 250.000], ["M9", 147.160, 300.000], ["M9", 147.160, 50.000], ["M9", 201.160, 100.000], ["M9", 201.160, 150.000], ["M9", 201.160, 200.000], ["M9", 201.160, 250.000], ["M9", 201.160, 300.000], ["M9", 201.160, 50.000], ["M9", 249.160, 100.000], ["M9", 249.160, 150.000], ["M9", 249.160, 200.000], ["M9", 249.160, 250.000], ["M9", 249.160, 300.000], ["M9", 249.160, 50.000], ["M9", 297.160, 100.000], ["M9", 297.160, 150.000], ["M9", 297.160, 200.000], ["M9", 297.160, 250.000], ["M9", 297.160, 300.000], ["M9", 297.160, 50.000], ["M9", 51.160, 100.000], ["M9", 51.160, 150.000], ["M9", 51.160, 200.000], ["M9", 51.160, 250.000], ["M9", 51.160, 300.000], ["M9", 51.160, 50.000], ["M9", 99.160, 100.000], ["M9", 99.160, 150.000], ["M9", 99.160, 200.000], ["M9", 99.160, 250.000], ["M9", 99.160, 300.000], ["M9", 99.160, 50.000]]

@@ -47,9 +47,11 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - No test carries a counter past its low 16 bits, because that takes 65,536 events.
 - The specification defines the backlog as the age of the oldest unsent flit less the delay, and the BACKLOG register as the slots due but not yet sent. They differ when empty slots lie between queued flits, which only the register shows.
 - The message model's liveness with two faults per run did not finish in 25 minutes.
-- The ECO stage repairs hold only; setup and slew misses that appear on the routed wires stay (R18: a clock-gating check at -29.2 ps, slews of port buffers and scan links). It also routes every net again, which moves the TX window by up to 20 ps. A trial on R17's partition that kept the wires of the unchanged TX nets routed clean and left hold at -2.0 ps instead of -22.1 ps, with setup unchanged; it is not in the flow yet.
-- Synthesis leaves one tie cell for each constant of a level: at the top one TIEHIx1 holds 2,055 pins; the flow does not split tie fanout.
-- Shift-mode hold is repaired only where the flow can see it under the func constraints: at the scan inputs and the register port's outputs. The rest depends on the shift-mode clocking of the tree stage (scan_clk branches, cfg root delay), which is balanced at SS against placed estimates only.
+- The ECO stage routes every net again except the TX nets that its repair left alone; the TX window is then trimmed by threshold voltage on the routed layout, which can slow a path cell by cell but can speed up an all-SLVT path only by the trim before routing. A bit can therefore end a few ps short of setup when routing moves it (R21), and the trim after routing may put RVT cells into a TX path, whose wider delay ratio it accepts only where the bit's slack at both corners gains.
+- Shift-mode hold is repaired in the ECO stage in a session with the shift constraints alone, but at the top not at the partitions' inputs, whose delay cells would have to stand in the io strips: the RDI inputs and the register bus into the partitions stay open in shift (see pending). The shift-mode clocking of the tree stage (scan_clk branches, cfg root delay) is balanced at SS against placed estimates only.
+- OpenROAD's multi-mode scenes (define_scene with both modes' constraints) would let every repair see both modes at once; in this OpenROAD build a session with both modes crashed on the shift constraints' reference-pin input delays, so the modes are repaired one session at a time.
+- The flow's stage inputs list the partition's views at the top's floorplan and tree stages only. Global placement reads them too, for its timing weights, but is not run again when only the views change (R26 kept R25's placement, made against R21's views).
+- The partitions' register-bus inputs go through a hold delay cell ahead of the input buffer. Flat timing shows that cell's delay grow to 575 ps under the slow edge of the top's long register-bus wires (R18), which the partition's views, written with ideal inputs, do not show.
 - The core reset synchroniser's second stage is clocked ahead of its balanced leaf on purpose, which the clock report counts as core_clk skew.
 - The top's clock balance puts 1,635 BUFx2 delay cells on core_clk and is set at SS only (run R18).
 - Rerunning the partition's detailed placement stage in another folder gave a database that differs from the one in R17's chain, though two reruns of it there agreed with each other; the cause is not known.
