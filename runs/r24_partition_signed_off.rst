@@ -34,4 +34,6 @@ The row was removed and the run repeated with ``--record``, which wrote the part
     goals, faults, record
  The project's own checks on this partition ran too: the floorplan and utilisation check (58.0% against 58%), the scan shift simulation through all four chains and the four-state simulation all pass (``make check-final-floorplan-jam_port scan-sim-jam_port xsim-jam_port``).
 
+The setup trim stage, added after this run for the top, left the partition's database as it was (no path missed setup, and the final stage wrote the same database), but the GDS was streamed out again, and its bytes differ from the first one's (the cause was not looked into). The recorded run was therefore repeated on that GDS with ``--record``, again SIGNOFF PASS, so that the top's levels check finds the partition passed on the GDS it holds.
+
 Picture: images/jam_port_final_r24.png (cell outlines).

@@ -2,42 +2,42 @@
 
 carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASAP7. It sits in the package between two dies: ports 0-3 face die A and ports 4-7 face die B, each an x16 standard-package link at 16 GT/s, and a flit received on port p leaves on port p xor 4. On the way each flit's CRC is checked, its streaming-protocol messages can be rewritten or dropped by match rules, it can be held for a programmed delay, and it is replayed toward the receiving die when that die sends a Nak that the jammer can serve. Eight recovered 1.0 GHz receive clocks close into one 1.0625 GHz core clock. The partition `jam_port` holds one port and is hardened once and placed eight times under the top `carob_jam`, which holds the 32 two-port SRAMs of the flit buffers.
 
-![carob_jam after routing, run R18](runs/images/carob_jam_final_r18.png)
+![carob_jam after routing, run R26](runs/images/carob_jam_final_r26.png)
 
-The picture is the routed top (run R18, cell outlines): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
+The picture is the routed top (run R26, cell outlines): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
 ## Targets
 
-Figures name the run in runs/ that made them. Nothing is signed off yet. The partition's whole sign-off run on its second full pass (R17) is OPEN on the TX window alone. The top's second full pass (R18) went through the sign-off command whole and ended SIGNOFF OPEN with 25 groups passed: DRC, LVS, routing, equivalence with the synthesised netlist and with the RTL, the bench on both netlists from every start, power, clocks and the constraint checks among them; IR drop, slew and slack are open, and so is levels while the partition's run is OPEN (signoff/pending).
+Figures name the run in runs/ that made them. The partition `jam_port` is signed off: its whole run on R24 ended SIGNOFF PASS and is recorded in runs/signoff.csv. The top's third pass (R26) went through the sign-off command whole and ended SIGNOFF OPEN; its open groups are slack, slew and IR drop, each a row in signoff/pending, and it passed the rest, among them DRC, LVS, routing, equivalence with the synthesised netlist and with the RTL, the bench on both netlists from every start, power, clocks, the constraint checks and levels, which needs the partition's passing run.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk period, setup at SS | 0.941 ns | partition -16.5 ps on 15 TX bits; top -29.2 ps on 2 clock-gating checks | R17, R18 |
-| hold at SS and FF | 0 | partition -22.1 ps at FF on 29 TX bits; top -4.9 ps at FF on 5 RDI outputs; shift mode: partition -7.2 ps on 7 Gray paths, top up to -105 ps on 1,679 endpoints | R17, R18 |
-| throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R17 |
-| RX pin to partner TX pin | at most 33 core cycles | 28.03 cycles | R17 |
-| placed cells | about 201,000 | 266,822 logic cells after routing (partition 27,759, top 44,750) | R18 |
-| partition utilisation | 58% | 58.0% after routing (110.2 x 86.4 um) | R17 |
-| top utilisation | 52% | 58.3% after routing: missed | R18 |
-| plain channels | at most 12 um | met (SRAM channel 2.16 um) | R18 |
-| outline, height over width | about 1.2 | 1.18 (296.8 x 349.9 um) | R18 |
-| core_clk insertion and skew at SS | 600 ps, 100 ps | through the hierarchy after routing 563.7 ps, skew 244.7 ps: missed (see pending) | R18 |
-| rx_clk insertion and skew at SS | 350 ps, 80 ps | 304 ps and 29 ps for every port, capture flops 275 to 291 ps | R18 |
-| Gray-bus delay and skew | 700 ps, 150 ps | every copy in the routed top 145.1 ps, 57.4 ps at SS (68.2 and 26.0 ps at FF) | R18 |
-| static IR drop | 2.0% top, 0.5% partition | partition 0.27%; top 11.4% VDD, 18.2% VSS: missed | R17, R18 |
-| idle power over full load | at most 15% | 11.9% at SS on the final netlists (partitions 10.8%, the top's own cells 17.2%) | R18 |
-| SLVT share | at most 28% of cells | 15.8% through the hierarchy after routing | R18 |
-| DRC, LVS, routing | clean | partition clean; top clean | R17, R18 |
+| core_clk period, setup at SS | 0.941 ns | partition met (+1.7 ps); top -23.3 ps on one endpoint from a partition output | R24, R26 |
+| hold at SS and FF | 0 | partition met in both modes (+1.9 ps); top -3.1 ps at FF on 3 SRAM address pins, and in shift mode -79.4 ps at FF on 1,381 endpoints, worst at the RDI inputs | R24, R26 |
+| throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R24 |
+| RX pin to partner TX pin | at most 33 core cycles | 28.03 cycles | R24 |
+| placed cells | about 201,000 | 265,023 logic cells after routing (partition 27,748, top 43,039) | R24, R26 |
+| partition utilisation | 58% | 58.0% after routing (110.2 x 86.4 um) | R24 |
+| top utilisation | 52% | 48.5% after routing | R26 |
+| plain channels | at most 12 um | met (SRAM channel 2.16 um) | R26 |
+| outline, height over width | about 1.2 | 1.15 (303.3 x 349.9 um) | R26 |
+| core_clk insertion and skew at SS | 600 ps, 100 ps | through the hierarchy after routing 570.4 ps, skew 276.9 ps: missed (see pending) | R26 |
+| rx_clk insertion and skew at SS | 350 ps, 80 ps | 303 ps and 30 ps for every port, capture flops 274 to 288 ps | R26 |
+| Gray-bus delay and skew | 700 ps, 150 ps | every copy 225.1 ps, 103.0 ps at SS (102.0 and 43.6 ps at FF) | R26 |
+| static IR drop | 2.0% top, 0.5% partition | partition 0.27%; top 3.8% VDD, 3.8% VSS with each SRAM at 7.1 mW, where the specification takes 1.2 mW (see pending) | R24, R26 |
+| idle power over full load | at most 15% | 12.0% at SS on the final netlists (partitions 10.8%, the top's own cells 18.4%) | R26 |
+| SLVT share | at most 28% of cells | 15.6% through the hierarchy after routing | R26 |
+| DRC, LVS, routing | clean | partition clean; top clean | R24, R26 |
 
 ## Status
 
-Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels, now frozen; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels; the flow from synthesis through placement, clock trees (with the top's core_clk trunk and its scan_clk branches), routing, an ECO stage on the extracted layout, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the partition's and the top's sign-off runs on the second full pass; the project's own reports (flat timing, clock insertion and skew, Gray-bus skew, idle ratio, SLVT share, scan shift and four-state simulations, floorplan and utilisation check), each with a negative case.
+Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels, now frozen; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels; the flow from synthesis through placement, clock trees (with the top's core_clk trunk and its scan_clk branches), routing, an ECO stage on the extracted layout (shift-mode hold, slew, setup and hold repair, then the TX window trimmed by threshold voltage), a setup trim stage on the routed layout, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the partition signed off (R24); the top's power grid of dense M8 and M9 straps (R20); a tie cell for each load instance at the top; the top's utilisation; the project's own reports (flat timing, clock insertion and skew, Gray-bus skew, idle ratio, SLVT share, scan shift and four-state simulations, floorplan and utilisation check), each with a negative case.
 
-RTL freeze: the RTL is frozen as of commit a6cd6c0, the last commit that changed rtl/, declared at the commit that adds this line. The gate-level failures from random starts that held it back (R15, R16) came from the bench, whose power-up reset marked the first real flit as cut by a core reset whenever the TX valid flop woke up high; the bench was mended (381fb19) and every gate-level run now passes at both levels (R17, R18), so no RTL change followed. From here an RTL change needs a reason from a report, a review or a failing test.
+RTL freeze: the RTL is frozen as of commit a6cd6c0, the last commit that changed rtl/, declared at the commit that adds this line. The gate-level failures from random starts that held it back (R15, R16) came from the bench, whose power-up reset marked the first real flit as cut by a core reset whenever the TX valid flop woke up high; the bench was mended (381fb19) and every gate-level run now passes at both levels, so no RTL change followed. From here an RTL change needs a reason from a report, a review or a failing test.
 
-Die: 296.784 x 349.920 um (103,852 um2), core 2.16 um inside it, from run R18 (the same as R16). The top misses its 52% utilisation in it (58.3%): meeting it takes about 1,600 um2 more core, a central column about 5 um wider, which would change the width; see signoff/pending.
+Die: 303.264 x 349.920 um (106,118 um2), core 2.16 um inside it, from run R26. The outline stated at the freeze (296.784 x 349.920 um, run R18) missed the top's 52% utilisation by 6.3 points, so the top's cells are now sized at the growth measured in R18, which widened the central column by 6.48 um; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending: the partition's TX window, which the ECO stage meets on the extracted layout and then loses by up to 20 ps when it routes every net again; the top's IR drop at the SRAMs; the top's tie-cell and long-wire slews; a clock-gating check fed from a partition's register bus across long wires; shift-mode hold at the top's RDI and scan inputs and on cfg-to-core paths, where the rx and cfg clocks in shift still arrive apart from the core registers' mean; core_clk skew through the hierarchy; the top's utilisation; flat timing through the hierarchy, which finds the register bus into the partitions 98.2 ps late at SS where the partitions' views showed no miss; and the cell count, which ends at 266,822 against about 201,000 at the lowest rule count that the specification accepts, because every partition port has a buffer, the TX window needs about 1,600 SLVT delay cells a partition, and the top now buffers its 4,274 ports.
+Open, each a row in signoff/pending: the top's setup on one path from a partition output across the die (-23.3 ps); hold on three SRAM address pins (-3.1 ps); shift-mode hold at the top's RDI inputs and on reg_ack, where scan_clk reaches the partitions' rx clock pins later than the core registers' mean that the tester works to; slew at the scan_in port buffers; the top's IR drop, which the sign-off run takes with each SRAM at 7.1 mW, the 1.2 mW of the limits added to the 5.9 mW of the SRAM's Liberty, where the specification takes 1.2 mW (with the SRAMs at 1.2 mW a trial on R18's layout read 1.19%, run R20); core_clk skew through the hierarchy; flat timing through the hierarchy; and the cell count, which ends at 265,023 against about 201,000 at the lowest rule count that the specification accepts, because every partition port has a buffer, the TX window needs its SLVT delay cells in every partition, and the top buffers every one of its ports.
 
 Figures come from the runs they name, at the commits in runs/index.rst.
 
@@ -53,7 +53,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The flow's stage inputs list the partition's views at the top's floorplan and tree stages only. Global placement reads them too, for its timing weights, but is not run again when only the views change (R26 kept R25's placement, made against R21's views).
 - The partitions' register-bus inputs go through a hold delay cell ahead of the input buffer. Flat timing shows that cell's delay grow to 575 ps under the slow edge of the top's long register-bus wires (R18), which the partition's views, written with ideal inputs, do not show.
 - The core reset synchroniser's second stage is clocked ahead of its balanced leaf on purpose, which the clock report counts as core_clk skew.
-- The top's clock balance puts 1,635 BUFx2 delay cells on core_clk and is set at SS only (run R18).
+- The top's clock balance puts 1,290 BUFx2 delay cells on core_clk and is set at SS only (run R26).
 - Rerunning the partition's detailed placement stage in another folder gave a database that differs from the one in R17's chain, though two reruns of it there agreed with each other; the cause is not known.
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
 
