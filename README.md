@@ -48,7 +48,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The specification defines the backlog as the age of the oldest unsent flit less the delay, and the BACKLOG register as the slots due but not yet sent. They differ when empty slots lie between queued flits, which only the register shows.
 - The message model's liveness with two faults per run did not finish in 25 minutes.
 - The ECO stage routes every net again except the TX nets that its repair left alone; the TX window is then trimmed by threshold voltage on the routed layout, which can slow a path cell by cell but can speed up an all-SLVT path only by the trim before routing. A bit can therefore end a few ps short of setup when routing moves it (R21), and the trim after routing may put RVT cells into a TX path, whose wider delay ratio it accepts only where the bit's slack at both corners gains.
-- Shift-mode hold is repaired in the ECO stage in a session with the shift constraints alone, but at the top not at the partitions' inputs, whose delay cells would have to stand in the io strips: the RDI inputs and the register bus into the partitions stay open in shift (see pending). The shift-mode clocking of the tree stage (scan_clk branches, cfg root delay) is balanced at SS against placed estimates only.
+- Shift-mode hold is repaired in the ECO stage in a session with the shift constraints alone, but at the top not at the partitions' inputs, whose delay cells would have to stand in the io strips: the RDI inputs stay open in shift (see pending). The shift-mode clocking of the tree stage (scan_clk branches, cfg root delay) is balanced at SS against placed estimates only.
 - OpenROAD's multi-mode scenes (define_scene with both modes' constraints) would let every repair see both modes at once; in this OpenROAD build a session with both modes crashed on the shift constraints' reference-pin input delays, so the modes are repaired one session at a time.
 - The flow's stage inputs list the partition's views at the top's floorplan and tree stages only. Global placement reads them too, for its timing weights, but is not run again when only the views change (R26 kept R25's placement, made against R21's views).
 - The partitions' register-bus inputs go through a hold delay cell ahead of the input buffer. Flat timing shows that cell's delay grow to 575 ps under the slow edge of the top's long register-bus wires (R18), which the partition's views, written with ideal inputs, do not show.
@@ -56,10 +56,11 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The top's clock balance puts 1,290 BUFx2 delay cells on core_clk and is set at SS only (run R26).
 - Rerunning the partition's detailed placement stage in another folder gave a database that differs from the one in R17's chain, though two reruns of it there agreed with each other; the cause is not known.
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
+- The top's scan shift simulation builds its Verilator model hierarchically, and beside other targets under `make -j` the partition's model was compiled twice at once and failed on its precompiled headers (R26); `make signoff` runs the reports one after another.
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels, the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels) under build/views, and `make signoff` rebuilds everything from the committed files, runs the sign-off command on both levels and then the project's own reports (`make flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim check-final-floorplan` and their negative cases). `make model` runs the Murphi models (Debian's `rumur`, outside CI).
+The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels, the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels) under build/views, and `make signoff` rebuilds everything from the committed files, runs the sign-off command on both levels and then the project's own reports (`make flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim check-final-floorplan` and their negative cases). `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.toml holds as its [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI).
 
 The project needs the machine's `signoff` command (its sign-off tool: only SIGNOFF PASS from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
