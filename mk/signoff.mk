@@ -75,7 +75,9 @@ $(BUMP_FILE): $(FLOW_DIR)/carob_jam/6_final.odb scripts/bump_sources.tcl
 bump-sources: $(BUMP_FILE)
 
 .PHONY: signoff signoff-jam_port signoff-carob_jam own-reports
-signoff-jam_port: views
+# The partition is judged from its own layout and views, so under make -j it
+# runs beside the top's flow.
+signoff-jam_port: $(PARTITION_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds
 	signoff run signoff/jam_port.toml --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS)
 
 signoff-carob_jam: views signoff-jam_port

@@ -154,10 +154,23 @@ foreach {iterm net flops} $sram_clocks {
       break
     }
   }
-  lassign [$leaf getLocation] leaf_x leaf_y
+  # The buffer stands beside the pin, on the SRAM's side that faces the
+  # logic. Placed half way to the SRAM's origin at its far corner, it drove
+  # up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps
+  # of slew at FF, which made the SRAM clock pins the latest sinks of
+  # core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF
+  # (run R29).
+  set pin_box [$iterm getBBox]
+  set sram_box [[$iterm getInst] getBBox]
+  set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  if { [$pin_box xMin] - [$sram_box xMin] < [$sram_box xMax] - [$pin_box xMax] } {
+    set x [expr { [$sram_box xMin] - [dbu 1.08] - [$buffer_master getWidth] }]
+  } else {
+    set x [expr { [$sram_box xMax] + [dbu 1.08] }]
+  }
+  set y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
   set name "clock_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]_[[$iterm getMTerm] getName]"
-  $iterm connect [clock_buffer $name BUFx8_ASAP7_75t_L \
-    [expr { ($leaf_x + $sram_x) / 2 }] [expr { ($leaf_y + $sram_y) / 2 }] $target]
+  $iterm connect [clock_buffer $name BUFx8_ASAP7_75t_L $x $y $target]
   utl::info FLW 141 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] clocked beside [$leaf getName]"
 }
 

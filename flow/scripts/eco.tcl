@@ -113,7 +113,10 @@ utl::info FLW 173 "$removed TX delay cells removed"
 
 # slew and capacitance
 # Nets that came out longer after routing than placement estimated them.
-repair_design -slew_margin 10 -cap_margin 10
+# The margin allows for the routing again below, which lengthened nets at
+# the top past the limit (run R29: 111 pins over at SS after the ECO, the
+# worst 0.60 ns against the partition inputs' 250 ps).
+repair_design -slew_margin 20 -cap_margin 10
 
 # hold cells on setup misses
 # At the top, hold repair in the tree stage put chains of HB4xp67 cells on
@@ -180,6 +183,10 @@ unset_path_exceptions -setup -to [get_ports rdi_tx*]
 # The 6 ps of margin cover the 4 to 6 ps by which flat timing reads hold
 # inside the partition worse than the partition alone.
 repair_hold 6 0
+# The hold cells are weak drivers, and some stand far from their loads (run
+# R29: hold cells' outputs at up to 0.45 ns of slew at SS), so their nets
+# are repaired for slew once more.
+repair_design -slew_margin 20 -cap_margin 10
 
 # legalisation and routing
 detailed_placement
@@ -215,12 +222,23 @@ proc unchanged { net } {
   }
   return 1
 }
+#
+# Clock nets whose pins the repair left as they were keep their wires too.
+# Routed again with the rest, the scan branch to port 4's rx multiplexer came
+# out 78 ps later at FF than the first routing had it, which made the RDI
+# inputs miss hold in shift (run R29: -38.6 ps), and the core_clk trunk's
+# rows moved apart.
 set destroyed 0
 set kept 0
+set kept_clocks 0
 foreach net [$block getNets] {
   set name [$net getName]
   if { [dict exists $tx_pins $name] && [dict get $tx_pins $name] == [net_pins $net] && [unchanged $net] } {
     incr kept
+    continue
+  }
+  if { [$net getSigType] == "CLOCK" && [$net getWire] != "NULL" && [unchanged $net] } {
+    incr kept_clocks
     continue
   }
   if { ![$net isSpecial] && [$net getWire] != "NULL" } {
@@ -228,17 +246,38 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-utl::info FLW 161 "$destroyed nets rerouted, $kept TX nets kept"
+utl::info FLW 161 "$destroyed nets rerouted, $kept TX nets and $kept_clocks clock nets kept"
 # The router's incremental mode loses the routed pins of changed nets, so the
 # guides are made again for every net and only the nets without wires are
 # routed afresh.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route \
-  -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-  -droute_end_iter 64 \
-  -verbose 1
+proc route_eco { } {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+# Should the kept clock wires block a pin's access (DRT-1231), the routing
+# is done once more as in run R29, with every wire but the kept TX nets'
+# destroyed.
+if { [catch { route_eco } message] } {
+  utl::warn FLW 186 "ECO routing with the clock wires kept stopped: $message"
+  set destroyed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if { [dict exists $tx_pins $name] && [dict get $tx_pins $name] == [net_pins $net] && [unchanged $net] } {
+      continue
+    }
+    if { ![$net isSpecial] && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 187 "$destroyed nets rerouted with the clock nets"
+  route_eco
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -26,6 +26,79 @@ read_spef -corner fast $::env(EXTRACT_SPEF)
 report_worst_slack -min
 set block [ord::get_db_block]
 
+# scan_clk at the partitions' clock pins
+# In shift, scan_clk reaches each partition's core_clk pin through the core
+# trunk and its rx_clk pin through the scan branch and the port's rx
+# multiplexer. Each partition is closed alone with one scan_clk on both pins,
+# and the top's registers, whose mean arrival the tester's timing refers to,
+# are balanced to the partitions' core side. Routed, the rx_clk pins took
+# scan_clk 116 ps (SS) after the core_clk pins (run R29), which cost hold at
+# the RDI inputs against the tester's timing (-38.6 ps at FF, 267 endpoints)
+# and, in flat timing, inside each partition from its core side to its rx
+# side (-56.7 ps at FF). A chain of delay buffers on scan_clk ahead of the
+# core and cfg multiplexers alone brings the core side to the rx side; cfg
+# keeps its place against core, and func timing does not pass through it.
+set partitions [get_cells -quiet -filter "ref_name == jam_port" *]
+if { [llength $partitions] > 0 } {
+  proc mean_arrival { pins } {
+    set total 0.0
+    foreach pin $pins {
+      set total [expr { $total + [get_property $pin arrival_max_rise] }]
+    }
+    return [expr { $total / [llength $pins] }]
+  }
+  set rx_pins [lmap cell $partitions { get_pins [get_full_name $cell]/rx_clk }]
+  set core_pins [lmap cell $partitions { get_pins [get_full_name $cell]/core_clk }]
+  set block [ord::get_db_block]
+  set scan_net [[$block findBTerm scan_clk] getNet]
+  set ends {}
+  foreach iterm [$scan_net getITerms] {
+    if { [regexp {^u_(core|cfg)_clock_mux\.u_select$} [[$iterm getInst] getName]] } {
+      lappend ends $iterm
+    }
+  }
+  if { [llength $ends] != 2 } {
+    utl::error FLW 184 "scan_clk reaches [llength $ends] of the core and cfg multiplexers, not 2"
+  }
+  set rx_mean [mean_arrival $rx_pins]
+  set core_start [mean_arrival $core_pins]
+  set added 0
+  set heads [lmap iterm $ends { $iterm getNet }]
+  while { $added < 40 } {
+    set core_mean [mean_arrival $core_pins]
+    set gap [expr { $rx_mean - $core_mean }]
+    # a buffer is added while it takes the gap closer to zero
+    if { $added == 0 } {
+      set step 0.0
+    } else {
+      set step [expr { ($core_mean - $core_start) / $added }]
+    }
+    if { $gap <= 0 || ($added > 0 && $gap < $step / 2) } {
+      break
+    }
+    set next {}
+    foreach iterm $ends head $heads {
+      lassign [[$iterm getInst] getLocation] x y
+      regexp {^u_(core|cfg)_} [[$iterm getInst] getName] -> side
+      set name scan_clock_delay_${side}_$added
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $iterm disconnect
+      [$inst findITerm A] connect $head
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$inst findITerm Y] connect $output
+      $iterm connect $output
+      lappend next $output
+    }
+    set heads $next
+    incr added
+  }
+  utl::info FLW 185 [format "scan_clk at the rx_clk pins %.1f ps, at the core_clk pins %.1f ps before and %.1f ps after %d delay buffers ahead of each of the core and cfg multiplexers" \
+    $rx_mean $core_start [mean_arrival $core_pins] $added]
+}
+
 proc net_pins { net } {
   lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 }
