@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D9 were found in the layout, by the sign-off runs and the project's reports of runs R26 to R28.
+The plan was reviewed before design work by working concrete cases through it. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D12 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17 and the others in runs R26 to R29.
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +46,17 @@ The plan was reviewed before design work by working concrete cases through it. E
      - high
      - The receive window fails hold at SS at the 350 ps insertion cap: hold slack is 275 - 1.05 L ps, or -93 ps.
      - rx insertion to the capture flops about 200 ps on the shortest branch, with delay cells in front only where hold needs them.
-     - Sign-off hold at SS and FF on the RDI inputs; the insertion and skew report. In run R15 the partition's RDI input hold is met at SS and FF with the rx registers at 229 ps mean arrival at SS; the report through the hierarchy waits for the routed top.
+     - Sign-off hold at SS and FF on the RDI inputs; the insertion and skew report. In run R15 the partition's RDI input hold is met at SS and FF with the rx registers at 229 ps mean arrival at SS. Through the hierarchy of the routed top (R29) the rx capture flops are clocked 268.8 to 278.3 ps after the rx_clk pins at SS, within the 350 ps cap, and the RDI inputs keep +191.9 ps of hold at SS and +189.0 ps at FF in ``func``.
    * - R8
      - high
      - The TX window with OCV needs an SS to FF delay ratio under 1.9, but RVT cells run at 2.0 to 2.2, so setup at SS or hold at FF fails.
      - TX flops, their clock branch and TX delay cells in LVT or SLVT, hold delay after the TX flop, the path aimed at the middle of the window.
-     - Sign-off setup at SS and hold at FF on ``rdi_tx*``; SLVT share report. Open after run R15: the routed partition misses setup by 3.9 ps on 2 TX bits and hold at FF by 17.1 ps on 58, where the delay cells' ratios at their real loads (about 2.0 for the smallest SLVT buffers) leave a window of a few picoseconds.
+     - Sign-off setup at SS and hold at FF on ``rdi_tx*``; SLVT share report. After run R15 the routed partition missed setup by 3.9 ps on 2 TX bits and hold at FF by 17.1 ps on 58, where the delay cells' ratios at their real loads (about 2.0 for the smallest SLVT buffers) leave a window of a few picoseconds. The trims before and after the ECO's routing met both from run R24 on (R28: setup +1.9 ps and hold +2.7 ps over all endpoints). At the top, R29 left +8.1 ps of setup at SS and +18.3 ps of hold at FF on ``rdi_tx*``, with the TX launch spread through the hierarchy at 75.9 ps against 40 ps.
    * - R9
      - medium
      - The first outline left the top at about 19% utilisation against 52%.
      - Die re-derived from the first synthesis, rows abutting or with channels of a few um.
-     - Floorplan check in CI (utilisation, channels).
+     - Floorplan check (utilisation, channels), on the partition's placement in CI and on both levels' final layouts under ``make signoff`` (``check-final-floorplan``).
    * - R10
      - medium
      - Hold repair at the SRAM inputs and the TX outputs adds 13,000 to 35,000 cells after placement, so a count fixed at synthesis ends 6 to 17% over 201,000 placed cells.
@@ -135,17 +135,17 @@ The plan was reviewed before design work by working concrete cases through it. E
    * - D3
      - medium
      - The partition's timing views counted the clock port's driving cell into every arc, so the top read hold from a partition better than flat timing did (up to 7.1 ps inside the partitions in R26).
-     - The views are written from the constraints without ``set_driving_cell``, and the partition keeps 6 ps of hold margin in its ECO.
+     - The views are written from the constraints without ``set_driving_cell``, and the partition keeps 6 ps of hold margin in its ECO. The sign-off tool's closing notes for the ASAP7 kit find hold inside a block 4 to 6 ps worse in flat timing than in the block alone.
      - Flat timing report.
    * - D4
      - medium
      - The views gave the partition's inputs no slew limit, so the top left up to 553 ps of slew on its register-bus wires at SS (R26), far beyond what the partition was closed with.
-     - The partition is closed with its top-driven inputs at 250 ps, and its views give every data input a ``max_transition`` of 250 ps, which the top's repair and sign-off then hold.
+     - The partition's views give every data input a ``max_transition`` of 250 ps, which the top's repair and sign-off then hold. The partition was closed with its top-driven inputs at 250 ps of input transition in R28, which the sign-off rules do not accept (D12).
      - Sign-off electrical and slack at the top; flat timing report.
    * - D5
      - high
      - The views carry the rx capture flops' hold arcs from ``func`` into the top's ``shift`` analysis, where the RDI inputs missed hold by up to 79.4 ps at FF on 1,381 endpoints (R26), though scan_en deselects those flops' data in shift.
-     - Open. A ``shift`` hold exception from these inputs breaks the sign-off rule that a clocked port keeps its hold check, and the locked tester timing starts them at 0 ns. The fix left is scan_clk at the rx clock entries about 70 ps (FF) ahead of the core registers that the tester's timing refers to.
+     - A ``shift`` hold exception from these inputs breaks the sign-off rule that a clocked port keeps its hold check, and the locked tester timing starts them at 0 ns, so it was withdrawn. The cause of R29's remaining misses was the ECO's rerouting of the scan branch (D11); the ECO keeps routed clock wires, and puts delay on scan_clk ahead of the core side should the partitions' rx_clk pins still take it later than their core_clk pins.
      - Sign-off slack in ``shift`` (open); the scan shift simulation with random data inputs at both levels, and its negative case with one capture flop's scan enable tied low, show that the data does not reach the chains.
    * - D6
      - medium
@@ -167,3 +167,18 @@ The plan was reviewed before design work by working concrete cases through it. E
      - With each bump taken as one point and the VSS bumps 50 um below the die's top edge, the SRAMs of the top row dropped 2.18% on VSS with their Liberty power (R27).
      - Each bump is fed as its 16 um pad, and the bump array is placed 12.5 um lower against the block, so that both rails have a row within 12.5 um of the top edge.
      - Sign-off ir at the top.
+   * - D10
+     - medium
+     - Each SRAM clock buffer stood half way between its flop's leaf and the SRAM's origin, at the far corner from the clock pins, and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, the latest core_clk sink at SS (642.7 ps) and 16.5 ps of hold missed at FF on the write data (R29).
+     - The buffer is placed level with its pin, 1.08 um outside the SRAM's edge nearer the pin. Where that edge faces the channel between the block's two SRAM columns, which has no rows, legalisation moves it to the nearest row (about 12 um away in a trial on R29's placement).
+     - Sign-off slack at the top (func hold at FF); clock report (insertion).
+   * - D11
+     - high
+     - The ECO stage routed every net again, the clock nets too. scan_clk then reached port 4's rx_clk pin 78 ps later at FF than after the first routing, which made the RDI inputs miss hold in ``shift`` by 38.6 ps, and the core_clk rows came out up to 55 ps apart (R29).
+     - The ECO keeps the wires of every clock net whose cells and pins it left as they were; should the routing stop with an error, it routes every net again but the kept TX nets, as before. No run has taken that fallback yet.
+     - Sign-off slack in ``shift`` at the top; clock report.
+   * - D12
+     - medium
+     - The partition's top-driven inputs took input transitions in place of a driving cell, which the sign-off rules do not accept: SIGNOFF FAIL on the partition's constraints alone (R28).
+     - Every input is driven by the specification's port driver; the views keep the 250 ps slew limit, and flat timing shows what the top's wires cost.
+     - Sign-off sdc on the partition.

@@ -3,7 +3,7 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in the interface document (carob-jam interface, sections Top ports and Registers), and the behaviour behind it in the specification.
 
-These notes give what was built and measured. Each measured figure names its run. The partition's figures come from R28 and the top's from R29, the first run with the narrower die, the new core_clk trunk and the core reset stages. Neither level is signed off (see Not signed off). The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
+These notes give what was built and measured. Each measured figure names its run. The partition's figures come from R28 and the top's from R29, the first run with the narrower die, the new core_clk trunk and the core reset stages. R28 and R29 signed off neither level (see Not signed off). The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
 
 ========================  ================================================================  ========
 item                      value                                                             run
@@ -53,7 +53,7 @@ port  edge  rdi_tx{p} (y, um)     rx_clk{p}  rx_rst_n{p}  rdi_rx{p} (y, um)
 
 The other 160 pins are on M5 at the north edge (y = 349.920 um), in one group from x = 145.404 um to 160.668 um at a pitch of 0.096 um. From west to east they are in name order: cfg_clk, cfg_rst_n, core_clk, core_rst_n, reg_ack, reg_addr[0] to [15], reg_rdata[0] to [31], reg_req, reg_wdata[0] to [31], reg_write, scan_clk, scan_en, scan_in[0] to [34], scan_out[0] to [34] and test_mode. All positions are read from R29's routed database.
 
-Every port has a buffer of its own beside its pin, in the io strip for the west and east pins, so the chip sees one cell at each pin. The block is timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). That load allows only a short wire, so the chip should buffer the RDI and register outputs at the block's edge.
+Every port has a buffer of its own beside its pin, in the io strip for the west and east pins, so the chip sees one cell at the pin. The clock ports, test_mode and scan_en are the exceptions. Each clock pin drives its test multiplexer directly (scan_clk its entry buffer and the core and cfg multiplexers), and test_mode and scan_en drive their loads without a port buffer. The block is timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). That load allows only a short wire, so the chip should buffer the RDI and register outputs at the block's edge.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -120,8 +120,11 @@ cfg_clk     north, x = 145.404 um         multiplexer, then 14 BUFx2 delay cells
                                           root of its tree
 scan_clk    north, x = 153.756 um         entry buffer, spine buffer, a branch buffer     10 ns      30 ps setup, 8 ps
                                           for each row and side to the rx multiplexers,
-                                          and the core and cfg multiplexers
+                                          and the core and cfg multiplexers, through
+                                          any BUFx2 delay cells that the ECO adds
 ==========  ============================  ==============================================  =========  ==================
+
+In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). The number of cells is set on the routed layout and is given in the record of the final run.
 
 The chip delivers the clocks as follows.
 
@@ -239,7 +242,7 @@ chains         ports                         functional domain           flops p
 
 The chains hold 75,295 flops in all (R29). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those of the scan stage. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
 
-``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk (486.1 ps at SS in R29). The longest chain (32) takes 5,706 cycles, or 57.1 us, to load. The functional inputs are timed in shift too, against the same budget, and miss hold there (see Port timing), so they should be held steady while the tester shifts.
+``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk (486.1 ps at SS in R29). The longest chain (32) takes 5,706 cycles, or 57.1 us, to load. The functional inputs are timed in shift too, against the same budget, and missed hold there in R29 (see Port timing), so they should be held steady while the tester shifts.
 
 The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R28's and R29's netlists. Capture with ``test_mode`` high and ``scan_en`` low is neither constrained nor simulated.
 
@@ -267,7 +270,7 @@ top's own cells   6.322 mW    33.418 mW   18.9%   R29
 whole design      25.190 mW   208.426 mW  12.1%   R29
 ================  ==========  ==========  ======  ======
 
-The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run reports 240.8 mW at SS, averaged over the whole workload run (R29). Of that, each partition counts with the 5.19 mW of its own sign-off run (R28), the 32 SRAMs with 5.85 mW each and the top's own cells with 12.0 mW. Its standard-cell share is about a quarter of the full load that the idle-ratio report gives (R29), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
+The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run reports 240.8 mW at SS, averaged over the whole workload run (R29). Of that, each partition counts with the 5.19 mW of its own sign-off run (R28), the 32 SRAMs with 5.86 mW each and the top's own cells with 12.0 mW. Its standard-cell share is about a quarter of the full load that the idle-ratio report gives (R29), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
 
 Views
 -----
@@ -288,11 +291,11 @@ idle-ratio report     in the top's report                     written (R29); mak
 file list             written by make views, not run          written by make views, not run for R29
 ====================  ======================================  ==============================================================
 
-``make views`` has not been run on R29, so the top's LEF and Liberty do not exist yet. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``, and ``make views`` does not yet copy them or write a file list. As its session is written now, the top's timing model loads the standard cells of its corner alone, without the SRAM's view or the partition's, which must be checked when the top's Liberty is first written.
+``make views`` has not been run on R29, so the top's LEF and Liberty do not exist yet. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``. ``make views`` copies them to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view. As its session is written now, the top's timing model loads the standard cells of its corner alone, without the SRAM's view or the partition's, which must be checked when the top's Liberty is first written.
 
 The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R28). The top's repair and sign-off check its wires against that limit, which R29 exceeded on 88 partition inputs (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). R29 took about an hour and three quarters on eight threads from the tree stage to GDS, 44 minutes of it in the ECO.
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top took 108 minutes from synthesis to GDS on eight threads in R29.
 
 ==================================  ========================================================================
 command                             result
@@ -314,26 +317,26 @@ These figures rest on the typical-only SRAM view or on other estimates.
 * The kit has no layout for the SRAM, so the merged GDS holds an empty cell at each of the 32 SRAM places, and the top's DRC saw no SRAM geometry.
 * Activity comes from simulation without cell delays, so glitch power is left out.
 * One set of RC rules serves the slow and the fast corner, and one SPEF is handed off for each level.
-* The top's clock balance is set at SS only, and the shift-mode clocking (scan_clk branches, cfg root delay) against placed estimates only.
-* The partition's views are written without driving cells. The partition was closed with its top-driven inputs at 250 ps of slew for setup and 20 ps for hold (R28), and only flat timing shows what the top's actual slews cost.
+* The top's clock balance is set at SS only. The scan_clk branches and the cfg root delay are set on placed estimates, and the ECO's shift session then balances scan_clk at the partitions' pins on the routed layout.
+* The partition's views are written without driving cells. The partition is closed alone with every input driven by ``BUFx4_ASAP7_75t_R``, and its views limit the top's wires to 250 ps of slew at its inputs, so only flat timing shows what the top's actual slews cost.
 * The partition's receive and transmit budgets rest on estimated io strip delays (Timing constraints, section Partition budgets).
 
 Not signed off
 --------------
 
-Neither level is signed off. The partition's R28 ended SIGNOFF FAIL on its constraints alone (group sdc). The inputs that the top drives over long wires were given input transitions of 250 ps and 20 ps in place of a driving cell, which the sign-off rules do not accept (308 inputs in each mode). Its 27 other groups passed, setup at +1.9 ps and hold at +2.7 ps. The top's R29 ended SIGNOFF FAIL. Slack and slew miss and stay open under their pending rows, and the partition's level fails with R28. The static drop passed, so its pending row, still written for R26, fails the ir group until it is removed, and R29's figures are not yet recorded (group record). The project's own clock and flat-timing reports miss, and its cell-class report finds 18 core_clk trunk buffers of no class. The top passed the other groups, among them DRC, LVS, routing, equivalence, the bench on both netlists, power, clocks, crossings and constraints. The open items are listed below.
+The sign-off status of each level is given for the final run in the README and in that run's record. The items that R28 and R29 left open are listed below, with the flow's change where one has been made.
 
 ===================================  ======  ==========================================  ==========================================================================
 item                                 run     measured against limit                      cause
 ===================================  ======  ==========================================  ==========================================================================
-hold at FF, func                     R29     -16.5 ps on 12 endpoints                    SRAM write pins of ``g_direction[4]`` (worst), timed on the SRAM's typical view, and short paths between top registers
-partition constraints                R28     308 inputs without a driving cell           input transitions in place of driving cells on the top-driven inputs (jam_port:sdc)
-hold at FF, shift                    R29     -38.6 ps on 267 endpoints, 252 of them at   the partitions' views carry the rx capture flops' func hold arcs into shift, and the ECO leaves the RDI pins unrepaired because the io strips cannot hold the delay cells; a hold exception from the RDI inputs breaks the sign-off rule that a clocked port keeps its hold check
+hold at FF, func                     R29     -16.5 ps on 12 endpoints                    SRAM clock buffers placed far from their pins (design review D10). Fixed in the flow, result from the final run.
+partition constraints                R28     308 inputs without a driving cell           input transitions in place of driving cells on the top-driven inputs (design review D12). Fixed, every input has the driving cell, result from the final run.
+hold at FF, shift                    R29     -38.6 ps on 267 endpoints, 252 of them at   the ECO's rerouting of the scan branch, which brought scan_clk to port 4's rx_clk pin 78 ps later at FF (design review D11). Fixed in the flow, result from the final run.
                                              the RDI inputs of port 4
 slew at SS                           R29     111 pins, 0.60 ns against the views'        the top's long wires to the partitions' flit buffer and register-bus inputs, and top registers' scan and data pins
                                              250 ps on 88 partition inputs, 0.54 ns
                                              against 0.32 ns on 23 top pins
-core_clk, hierarchy                  R29     insertion 642.7 ps against 600 ps, skew     SRAM read clocks of ``g_direction[5]`` at up to 642.7 ps, and the partitions' core_clk pins about 55 ps apart by row, north row latest
+core_clk, hierarchy                  R29     insertion 642.7 ps against 600 ps, skew     SRAM read clocks of ``g_direction[5]`` at up to 642.7 ps, and the partitions' core_clk pins about 55 ps apart by row, north row latest (design review D10 and D11)
                                              167.3 ps against 100 ps, TX launch spread
                                              75.9 ps against 40 ps
 flat timing                          R29     func setup -7.6 ps at SS, func hold -16.5   partition paths under the top's wires and clock: port 0's TX outputs in func (the views read +8.1 ps there), and in shift the first stages of ``u_port4``'s flush synchronisers
@@ -353,4 +356,4 @@ These changes since R24 and R26 bear on the chip.
 * The core reset is released one core_clk edge later (see Resets).
 * The bump array is assumed 12.5 um lower against the block, and each bump feeds the grid as its 16 um pad (see Power grid and bumps).
 * Every data input of the partition's views carries a 250 ps slew limit (see Views).
-* The top's shift constraints keep the hold check on the RDI receive and register-port inputs, so their shift hold misses are open (see Not signed off).
+* The top's shift constraints keep the hold check on the RDI receive and register-port inputs (see Not signed off).

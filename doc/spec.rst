@@ -212,18 +212,18 @@ scan_clk   tester, north edge       10 ns      30 / 8 ps
 
 All are asynchronous to each other. The modes are ``func`` and ``shift``. Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` of 0.7 ns with ``set_false_path -hold``, and each Gray bus keeps its bits within 150 ps of each other.
 
-RDI receive data changes 0.25 to 0.45 ns after rx_clk at the pin. The PHY takes transmit data on core_clk 450 ps after the PLL with 400 ps of setup and no hold, which is the window -0.45 to -0.05 ns against core_clk at the pin. The register port has 5 ns of input and output delay. With 5% OCV the TX launch path must be at most 915 ps and at least 482 ps nominal, an SS to FF ratio under 1.9, so the TX flops, their clock branch and any TX delay cells are LVT or SLVT, and hold delay goes after the TX flop. The TX launch paths of all ports are held within 40 ps of each other at SS: 25 ps for the top's tree to the partitions' core_clk pins and 15 ps inside the partition, with each port trimmed in its io strip if needed. The receive window is the mirror image: the capture flops sit on the shortest branch of the rx tree with delay cells in front only where hold needs them.
+RDI receive data changes 0.25 to 0.45 ns after rx_clk at the pin. The PHY takes transmit data on core_clk 450 ps after the PLL with 400 ps of setup and no hold, which is the window -0.45 to -0.05 ns against core_clk at the pin. The register port has 5 ns of input and output delay. With 5% OCV the TX launch path must be at most 915 ps and at least 482 ps nominal, an SS to FF ratio under 1.9, so the TX flops, their clock branch and any TX delay cells are LVT or SLVT, and hold delay goes after the TX flop. The TX launch paths of all ports are held within 40 ps of each other at SS, 25 ps for the top's tree to the partitions' core_clk pins and 15 ps inside the partition. The TX window, its hold included, is closed inside the partitions, and the top's io strips hold only the port buffers. The receive window is the mirror image: the capture flops sit on the shortest branch of the rx tree with delay cells in front only where hold needs them.
 
 Clock gating, trees and hold delay
 ----------------------------------
 
 Clock gating is inferred by synthesis: every register enable of eight or more flops becomes an integrated clock gate (ICG) with its test enable on ``scan_en``, and no register passes more than one gate. The RTL therefore has no gate instances of its own. A first layout with one explicit gate per pipeline and unit, and inferred gates under them, put two gates and their trees on the deepest branches: 485 ps of core_clk insertion at SS inside the partition and 865 ps at the top (runs R10 and R13). Every register behind such a gate already had its own enable, so those gates were removed and each unit's enable qualifies its registers instead. In idle, every enable is low except the capture flops', so the same registers stop as before.
 
-Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined to the leaf net of the nearest flop that drives the SRAM: the write data's flop for ``wclk`` and the read address's for ``rclk``. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them.
+Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF.
 
-At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives three more: a tap for the row's clock gates, a tap for its free registers and SRAM clock buffers, and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps.
+At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps.
 
-A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own beside its flop's leaf. The feeds all get the same chain, sized so that the partitions' own insertion (207 to 266 ps at SS from their timing views) is centred on the top's sinks.
+A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (176 to 231 ps at SS in R28's timing views) is centred on the top's sinks.
 
 Two more pieces of the top's tree serve the shift mode, each from a sign-off finding of the first full pass (run R16):
 
@@ -232,7 +232,7 @@ Two more pieces of the top's tree serve the shift mode, each from a sign-off fin
 
 The released core reset is registered once more in each region before it fans out (``jam_reset_stage``): one stage for the central logic (release, register port and register bus) and one for each direction with its partition. Each stage is asynchronously cleared by core_rst_n like the synchroniser, takes the synchroniser's output and releases in the same cycle as every other stage, so the whole design leaves reset one core_clk cycle later than with the synchroniser alone. In test mode each stage passes core_rst_n straight through. Before this change the synchroniser's second stage fanned out over the whole die to the clock gates' enables, which sit near the branch roots where the clock comes early, and it missed the gating checks by 62 ps from a balanced leaf (run R16). It was therefore clocked ahead of its leaf on purpose, which the clock report counted as 276.9 ps of core_clk skew (run R26).
 
-Every top port has a buffer of its own. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin. Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs, so before global placement each load instance of a tie cell gets a tie cell of its own at its first pin (204 at the top).
+Every top port has a buffer of its own except the clock ports and the inputs held by case analysis in ``func`` (test_mode and scan_en), which the detailed placement stage leaves out. scan_clk therefore drives its entry buffer and the core and cfg multiplexers directly. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin. Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs, so before global placement each load instance of a tie cell gets a tie cell of its own at its first pin (204 at the top).
 
 The TX launch path has the tightest ratio. The partition's budget (at least 290 ps at FF, at most 621 ps at SS once the uncertainty is taken, both from its core_clk pin) allows an overall ratio of about 1.88. With the kit's tables the worst ratios (slowest edge at SS over fastest edge at FF, middle slew, 2.9 fF, from scripts/delay_ratio.py) are:
 
@@ -248,13 +248,20 @@ HB4xp67        2.48   2.20   1.99
 
 The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells. After routing, an ECO stage reads the extracted parasitics and works in this order:
 
-#. A session with the shift constraints alone repairs slew and shift-mode hold. Under the func constraints the paths between clock domains have no hold check and scan_in is held at 0, while in shift every domain takes scan_clk through its own tree. OpenSTA passes no clock through a gate whose test enable is held at 1, so this session holds scan_en at the scan flops' SE pins and leaves the gates free. At the top the partitions' RDI inputs are left out of this repair, since their delay cells would have to stand in the io strips.
+#. A session with the shift constraints alone repairs slew and shift-mode hold. Under the func constraints the paths between clock domains have no hold check and scan_in is held at 0, while in shift every domain takes scan_clk through its own tree. OpenSTA passes no clock through a gate whose test enable is held at 1, so this session holds scan_en at the scan flops' SE pins and leaves the gates free. At the top the partitions' RDI inputs are left out of this repair, since their delay cells would have to stand in the io strips. Before the repair, at the top, the session compares scan_clk's mean arrival at the partitions' rx_clk pins with that at their core_clk pins (SS). Each partition is closed alone with one scan_clk on both pins, and the tester's timing refers to the top's registers, which are balanced to the partitions' core side. Where the rx_clk pins come later, BUFx2 delay cells are put on scan_clk ahead of the core and cfg multiplexers alone, one at a time while each takes the gap closer to zero. Func timing does not pass through them.
 #. A TX delay cell is removed wherever a TX output has less than 6 ps of setup at SS and its hold slack at FF can spare the cell's delay with 3 ps left.
+#. Slew and capacitance are repaired with 20% of slew margin and 10% of capacitance margin. The margin allows for the routing again that follows, which left 111 pins over the slew limit at the top in run R29.
 #. At the top, a hold cell on a path that misses setup at SS is removed where the hold slack at its output at FF can spare its delay with 3 ps left.
-#. Slew and capacitance are repaired, then setup on every endpoint but the TX outputs, then hold with 6 ps of margin, which covers the 4 to 6 ps by which flat timing reads hold inside the partition worse than the partition alone.
-#. Every net is routed again, except the TX nets whose cells and pins the repair left as they were. Rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231), and routing again after clearing those nets ended in a segmentation fault (run R28). Rerouting the TX nets moved the TX window by up to 20 ps (run R17).
+#. Setup is repaired on every endpoint but the TX outputs.
+#. Hold is repaired with 6 ps of margin, and with none on the TX outputs, whose small misses are left to the trim after routing and its smaller steps. The sign-off tool's closing notes for the ASAP7 kit find hold inside a block 4 to 6 ps worse in flat timing than in the block alone, and run R26 read up to 7.1 ps inside the partitions (design review D3).
+#. Slew is repaired once more, for the nets of the new hold cells.
+#. The cells are legalised.
+#. The nets are routed again, except the TX nets and the clock nets whose cells and pins the repair left as they were. Rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231), and routing again after clearing those nets ended in a segmentation fault (run R28). Rerouting the TX nets moved the TX window by up to 20 ps (run R17). Rerouting the clock nets brought scan_clk to port 4's rx_clk pin 78 ps later at FF than the first routing (run R29), which made the RDI inputs miss hold in shift, and moved the core_clk rows apart. Should the routing stop with an error, every wire but those of the kept TX nets is destroyed and the nets are routed again. No run has taken this fallback yet.
 #. On the routed layout, extracted again, a TX bit with less than 3 ps of setup at SS or hold at FF gets one cell of its output path swapped to the next faster or slower threshold voltage, at most eight rounds a bit. A swap is kept only where the worse of the two slacks gains. The flavours share footprint and pins, so no wire moves.
-#. A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. Routing every net again moves long paths at the top by up to 100 ps, so the setup that the ECO repaired on the first routing's parasitics does not always hold.
+
+Where setup, hold and slew are already met under the ``func`` constraints after the shift session, the stage makes no further change and writes the shift session's database as it stands. This is a weakness, because any cells that the shift session added would then be neither legalised nor routed. No run has met this case.
+
+A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold.
 
 The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 
@@ -265,7 +272,7 @@ The floorplan, clock tree and power grid follow the plan's floorplan: each row h
 
 The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The block assumes the array placed so that its VDD rows lie 12.5 um and its VSS rows 37.5 um above the die's bottom edge, which puts a row of each rail within 12.5 um of the top edge over the SRAMs of the top row, and each bump feeds the grid as its 16 um pad, on every M9 strap of its rail under it. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells.
 
-Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.6% after routing in run R29 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the column's cells could not be legalised. A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
+Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.6% after routing in run R29 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
 
 The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design has 267,084 logic cells through the hierarchy (run R29, ``make cell-classes``), by class:
 
