@@ -56,6 +56,79 @@ proc port_drivers { pattern } {
   return [lsort -unique $found]
 }
 
+# fill, supplies and the routing check, then the stage's database
+proc write_routed { stage } {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if { ![design_is_routed] } {
+    utl::error FLW 162 "nets are left unrouted in $stage"
+  }
+  write_db $::env(RESULTS_DIR)/$stage.odb
+}
+
+# parasitics of a stage's routed database, read for both corners
+# Extraction runs in a session of its own, since it drops the router's
+# patches from the wires.
+set ::flow_scripts [file dirname [info script]]
+proc read_extracted { stage } {
+  set spef $::env(RESULTS_DIR)/$stage.spef
+  set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/$stage.odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit $::flow_scripts/extract.tcl >@ stdout 2>@ stderr
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# routing of the nets without wires
+# Guides are made again for every net, and the router keeps the wires that
+# are left.
+proc route_unrouted { stem } {
+  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
+  set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
+  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
+  detailed_route \
+    -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+}
+
+# nets from a TX port back through its buffers and delay cells to the flop
+proc tx_nets { bterm } {
+  set nets {}
+  set net [$bterm getNet]
+  while { $net != "NULL" } {
+    lappend nets $net
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $nets
+}
+
+# delay cell that a TX bit can spare
+# The hold cell on the port's fastest path at FF with the largest delay that
+# the hold slack covers with the margin left, as {name delay}, or {"" 0}.
+proc spare_delay_cell { port hold margin } {
+  set points [get_property [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0] points]
+  set arrivals [lmap point $points { get_property $point arrival }]
+  set pins [lmap point $points { get_full_name [get_property $point pin] }]
+  set cell ""
+  set cell_delay 0.0
+  for { set index 1 } { $index < [llength $pins] } { incr index } {
+    set delay [expr { [lindex $arrivals $index] - [lindex $arrivals [expr { $index - 1 }]] }]
+    if { [regexp {^(hold\d+)/Y$} [lindex $pins $index] -> name]
+         && $delay <= $hold - $margin && $delay > $cell_delay } {
+      set cell $name
+      set cell_delay $delay
+    }
+  }
+  return [list $cell $cell_delay]
+}
+
 # clock buffers between a register and the clock port
 proc clock_drivers { inst } {
   set found {}

@@ -49,14 +49,8 @@ foreach bterm [$block getBTerms] {
   if { ![string match rdi_tx* [$bterm getName]] } {
     continue
   }
-  set net [$bterm getNet]
-  while { $net != "NULL" } {
+  foreach net [tx_nets $bterm] {
     dict set tx_pins [$net getName] [net_pins $net]
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
   }
 }
 
@@ -89,19 +83,7 @@ foreach port [get_ports rdi_tx*] {
     if { $setup >= $setup_target } {
       break
     }
-    set points [get_property [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0] points]
-    set arrivals [lmap point $points { get_property $point arrival }]
-    set pins [lmap point $points { get_full_name [get_property $point pin] }]
-    set cell ""
-    set cell_delay 0.0
-    for { set index 1 } { $index < [llength $pins] } { incr index } {
-      set delay [expr { [lindex $arrivals $index] - [lindex $arrivals [expr { $index - 1 }]] }]
-      if { [regexp {^(hold\d+)/Y$} [lindex $pins $index] -> name]
-           && $delay <= $hold - $margin && $delay > $cell_delay } {
-        set cell $name
-        set cell_delay $delay
-      }
-    }
+    lassign [spare_delay_cell $port $hold $margin] cell
     if { $cell == "" } {
       break
     }
@@ -250,19 +232,10 @@ utl::info FLW 161 "$destroyed nets rerouted, $kept TX nets and $kept_clocks cloc
 # The router's incremental mode loses the routed pins of changed nets, so the
 # guides are made again for every net and only the nets without wires are
 # routed afresh.
-set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
-proc route_eco { } {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-  detailed_route \
-    -output_drc $::env(REPORTS_DIR)/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-}
 # Should the kept clock wires block a pin's access (DRT-1231), the routing
 # is done once more as in run R29, with every wire but the kept TX nets'
 # destroyed.
-if { [catch { route_eco } message] } {
+if { [catch { route_unrouted eco } message] } {
   utl::warn FLW 186 "ECO routing with the clock wires kept stopped: $message"
   set destroyed 0
   foreach net [$block getNets] {
@@ -276,16 +249,10 @@ if { [catch { route_eco } message] } {
     }
   }
   utl::info FLW 187 "$destroyed nets rerouted with the clock nets"
-  route_eco
+  route_unrouted eco
 }
 
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-if { ![design_is_routed] } {
-  utl::error FLW 162 "nets are left unrouted after the ECO"
-}
-write_db $::env(RESULTS_DIR)/11_eco.odb
+write_routed 11_eco
 
 # TX window trim by threshold voltage
 # A TX bit with less than 3 ps of setup at SS or hold at FF on the routed
@@ -296,27 +263,11 @@ write_db $::env(RESULTS_DIR)/11_eco.odb
 # (runs R22 and R23), so a bit may take up to eight rounds, and a cell may
 # go down to RVT when the bit has the setup to pay for RVT's wider delay
 # ratio.
-set spef $::env(RESULTS_DIR)/11_eco.spef
-set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/11_eco.odb
-set ::env(EXTRACT_SPEF) $spef
-exec [info nameofexecutable] -no_init -no_splash -exit [file dirname [info script]]/extract.tcl \
-  >@ stdout 2>@ stderr
-read_spef -corner slow $spef
-read_spef -corner fast $spef
+read_extracted 11_eco
 
 # buffers, delay cells and inverters from a port back to its launch
 proc tx_path { bterm } {
-  set found {}
-  set net [$bterm getNet]
-  while { $net != "NULL" } {
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    lappend found [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $found
+  lmap net [lrange [tx_nets $bterm] 0 end-1] { [$net getFirstOutput] getInst }
 }
 
 set faster {R L L SL}

@@ -73,20 +73,6 @@ utl::info FLW 174 "$swapped cells swapped to a faster threshold voltage for setu
 # Such a bit loses the delay cell whose delay at FF its hold slack can spare
 # with 3 ps left, and only the net that the removal joins is routed again.
 # No cell moves, so no pin needs new access.
-proc path_nets { bterm } {
-  set nets {}
-  set net [$bterm getNet]
-  while { $net != "NULL" } {
-    lappend nets $net
-    set driver [$net getFirstOutput]
-    if { $driver == "NULL" || ![regexp {^(BUF|HB|INV)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $nets
-}
-
 set block [ord::get_db_block]
 set margin 3.0
 set removed 0
@@ -96,19 +82,7 @@ foreach port [get_ports -quiet rdi_tx*] {
   if { $setup >= 0 } {
     continue
   }
-  set points [get_property [lindex [find_timing_paths -to $port -path_delay min -corner fast] 0] points]
-  set arrivals [lmap point $points { get_property $point arrival }]
-  set pins [lmap point $points { get_full_name [get_property $point pin] }]
-  set cell ""
-  set cell_delay 0.0
-  for { set index 1 } { $index < [llength $pins] } { incr index } {
-    set delay [expr { [lindex $arrivals $index] - [lindex $arrivals [expr { $index - 1 }]] }]
-    if { [regexp {^(hold\d+)/Y$} [lindex $pins $index] -> name]
-         && $delay <= $hold - $margin && $delay > $cell_delay } {
-      set cell $name
-      set cell_delay $delay
-    }
-  }
+  lassign [spare_delay_cell $port $hold $margin] cell cell_delay
   if { $cell == "" } {
     utl::warn FLW 188 [format "%s misses setup by %.1f ps at SS with %.1f ps of hold at FF, and no delay cell can go" \
       [get_full_name $port] [expr { -$setup }] $hold]
@@ -116,11 +90,11 @@ foreach port [get_ports -quiet rdi_tx*] {
   }
   set bterm [$block findBTerm [get_full_name $port]]
   set before [dict create]
-  foreach net [path_nets $bterm] {
+  foreach net [tx_nets $bterm] {
     dict set before [$net getName] [lsort [lmap iterm [$net getITerms] { $iterm getId }]]
   }
   remove_buffers $cell
-  foreach net [path_nets $bterm] {
+  foreach net [tx_nets $bterm] {
     set name [$net getName]
     if { (![dict exists $before $name]
           || [dict get $before $name] != [lsort [lmap iterm [$net getITerms] { $iterm getId }]])
@@ -134,28 +108,9 @@ foreach port [get_ports -quiet rdi_tx*] {
 }
 
 if { $removed > 0 } {
-  filler_placement $::env(FILL_CELLS)
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-  set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_setup_trim.rpt
-  detailed_route \
-    -output_drc $::env(REPORTS_DIR)/setup_trim_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
-  global_connect
-  check_placement -verbose
-  if { ![design_is_routed] } {
-    utl::error FLW 190 "nets are left unrouted after the TX delay cells were removed"
-  }
-  write_db $::env(RESULTS_DIR)/12_setup_trim.odb
-  set spef $::env(RESULTS_DIR)/12_setup_trim.spef
-  set ::env(EXTRACT_DB) $::env(RESULTS_DIR)/12_setup_trim.odb
-  set ::env(EXTRACT_SPEF) $spef
-  exec [info nameofexecutable] -no_init -no_splash -exit [file dirname [info script]]/extract.tcl \
-    >@ stdout 2>@ stderr
-  read_spef -corner slow $spef
-  read_spef -corner fast $spef
+  route_unrouted setup_trim
+  write_routed 12_setup_trim
+  read_extracted 12_setup_trim
 }
 utl::info FLW 191 "$removed TX delay cells removed after routing"
 
