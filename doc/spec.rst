@@ -261,7 +261,7 @@ The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX fl
 
 Where setup, hold and slew are already met under the ``func`` constraints after the shift session, the stage makes no further change and writes the shift session's database as it stands. This is a weakness, because any cells that the shift session added would then be neither legalised nor routed. No run has met this case.
 
-A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold.
+A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold. A TX bit whose path is all SLVT gains nothing from such swaps, so where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access. In run R30 the partition's ECO left ``rdi_tx_data[164]`` at -7.9 ps at SS with 21.7 ps of hold at FF; on that database the stage removed one BUFx2 (15.5 ps at FF), and setup was met, with the worst hold at FF at +2.8 ps.
 
 The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 
