@@ -76,12 +76,18 @@ bump-sources: $(BUMP_FILE)
 
 .PHONY: signoff signoff-jam_port signoff-carob_jam own-reports
 # The partition is judged from its own layout and views, so under make -j it
-# runs beside the top's flow.
+# runs beside the top's flow. A level that is not signed off leaves a marker
+# rather than stopping the other level's flow, and make signoff fails at the
+# end.
 signoff-jam_port: $(PARTITION_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds
-	signoff run signoff/jam_port.toml --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS)
+	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/jam_port.failed
+	signoff run signoff/jam_port.toml --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS) \
+		|| touch $(SIGNOFF_DIR)/jam_port.failed
 
 signoff-carob_jam: views signoff-jam_port
-	signoff run signoff/carob_jam.toml --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS)
+	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/carob_jam.failed
+	signoff run signoff/carob_jam.toml --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS) \
+		|| touch $(SIGNOFF_DIR)/carob_jam.failed
 
 OWN_REPORTS := flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim \
 	check-final-floorplan cell-classes reports-negative idle-ratio-negative slvt-share-negative views-manifest-negative \
@@ -95,3 +101,5 @@ own-reports: views
 	if [ -n "$$failed" ]; then echo "own reports failed:$$failed"; exit 1; fi
 
 signoff: signoff-carob_jam own-reports
+	@failed=$$(cd $(SIGNOFF_DIR) && ls *.failed 2>/dev/null); \
+		if [ -n "$$failed" ]; then echo "not signed off: $${failed//.failed/}"; exit 1; fi
