@@ -49,7 +49,7 @@ resets                   inputs          1
 
 In ``shift`` the tester holds every reset released, and test_mode makes each reset synchroniser pass its pin straight through. In ``func`` the chain outputs carry the last register of each chain. The top cuts them with a false path, because the specification gives them no mission budget. The partition times them like its other boundary outputs, so its views keep their arcs.
 
-Every cell and net is derated by 5% early and late. The ``fakeregfile_128x64`` SRAMs have a typical view only and are derated by 10% at every corner. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). The partition's timing views give each data input a ``max_transition`` of 250 ps, so the top's repair and sign-off hold the top's wires to it (run R26 measured up to 553 ps at SS on ``csr_wdata``, which the views had not limited). In run R28 the partition's inputs that the top drives over long wires (``buf_rd_*``, ``flit_phase``, ``rx_flit_release``, ``core_rst_n`` and ``csr_*``) took input transitions of 20 ps for hold and 250 ps for setup in place of the driving cell, which the sign-off rules do not accept (every input needs a driving cell), so they were given the driving cell again: the partition's own checks on those inputs rest on the driver's fast slew, and flat timing is the check of what the top's slower wires cost.
+Every cell and net is derated by 5% early and late. The ``fakeregfile_128x64`` SRAMs have a typical view only and are derated by 10% at every corner. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). The partition's timing views give each data input a ``max_transition`` of 250 ps, so the top's repair and sign-off hold the top's wires to it (run R26 measured up to 553 ps at SS on ``csr_wdata``, which the views had not limited). The partition's inputs that the top drives over long wires (``buf_rd_*``, ``flit_phase``, ``rx_flit_release``, ``core_rst_n`` and ``csr_*``) take the same driving cell in both modes, because the sign-off rules require one on every input, and the partition's sign-off passed that check in R32. The partition's own checks on those inputs therefore rest on the driver's fast slew, and flat timing is the check of what the top's slower wires cost.
 
 Top budgets
 -----------

@@ -3,14 +3,14 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in the interface document (carob-jam interface, sections Top ports and Registers), and the behaviour behind it in the specification.
 
-These notes give what was built and measured. Each measured figure names its run. The partition's figures come from R28 and the top's from R29, the first run with the narrower die, the new core_clk trunk and the core reset stages. R28 and R29 signed off neither level (see Not signed off). The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
+These notes give what was built and measured. Each measured figure names its run. The partition's figures come mostly from R32, whose sign-off of ``jam_port`` ended SIGNOFF PASS. The top's come from R29, the first run with the narrower die, the new core_clk trunk and the core reset stages. R29 was built with R28's partition and did not sign off the top (see Not signed off). The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
 
 ========================  ================================================================  ========
 item                      value                                                             run
 ========================  ================================================================  ========
 outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R29
 core                      2.16 um inside the outline on every side                          R29
-partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R28
+partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R32
 logic cells               267,084 (top 44,180, each partition 27,863)                       R29
 macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R29
 signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R29
@@ -162,8 +162,8 @@ mean clock arrival                         SS        FF        run
 core_clk at the top's registers            475.3 ps  303.2 ps  R29
 cfg_clk at the cfg registers               431.2 ps  241.6 ps  R29
 scan_clk at the top's registers, shift     486.1 ps  307.6 ps  R29
-core_clk inside a partition, from its pin  239.5 ps  143.0 ps  R28
-rx_clk inside a partition, from its pin    223.6 ps  130.4 ps  R28
+core_clk inside a partition, from its pin  239.5 ps  142.9 ps  R32
+rx_clk inside a partition, from its pin    227.1 ps  132.0 ps  R32
 =========================================  ========  ========  ======
 
 No run reports the insertion delay of cfg_clk or scan_clk from the pin to every sink.
@@ -210,7 +210,7 @@ rx_rst_n{p}  port p's row  two rx_clk stages,       after two rx_clk edges, and 
                            inside partition p
 ===========  ============  =======================  ============================================================================
 
-Each pin is bounded at 700 ps to its first stage and has no removal check. The core reset's worst recovery slack is +459.4 ps at SS, at a region's reset stage (R29), and the rx reset's +661.4 ps inside the partition (R28).
+Each pin is bounded at 700 ps to its first stage and has no removal check. The core reset's worst recovery slack is +459.4 ps at SS, at a region's reset stage (R29), and the rx reset's +659.2 ps inside the partition (R32).
 
 At power-up core_rst_n must be asserted while core_clk and every rx_clk run. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the sequence that was verified. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10 and 100 cycles, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
 
@@ -234,8 +234,8 @@ The block has 35 scan chains, and no chain crosses a clock domain. Chain c of po
 =============  ============================  ==========================  ================  ======
 chains         ports                         functional domain           flops per chain   run
 =============  ============================  ==========================  ================  ======
-0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,794 and 1,794   R28
-2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R28
+0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,794 and 1,794   R32
+2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R32
 32 and 33      scan_in/out[32], [33]         core_clk, top               5,706 and 5,705   R29
 34             scan_in/out[34]               cfg_clk, top                84                R29
 =============  ============================  ==========================  ================  ======
@@ -255,7 +255,7 @@ The block has one supply, VDD and VSS, at 0.63 V at SS. The specification allows
 level                                    limit   VDD               VSS               run
 =======================================  ======  ================  ================  ======
 top, bumps to partition pins and cells   2.0%    1.54% (9.68 mV)   1.72% (10.8 mV)   R29
-partition, inside                        0.5%    0.21% (1.32 mV)   0.22% (1.36 mV)   R28
+partition, inside                        0.5%    0.28% (1.73 mV)   0.22% (1.41 mV)   R32
 =======================================  ======  ================  ================  ======
 
 The top's worst drop is at SRAMs, on VDD at ``g_direction[1]`` and on VSS at ``g_direction[6]`` (R29). The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
@@ -270,7 +270,7 @@ top's own cells   6.322 mW    33.418 mW   18.9%   R29
 whole design      25.190 mW   208.426 mW  12.1%   R29
 ================  ==========  ==========  ======  ======
 
-The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run reports 240.8 mW at SS, averaged over the whole workload run (R29). Of that, each partition counts with the 5.19 mW of its own sign-off run (R28), the 32 SRAMs with 5.86 mW each and the top's own cells with 12.0 mW. Its standard-cell share is about a quarter of the full load that the idle-ratio report gives (R29), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
+The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run reports 240.8 mW at SS, averaged over the whole workload run (R29). Of that, the 32 SRAMs count with 5.86 mW each, the top's own cells with 12.0 mW and each partition with 5.19 mW, the figure of the R28 partition that R29 was built with. The partition's own sign-off gives 5.21 mW at SS over the workload run in R32. Its standard-cell share is about a quarter of the full load that the idle-ratio report gives (R29), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
 
 Views
 -----
@@ -280,11 +280,11 @@ Views
 ====================  ======================================  ==============================================================
 view                  jam_port                                carob_jam
 ====================  ======================================  ==============================================================
-GDS                   written (R28)                           written (R29), SRAM cells empty (see Estimates)
-LEF abstract          written (R28)                           not yet written
-Liberty SS, TT, FF    written (R28)                           not yet written
-netlist               written (R28)                           written (R29), jam_port left to its own netlist
-SPEF                  one file, extracted (R28)               one file, extracted (R29)
+GDS                   written (R32)                           written (R29), SRAM cells empty (see Estimates)
+LEF abstract          written (R32)                           not yet written
+Liberty SS, TT, FF    written (R32)                           not yet written
+netlist               written (R32)                           written (R29), jam_port left to its own netlist
+SPEF                  one file, extracted (R32)               one file, extracted (R29)
 SDC, func and shift   the committed constraints               the committed constraints
 Gray-bus report       in the top's report                     written (R29); make views collects it, not run for R29
 idle-ratio report     in the top's report                     written (R29); make views collects it, not run for R29
@@ -293,7 +293,7 @@ file list             written by make views, not run          written by make vi
 
 ``make views`` has not been run on R29, so the top's LEF and Liberty do not exist yet. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``. ``make views`` copies them to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view. As its session is written now, the top's timing model loads the standard cells of its corner alone, without the SRAM's view or the partition's, which must be checked when the top's Liberty is first written.
 
-The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R28). The top's repair and sign-off check its wires against that limit, which R29 exceeded on 88 partition inputs (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
+The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R32). The top's repair and sign-off check its wires against that limit, which R29 exceeded on 88 partition inputs (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
 
 The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top took 108 minutes from synthesis to GDS on eight threads in R29.
 
@@ -324,13 +324,12 @@ These figures rest on the typical-only SRAM view or on other estimates.
 Not signed off
 --------------
 
-The sign-off status of each level is given for the final run in the README and in that run's record. The items that R28 and R29 left open are listed below, with the flow's change where one has been made.
+The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. The items that R29 left open at the top are listed below, with the flow's change where one has been made.
 
 ===================================  ======  ==========================================  ==========================================================================
 item                                 run     measured against limit                      cause
 ===================================  ======  ==========================================  ==========================================================================
 hold at FF, func                     R29     -16.5 ps on 12 endpoints                    SRAM clock buffers placed far from their pins (design review D10). Fixed in the flow, result from the final run.
-partition constraints                R28     308 inputs without a driving cell           input transitions in place of driving cells on the top-driven inputs (design review D12). Fixed, every input has the driving cell, result from the final run.
 hold at FF, shift                    R29     -38.6 ps on 267 endpoints, 252 of them at   the ECO's rerouting of the scan branch, which brought scan_clk to port 4's rx_clk pin 78 ps later at FF (design review D11). Fixed in the flow, result from the final run.
                                              the RDI inputs of port 4
 slew at SS                           R29     111 pins, 0.60 ns against the views'        the top's long wires to the partitions' flit buffer and register-bus inputs, and top registers' scan and data pins

@@ -223,7 +223,7 @@ Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx
 
 At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps.
 
-A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (176 to 231 ps at SS in R28's timing views) is centred on the top's sinks.
+A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (179.0 to 231.8 ps at SS in R32's timing views) is centred on the top's sinks.
 
 Two more pieces of the top's tree serve the shift mode, each from a sign-off finding of the first full pass (run R16):
 

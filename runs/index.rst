@@ -35,4 +35,9 @@ R26  carob_jam  a6cd6c0      sign-off OPEN        -23.3   -0.023  -3.1     0    
 R27  carob_jam  a6cd6c0      tree-stage trials    -       -       -        -         -    R26's layout, pins 284-286 ps, drop 1.69%    r27_top_trunk_and_drop_trials
 R28  jam_port   3bdda28      signed off, FAIL     +1.9    0       +2.7     0         0    27,863 cells, 110.2 x 86.4 um, 58.1%         r28_partition_fourth_pass
 R29  carob_jam  3bdda28      sign-off OPEN        +6.8    0       -38.6    0         0    299.8 x 349.9 um, 53.6%                      r29_top_fourth_pass
+R30  jam_port   3bdda28      signed off, FAIL     -7.9    -0.008  met      0         0    R31 before its TX trim, one bit short        r30_release_candidate
+R30  carob_jam  3bdda28      ECO, preview         +3.6    0       -4.0     0         0    against R30 views, trim trial cut off        r30_release_candidate
+R31  jam_port   3bdda28      signed off, PASS     +2.6    0       +2.8     0         0    28,009 cells, 110.2 x 86.4 um, 58.7%         r31_release
+R31  carob_jam  3bdda28      ECO, cut off         -       -       -        -         -    lost with the machine                        r31_release
+R32  jam_port   3bdda28      released, PASS       +2.6    0       +2.8     0         0    28,009 cells, 110.2 x 86.4 um, 58.7%         r32_release
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================
