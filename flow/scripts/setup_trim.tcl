@@ -107,52 +107,12 @@ foreach port [get_ports -quiet rdi_tx*] {
   incr removed
 }
 
-utl::info FLW 191 "$removed TX delay cells removed after routing"
-
-# slew and hold after routing
-# The ECO repairs both on the first routing's parasitics, with margins, and
-# routing again took up to 10 ps of hold from some paths and lengthened some
-# nets past their slew limit (run R30 at the top: -4.0 ps at FF on scan
-# inputs fed straight from the previous flop, and 374 ps on partition inputs
-# that the views limit to 250 ps). Both are repaired once more on the routed
-# layout, and only the nets whose pins the repairs or legalisation changed
-# are routed again.
-set hold_repaired 0
-if { [sta::worst_slack_cmd min] < 0 || [sta::max_slew_violation_count] > 0 } {
-  set placed [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list [$inst getLocation] [$inst getMaster]]
-  }
-  remove_fillers
-  set count_before [llength [$block getInsts]]
-  repair_design -slew_margin 10 -cap_margin 10
-  repair_hold 3 0
-  detailed_placement
-  set rerouted 0
-  foreach net [$block getNets] {
-    if { [$net isSpecial] || [$net getWire] == "NULL" } {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if { ![dict exists $placed $name] || [dict get $placed $name] != [list [$inst getLocation] [$inst getMaster]] } {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-        break
-      }
-    }
-  }
-  set hold_cells [expr { [llength [$block getInsts]] - $count_before }]
-  utl::info FLW 192 "slew and hold repaired after routing: $hold_cells cells more, $rerouted nets to route again"
-  set hold_repaired 1
-}
-
-if { $removed > 0 || $hold_repaired } {
+if { $removed > 0 } {
   route_unrouted setup_trim
   write_routed 12_setup_trim
   read_extracted 12_setup_trim
 }
+utl::info FLW 191 "$removed TX delay cells removed after routing"
 
 report_tns
 report_wns
