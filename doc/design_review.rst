@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D12 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17 and the others in runs R26 to R29.
+The plan was reviewed before design work by working concrete cases through it. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D15 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32 and the others in runs R26 to R29.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +182,18 @@ The plan was reviewed before design work by working concrete cases through it. E
      - The partition's top-driven inputs took input transitions in place of a driving cell, which the sign-off rules do not accept: SIGNOFF FAIL on the partition's constraints alone (R28).
      - Every input is driven by the specification's port driver; the views keep the 250 ps slew limit, and flat timing shows what the top's wires cost.
      - Sign-off sdc on the partition.
+   * - D13
+     - high
+     - The ECO's routing again after its repairs took back hold and slew: hold -4.0 ps at FF on scan inputs fed straight from the previous flop, and 31 partition inputs over the views' 250 ps slew limit at SS, worst 374 ps (R32). A repair after routing that let legalisation move neighbouring cells routed 898 nets again and stopped on a pin without an access point (DRT-1231, R32).
+     - The setup trim repairs slew and hold on the routed top: slew first by the driver's threshold voltage, then by buffers, and hold in ``func`` and, one corner a session, in ``shift``. Only the new and resized cells are legalised, every other cell locked, and only the nets with a pin on them lose their wires. Routing runs in sessions of its own; a stop on DRT-1231 clears that net as well and routes again, up to four attempts.
+     - Sign-off slack and electrical at the top.
+   * - D14
+     - medium
+     - With both corners loaded in one session, the shift constraints' tester timing is referred to a register that is the mean of neither corner, so a two-corner session read scan_in[34] to ``u_reg_port.held_address[9]`` at -1.3 ps at SS where sign-off, one corner at a time, read -17.4 ps (R32).
+     - Shift-mode hold after routing is repaired in one session for each corner, with the parasitics read before the constraints.
+     - Sign-off slack in ``shift`` at the top.
+   * - D15
+     - medium
+     - scan_clk reached the rx_clk pins of the top row's partitions (ports 0 and 4) 30 to 35 ps after the other rows, over slower wires from the spine and across the partition to the rx multiplexer, so 198 RDI inputs missed hold in ``shift`` at FF, worst -19.8 ps (R32).
+     - After routing, a partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan row buffer and rx multiplexer in SLVT (12 ps earlier at FF), and the RDI inputs still short get hold cells in the io strips. The scan branch wires themselves are not balanced before routing.
+     - Sign-off slack in ``shift`` at the top; clock report (rx_clk insertion).

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/post_route.tcl
 open_corners 11_eco
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
@@ -107,14 +108,114 @@ foreach port [get_ports -quiet rdi_tx*] {
   incr removed
 }
 
+set spef $::env(RESULTS_DIR)/11_eco.spef
 if { $removed > 0 } {
   route_unrouted setup_trim
   write_routed 12_setup_trim
   read_extracted 12_setup_trim
+  set spef $::env(RESULTS_DIR)/12_setup_trim.spef
 }
 utl::info FLW 191 "$removed TX delay cells removed after routing"
 
 report_tns
 report_wns
 report_worst_slack -min
-write_db $::env(RESULTS_DIR)/12_setup_trim.odb
+
+# slew and hold after routing, at the top
+# The ECO repairs both on the first routing's parasitics, with margins, and
+# its routing again took hold from some paths and lengthened some nets past
+# their slew limit (run R32: hold -4.0 ps at FF on five scan inputs fed
+# straight from the previous flop, shift hold -19.8 ps at FF on the RDI
+# inputs of the top row's partitions and -17.4 ps at SS on scan_in[34],
+# and 31 partition inputs at up to 374 ps of slew against the 250 ps of the
+# views). The partition is closed by its ECO and is left as it is. At the
+# top the repair always runs, since only the shift sessions below see the
+# shift misses.
+set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
+if { !$top } {
+  write_db $::env(RESULTS_DIR)/12_setup_trim.odb
+  exit
+}
+
+# Slew first by threshold voltage: the driver of each pin over its limit
+# at SS is swapped to the next faster flavour that shares its footprint and
+# pins, so no wire moves, as long as the pin's slew falls and the hold TNS
+# loses nothing. In R32 this alone brought 27 of the 31 pins under the
+# limit, the buf_rd_data pins driven straight from the top's SDFHx1 read
+# flops among them.
+proc slew_violations { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin limit slew] } {
+      # the limit in the units of the pin's slew property
+      set measured [get_property [get_pins $pin] slew_max]
+      dict set pins $pin [expr { $limit * $measured / $slew }]
+    }
+  }
+  return $pins
+}
+set block [ord::get_db_block]
+set faster {R L L SL}
+set swapped 0
+set hold_tns [sta::total_negative_slack_cmd min]
+dict for {pin limit} [slew_violations] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver_pin] != 1 } {
+    continue
+  }
+  set driver [$block findInst [get_full_name [get_cells -of_objects $driver_pin]]]
+  if { $driver == "NULL" || [[$driver getMaster] isBlock] } {
+    continue
+  }
+  set master [$driver getMaster]
+  set slew [get_property [get_pins $pin] slew_max]
+  set best ""
+  while { [regexp {_ASAP7_75t_(R|L)$} [[$driver getMaster] getName] -> flavour] } {
+    set twin [vt_twin $driver [dict get $faster $flavour]]
+    if { $twin == "NULL" } {
+      break
+    }
+    $driver swapMaster $twin
+    set trial [get_property [get_pins $pin] slew_max]
+    if { $trial >= $slew || [sta::total_negative_slack_cmd min] < $hold_tns } {
+      break
+    }
+    set best $twin
+    set slew $trial
+    if { $trial <= $limit } {
+      break
+    }
+  }
+  if { $best == "" } {
+    $driver swapMaster $master
+  } else {
+    $driver swapMaster $best
+    incr swapped
+  }
+}
+utl::info FLW 205 "$swapped drivers swapped to a faster threshold voltage for slew, [sta::max_slew_violation_count] pins left over their limit"
+
+# Then the rest by buffers and hold cells, placed with every other cell
+# locked, in the func constraints here and in shift one corner a session.
+remove_fillers
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+repair_design -slew_margin 5 -cap_margin 5
+repair_hold 3 0
+place_changed $placed
+set repair_db $::env(RESULTS_DIR)/12_setup_trim_repair.odb
+write_db $repair_db
+foreach corner {fast slow} {
+  set ::env(SHIFT_CORNER) $corner
+  set ::env(SHIFT_DB) $repair_db
+  set ::env(SHIFT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    $::flow_scripts/shift_hold.tcl >@ stdout 2>@ stderr
+}
+route_in_sessions $repair_db 12_setup_trim
