@@ -184,7 +184,7 @@ The plan was reviewed before design work by working concrete cases through it. E
      - Sign-off sdc on the partition.
    * - D13
      - high
-     - The ECO's routing again after its repairs took back hold and slew: hold -4.0 ps at FF on scan inputs fed straight from the previous flop, and 31 partition inputs over the views' 250 ps slew limit at SS, worst 374 ps (R32). A repair after routing that let legalisation move neighbouring cells routed 898 nets again and stopped on a pin without an access point (DRT-1231, R32).
+     - The ECO's routing again after its repairs took back hold and slew: hold -4.0 ps at FF on scan inputs fed straight from the previous flop, and 30 partition inputs over the views' 250 ps slew limit at SS, worst 374 ps (R32). A repair after routing that let legalisation move neighbouring cells routed 898 nets again and stopped on a pin without an access point (DRT-1231, R32).
      - The setup trim repairs slew and hold on the routed top: slew first by the driver's threshold voltage, then by buffers, and hold in ``func`` and, one corner a session, in ``shift``. Only the new and resized cells are legalised, every other cell locked, and only the nets with a pin on them lose their wires. Routing runs in sessions of its own; a stop on DRT-1231 clears that net as well and routes again, up to four attempts.
      - Sign-off slack and electrical at the top.
    * - D14
@@ -195,5 +195,5 @@ The plan was reviewed before design work by working concrete cases through it. E
    * - D15
      - medium
      - scan_clk reached the rx_clk pins of the top row's partitions (ports 0 and 4) 30 to 35 ps after the other rows, over slower wires from the spine and across the partition to the rx multiplexer, so 198 RDI inputs missed hold in ``shift`` at FF, worst -19.8 ps (R32).
-     - After routing, a partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan row buffer and rx multiplexer in SLVT (12 ps earlier at FF), and the RDI inputs still short get hold cells in the io strips. The scan branch wires themselves are not balanced before routing.
+     - After routing, a partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan row buffer and rx multiplexer in SLVT (12 ps earlier at FF), and delay buffers ahead of the core and cfg multiplexers' scan inputs move the top's registers, to which the tester's timing is referred, later than the rx side. Hold cells at the RDI inputs were tried first: 201 of them in the full io strips of the top row routed with detours and moved the scan branch, which left 110 inputs short by up to 21.9 ps. The scan branch wires themselves are not balanced before routing.
      - Sign-off slack in ``shift`` at the top; clock report (rx_clk insertion).

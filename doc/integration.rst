@@ -3,26 +3,26 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in the interface document (carob-jam interface, sections Top ports and Registers), and the behaviour behind it in the specification.
 
-These notes give what was built and measured. Each measured figure names its run. The partition's figures come mostly from R32, whose sign-off of ``jam_port`` ended SIGNOFF PASS. The top's come from R29, the first run with the narrower die, the new core_clk trunk and the core reset stages. R29 was built with R28's partition and did not sign off the top (see Not signed off). The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
+These notes give what was built and measured. Each measured figure names its run. R32 rebuilt both levels from a clean checkout. Its sign-off of ``jam_port`` ended SIGNOFF PASS, and the top was not signed off (see Not signed off). The outline, pins, power grid, bumps, clock tree, Gray bus, cell counts, power and views of the top come from R32 as well. The top's port timing, its mean clock arrivals, its reset recovery and the setup and hold figures under Not signed off are still those of R29, the first run with the narrower die, the new core_clk trunk and the core reset stages, which was built with R28's partition. The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
 
 ========================  ================================================================  ========
 item                      value                                                             run
 ========================  ================================================================  ========
-outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R29
-core                      2.16 um inside the outline on every side                          R29
+outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R32
+core                      2.16 um inside the outline on every side                          R32
 partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R32
-logic cells               267,084 (top 44,180, each partition 27,863)                       R29
-macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R29
-signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R29
-``MATCH_RULES``           4                                                                 R28
-RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33)    R29
-throughput                2,045.5 Gb/s over eight ports, workload run (limit 2,000)         R29
+logic cells               268,214 (top 44,142, each partition 28,009)                       R32
+macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R32
+signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R32
+``MATCH_RULES``           4                                                                 R32
+RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33)    R32
+throughput                2,045.5 Gb/s over eight ports, workload run (limit 2,000)         R32
 ========================  ================================================================  ========
 
 Outline and pins
 ----------------
 
-The origin is the outline's lower left corner, with the block in orientation R0. Each of the four rows holds one partner pair: partition p at the west edge, its 2 x 2 SRAM block, the central column, the partner's SRAM block and the mirrored partition p+4 at the east edge. Ports 0 and 4 are in the north row, ports 3 and 7 in the south row. The central column is 27.90 um wide between the SRAM halos, and an io strip of 2.592 um along the west and east edges holds the top's port buffers and the rx clock entries (R29).
+The origin is the outline's lower left corner, with the block in orientation R0. Each of the four rows holds one partner pair: partition p at the west edge, its 2 x 2 SRAM block, the central column, the partner's SRAM block and the mirrored partition p+4 at the east edge. Ports 0 and 4 are in the north row, ports 3 and 7 in the south row. The central column is 27.90 um wide between the SRAM halos, and an io strip of 2.592 um along the west and east edges holds the top's port buffers and the rx clock entries (R32).
 
 ==========  =====================  ==========================================
 ports       row (y, um)            partitions (x, um)
@@ -51,7 +51,7 @@ port  edge  rdi_tx{p} (y, um)     rx_clk{p}  rx_rst_n{p}  rdi_rx{p} (y, um)
 7     east  10.812 to 35.388      46.428     46.524       55.260 to 79.836
 ====  ====  ====================  =========  ===========  ====================
 
-The other 160 pins are on M5 at the north edge (y = 349.920 um), in one group from x = 145.404 um to 160.668 um at a pitch of 0.096 um. From west to east they are in name order: cfg_clk, cfg_rst_n, core_clk, core_rst_n, reg_ack, reg_addr[0] to [15], reg_rdata[0] to [31], reg_req, reg_wdata[0] to [31], reg_write, scan_clk, scan_en, scan_in[0] to [34], scan_out[0] to [34] and test_mode. All positions are read from R29's routed database.
+The other 160 pins are on M5 at the north edge (y = 349.920 um), in one group from x = 145.404 um to 160.668 um at a pitch of 0.096 um. From west to east they are in name order: cfg_clk, cfg_rst_n, core_clk, core_rst_n, reg_ack, reg_addr[0] to [15], reg_rdata[0] to [31], reg_req, reg_wdata[0] to [31], reg_write, scan_clk, scan_en, scan_in[0] to [34], scan_out[0] to [34] and test_mode. All positions are read from R32's routed database.
 
 Every port has a buffer of its own beside its pin, in the io strip for the west and east pins, so the chip sees one cell at the pin. The clock ports, test_mode and scan_en are the exceptions. Each clock pin drives its test multiplexer directly (scan_clk its entry buffer and the core and cfg multiplexers), and test_mode and scan_en drive their loads without a port buffer. The block is timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). That load allows only a short wire, so the chip should buffer the RDI and register outputs at the block's edge.
 
@@ -61,15 +61,15 @@ Routing layers
 The block uses every layer from M1 to M9 over its whole area and leaves none free for chip routing. Chip signals reach it only at its edge pins, and power only on its M9 straps.
 
 =====  ====================================================  =============================  ==============
-layer  top                                                   partition                      R29 top wiring
+layer  top                                                   partition                      R32 top wiring
 =====  ====================================================  =============================  ==============
 M1     cell pins and rails                                   cell pins and rails            0 um
-M2     signals and rails                                     signals and rails              69,289 um
-M3     signals                                               signals                        176,231 um
-M4     signals, west and east pins                           signals, pins                  124,582 um
-M5     signals, north pins, straps every 5.4 um              signals, straps every 5.4 um   129,435 um
-M6     signals, straps every 5.4 um                          signals, straps as its pins    101,215 um
-M7     signals, straps every 10.8 um                         not used                       67,434 um
+M2     signals and rails                                     signals and rails              66,661 um
+M3     signals                                               signals                        168,646 um
+M4     signals, west and east pins                           signals, pins                  120,468 um
+M5     signals, north pins, straps every 5.4 um              signals, straps every 5.4 um   126,431 um
+M6     signals, straps every 5.4 um                          signals, straps as its pins    104,055 um
+M7     signals, straps every 10.8 um                         not used                       69,219 um
 M8     power mesh only                                       not used                       0 um
 M9     power mesh only, the block's supply pins              not used                       0 um
 =====  ====================================================  =============================  ==============
@@ -84,18 +84,18 @@ M8 and M9 carry a mesh of 2 um straps at 1 um spacing, one strap of each rail ev
 =====  ==========  ========  ================================  ================================  ======
 layer  direction   width     VDD strap centres                 VSS strap centres                 run
 =====  ==========  ========  ================================  ================================  ======
-M9     vertical    2 um      x = 6.16 + 6k um, 49 straps       x = 3.16 + 6k um, 50 straps       R29
-M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um, 57 straps       R29
-M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R29
+M9     vertical    2 um      x = 6.16 + 6k um, 49 straps       x = 3.16 + 6k um, 50 straps       R32
+M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um, 57 straps       R32
+M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R32
 =====  ==========  ========  ================================  ================================  ======
 
-The static drop was analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout (560 for VDD and 490 for VSS in R29), and the top's sign-off configuration (signoff/carob_jam.toml) holds them as its [power] sources.
+The static drop was analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout (560 for VDD and 490 for VSS in R32), and the top's sign-off configuration (signoff/carob_jam.toml) holds them as its [power] sources.
 
 ====  =====  ================================  ======================================  ======
 rail  bumps  x (um)                            y (um)                                  run
 ====  =====  ================================  ======================================  ======
-VDD   42     25 + 50k, from 25 to 275          12.5 + 50k, from 12.5 to 312.5          R29
-VSS   35     50 + 50k, from 50 to 250          37.5 + 50k, from 37.5 to 337.5          R29
+VDD   42     25 + 50k, from 25 to 275          12.5 + 50k, from 12.5 to 312.5          R32
+VSS   35     50 + 50k, from 50 to 250          37.5 + 50k, from 37.5 to 337.5          R32
 ====  =====  ================================  ======================================  ======
 
 The drop figures under Power hold for this placement of the array only. Both rails need a row of bumps within 12.5 um of the block's top edge, over the SRAMs of the north row. With the rows 25 um higher, VSS read 2.18% there on R26's layout (R27). With bumps placed elsewhere the drop must be run again from the chip's own bump map.
@@ -116,15 +116,16 @@ core_clk    north, x = 145.596 um         multiplexer, entry buffer, spine buffe
                                           partition, level with its core_clk pin
 rx_clk{p}   port p's edge, in its row     multiplexer in the io strip beside partition    0.9997 ns  30 ps setup, 8 ps
                                           p's rx_clk pin
-cfg_clk     north, x = 145.404 um         multiplexer, then 14 BUFx2 delay cells at the   10 ns      300 ps setup, 8 ps
-                                          root of its tree
+cfg_clk     north, x = 145.404 um         multiplexer, then 15 BUFx2 delay cells at the   10 ns      300 ps setup, 8 ps
+                                          root of its tree (R32)
 scan_clk    north, x = 153.756 um         entry buffer, spine buffer, a branch buffer     10 ns      30 ps setup, 8 ps
                                           for each row and side to the rx multiplexers,
                                           and the core and cfg multiplexers, through
-                                          any BUFx2 delay cells that the ECO adds
+                                          any BUFx2 delay cells that the ECO or the
+                                          setup trim adds
 ==========  ============================  ==============================================  =========  ==================
 
-In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). The number of cells is set on the routed layout and is given in the record of the final run.
+In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). R32 has none. After routing, the setup trim may add cells there as well, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side. The number of cells is set on the routed layout and is given in the record of the final run.
 
 The chip delivers the clocks as follows.
 
@@ -143,16 +144,16 @@ The project's clock report measures these on the routed top, through the hierarc
 =======================  ======  ====================  ======  ====================  ======  ===========  ======
 sinks                    count   SS range (ps)         skew    FF range (ps)         skew    limit at SS  run
 =======================  ======  ====================  ======  ====================  ======  ===========  ======
-core_clk, all            40,279  475.4 to 642.7        167.3   301.6 to 424.7        123.0   600, 100 ps  R29
-core_clk, top registers  11,423  475.4 to 554.2        78.8    301.6 to 348.2        46.6    none         R29
-core_clk, SRAM pins      96      482.3 to 642.7        160.4   301.8 to 424.7        122.8   none         R29
-core_clk, partitions     3,595   498.5 to 608.3        54.6    326.7 to 402.9        25.7    none         R29
-core_clk, TX launch      2,056   498.5 to 574.4        75.9    332.1 to 401.3        69.2    40 ps        R29
-rx_clk0 to rx_clk7       4,391   236.7 to 292.0        53.6    139.3 to 170.6        30.3    350, 80 ps   R29
-rx capture flops         257     268.8 to 278.3        7.8     157.5 to 165.6        7.2     none         R29
+core_clk, all            40,279  477.9 to 602.5        124.6   301.2 to 401.3        100.1   600, 100 ps  R32
+core_clk, top registers  11,423  477.9 to 555.2        77.3    305.0 to 349.4        44.4    none         R32
+core_clk, SRAM pins      96      485.4 to 534.0        48.7    301.2 to 330.8        29.6    none         R32
+core_clk, partitions     3,595   506.7 to 602.5        52.3    328.8 to 401.3        33.5    none         R32
+core_clk, TX launch      2,056   506.8 to 574.5        67.7    339.5 to 401.3        61.8    40 ps        R32
+rx_clk0 to rx_clk7       4,391   270.9 to 301.0        28.7    156.5 to 174.1        16.8    350, 80 ps   R32
+rx capture flops         257     272.4 to 287.6        13.9    159.5 to 172.6        12.2    none         R32
 =======================  ======  ====================  ======  ====================  ======  ===========  ======
 
-The partition and rx rows give the range over all copies and the worst skew within one copy. The TX launch row covers the 257 TX flops of every port, and its skew is the spread over all eight ports (20.7 ps within one port at SS). Every partition has the same tree, so the spread of their earliest sinks at SS (498.5 ps in ``u_port3`` to 553.7 ps in ``u_port0``) is the spread of the top's tree at the partitions' core_clk pins, about 55 ps, although the eight feeds are alike. The north row's pins (ports 0 and 4) receive the clock latest and the south row's earliest. The latest sink is an SRAM read clock pin in ``g_direction[5]`` at 642.7 ps, and the earliest a flit buffer register of ``g_direction[7]`` at 475.4 ps. No top register is clocked ahead of its balanced leaf any longer, since the core reset fans out from a stage in each region (see Resets).
+The partition and rx rows give the range over all copies and the worst skew within one copy. The TX launch row covers the 257 TX flops of every port, and its skew is the spread over all eight ports (24.2 ps within one port at SS). Every partition has the same tree, so the spread of their earliest sinks at SS (506.7 ps in ``u_port6`` to 550.3 ps in ``u_port1``) is the spread of the top's tree at the partitions' core_clk pins, 43.6 ps. The eight feeds are alike, and the tree stage put the eight pins within 2 ps of each other on placed estimates, so the spread comes from routing. It follows no row order. The latest sink is a register of ``u_port1`` at 602.5 ps, and the earliest a flit buffer register of ``g_direction[3]`` at 477.9 ps. Each SRAM clock pin, driven by a buffer beside it, takes the clock within the range of the top's registers at SS. No top register is clocked ahead of its balanced leaf any longer, since the core reset fans out from a stage in each region (see Resets).
 
 The port budgets that are written against a mean arrival take these references. They come from the sign-off runs, in which the top sees its partitions through their timing views.
 
@@ -168,7 +169,7 @@ rx_clk inside a partition, from its pin    227.1 ps  132.0 ps  R32
 
 No run reports the insertion delay of cfg_clk or scan_clk from the pin to every sink.
 
-Each partition's Gray write pointer (5 bits, rx_clk to core_clk) was measured on every copy in the routed top. The worst bit takes 226.9 ps and the bits spread by 109.5 ps at SS (102.9 ps and 46.4 ps at FF), against limits of 700 ps and 150 ps (R29).
+Each partition's Gray write pointer (5 bits, rx_clk to core_clk) was measured on every copy in the routed top, and every copy reads the same. The worst bit takes 225.5 ps and the bits spread by 102.3 ps at SS (102.3 ps and 43.5 ps at FF), against limits of 700 ps and 150 ps (R32).
 
 Port timing
 -----------
@@ -236,15 +237,15 @@ chains         ports                         functional domain           flops p
 =============  ============================  ==========================  ================  ======
 0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,794 and 1,794   R32
 2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R32
-32 and 33      scan_in/out[32], [33]         core_clk, top               5,706 and 5,705   R29
-34             scan_in/out[34]               cfg_clk, top                84                R29
+32 and 33      scan_in/out[32], [33]         core_clk, top               5,706 and 5,705   R32
+34             scan_in/out[34]               cfg_clk, top                84                R32
 =============  ============================  ==========================  ================  ======
 
-The chains hold 75,295 flops in all (R29). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those of the scan stage. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
+The chains hold 75,295 flops in all (R32). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those of the scan stage. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
 
 ``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk (486.1 ps at SS in R29). The longest chain (32) takes 5,706 cycles, or 57.1 us, to load. The functional inputs are timed in shift too, against the same budget, and missed hold there in R29 (see Port timing), so they should be held steady while the tester shifts.
 
-The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R28's and R29's netlists. Capture with ``test_mode`` high and ``scan_en`` low is neither constrained nor simulated.
+The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R32's netlists of both levels. Capture with ``test_mode`` high and ``scan_en`` low is neither constrained nor simulated.
 
 Power
 -----
@@ -254,23 +255,23 @@ The block has one supply, VDD and VSS, at 0.63 V at SS. The specification allows
 =======================================  ======  ================  ================  ======
 level                                    limit   VDD               VSS               run
 =======================================  ======  ================  ================  ======
-top, bumps to partition pins and cells   2.0%    1.54% (9.68 mV)   1.72% (10.8 mV)   R29
+top, bumps to partition pins and cells   2.0%    1.73% (10.9 mV)   1.87% (11.8 mV)   R32
 partition, inside                        0.5%    0.28% (1.73 mV)   0.22% (1.41 mV)   R32
 =======================================  ======  ================  ================  ======
 
-The top's worst drop is at SRAMs, on VDD at ``g_direction[1]`` and on VSS at ``g_direction[6]`` (R29). The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
+The top's worst drop on both rails is in the north row at the east edge of the central column, beside the clock buffers of the SRAMs of ``g_direction[4]``. The SRAMs themselves see at most 1.54% on VDD (``g_direction[1]``) and 1.72% on VSS (``g_direction[6]``) (R32). The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
 
 Power at SS was measured from the testbench's runs on the final netlists with extracted parasitics. The project's idle-ratio report gives the standard cells alone, over 1,024 core cycles of sustained traffic in the workload run and 2,048 core cycles of the idle run (all ports enabled, rules loaded, every clock running, no flits).
 
 ================  ==========  ==========  ======  ======
 standard cells    idle        full load   ratio   run
 ================  ==========  ==========  ======  ======
-eight partitions  18.869 mW   175.008 mW  10.8%   R29
-top's own cells   6.322 mW    33.418 mW   18.9%   R29
-whole design      25.190 mW   208.426 mW  12.1%   R29
+eight partitions  18.902 mW   175.132 mW  10.8%   R32
+top's own cells   6.019 mW    32.879 mW   18.3%   R32
+whole design      24.921 mW   208.012 mW  12.0%   R32
 ================  ==========  ==========  ======  ======
 
-The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run reports 240.8 mW at SS, averaged over the whole workload run (R29). Of that, the 32 SRAMs count with 5.86 mW each, the top's own cells with 12.0 mW and each partition with 5.19 mW, the figure of the R28 partition that R29 was built with. The partition's own sign-off gives 5.21 mW at SS over the workload run in R32. Its standard-cell share is about a quarter of the full load that the idle-ratio report gives (R29), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
+The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run's power analysis gives 240.6 mW at SS, averaged over the whole workload run (R32). Of that, the 32 SRAMs count with 187.3 mW, the top's own cells with 11.6 mW and each partition with the 5.21 mW of its own sign-off over the workload run. That partition figure is about a quarter of the full load that the idle-ratio report gives a partition (R32), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
 
 Views
 -----
@@ -280,22 +281,22 @@ Views
 ====================  ======================================  ==============================================================
 view                  jam_port                                carob_jam
 ====================  ======================================  ==============================================================
-GDS                   written (R32)                           written (R29), SRAM cells empty (see Estimates)
-LEF abstract          written (R32)                           not yet written
-Liberty SS, TT, FF    written (R32)                           not yet written
-netlist               written (R32)                           written (R29), jam_port left to its own netlist
-SPEF                  one file, extracted (R32)               one file, extracted (R29)
+GDS                   written (R32)                           written (R32), SRAM cells empty (see Estimates)
+LEF abstract          written (R32)                           written (R32)
+Liberty SS, TT, FF    written (R32)                           written (R32), arcs on the top's own registers only
+netlist               written (R32)                           written (R32), jam_port left to its own netlist
+SPEF                  one file, extracted (R32)               one file, extracted (R32)
 SDC, func and shift   the committed constraints               the committed constraints
-Gray-bus report       in the top's report                     written (R29); make views collects it, not run for R29
-idle-ratio report     in the top's report                     written (R29); make views collects it, not run for R29
-file list             written by make views, not run          written by make views, not run for R29
+Gray-bus report       in the top's report                     written and collected (R32)
+idle-ratio report     in the top's report                     written and collected (R32)
+file list             one list for both levels (R32)          one list for both levels (R32)
 ====================  ======================================  ==============================================================
 
-``make views`` has not been run on R29, so the top's LEF and Liberty do not exist yet. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``. ``make views`` copies them to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view. As its session is written now, the top's timing model loads the standard cells of its corner alone, without the SRAM's view or the partition's, which must be checked when the top's Liberty is first written.
+``make views`` ran in R32, from the routed databases of both levels, before the top's sign-off. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``. ``make views`` copies them to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, 24 files in R32. The top's timing model is written from the standard cells of its corner alone, without the SRAM's view or the partition's. In R32 it therefore has arcs on 94 of its 4,290 pins: the register port, the core and cfg clocks and resets, scan_en and the top's own chains (32 to 34). It has none on the RDI ports, the rx clocks and resets or the partitions' chains, whose paths run through a partition. Until the session loads those views, the chip must time the block from its netlist and SPEF with the partition's views.
 
-The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R32). The top's repair and sign-off check its wires against that limit, which R29 exceeded on 88 partition inputs (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
+The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R32). The top's repair and sign-off check its wires against that limit, which R32 exceeded on 30 partition inputs (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top took 108 minutes from synthesis to GDS on eight threads in R29.
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top's stages took 190 minutes from synthesis to GDS on eight threads in R32, beside the partition's flow and sign-off, not counting the first setup trim, whose repair was withdrawn.
 
 ==================================  ========================================================================
 command                             result
@@ -312,7 +313,7 @@ Estimates
 
 These figures rest on the typical-only SRAM view or on other estimates.
 
-* The ``fakeregfile_128x64`` SRAM has a typical Liberty view only, derated by 10% at every corner. Every top path into or out of an SRAM rests on it, among them the hold misses at the SRAM write pins.
+* The ``fakeregfile_128x64`` SRAM has a typical Liberty view only, derated by 10% at every corner. Every top path into or out of an SRAM rests on it, among them the hold checks at the SRAM write pins.
 * The SRAM's power is what its Liberty gives (5.86 mW from its clock pins' energy). The total power and the top's static drop rest on it.
 * The kit has no layout for the SRAM, so the merged GDS holds an empty cell at each of the 32 SRAM places, and the top's DRC saw no SRAM geometry.
 * Activity comes from simulation without cell delays, so glitch power is left out.
@@ -324,7 +325,7 @@ These figures rest on the typical-only SRAM view or on other estimates.
 Not signed off
 --------------
 
-The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. The items that R29 left open at the top are listed below, with the flow's change where one has been made.
+The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. The top is not. In R32 its sign-off run missed slack and slew, its constraint audit (groups sdc, exceptions, clocks and constrained) gave no result within its hour, and the run was stopped before its DRC group and its verdict. The items open at the top are listed below, each with the run that measured it and the flow's change where one has been made.
 
 ===================================  ======  ==========================================  ==========================================================================
 item                                 run     measured against limit                      cause
@@ -332,17 +333,18 @@ item                                 run     measured against limit             
 hold at FF, func                     R29     -16.5 ps on 12 endpoints                    SRAM clock buffers placed far from their pins (design review D10). Fixed in the flow, result from the final run.
 hold at FF, shift                    R29     -38.6 ps on 267 endpoints, 252 of them at   the ECO's rerouting of the scan branch, which brought scan_clk to port 4's rx_clk pin 78 ps later at FF (design review D11). Fixed in the flow, result from the final run.
                                              the RDI inputs of port 4
-slew at SS                           R29     111 pins, 0.60 ns against the views'        the top's long wires to the partitions' flit buffer and register-bus inputs, and top registers' scan and data pins
-                                             250 ps on 88 partition inputs, 0.54 ns
-                                             against 0.32 ns on 23 top pins
-core_clk, hierarchy                  R29     insertion 642.7 ps against 600 ps, skew     SRAM read clocks of ``g_direction[5]`` at up to 642.7 ps, and the partitions' core_clk pins about 55 ps apart by row, north row latest (design review D10 and D11)
-                                             167.3 ps against 100 ps, TX launch spread
-                                             75.9 ps against 40 ps
+slew at SS                           R32     30 partition inputs, worst 0.374 ns         the top's long wires to the partitions' register-bus and flit buffer inputs, which the ECO's routing again lengthened after its repair (design review D13). The setup trim now repairs slew on the routed top, result from the final run.
+                                             against the views' 250 ps
+core_clk, hierarchy                  R32     insertion 602.5 ps against 600 ps, skew     the partitions' core_clk pins take the clock up to 43.6 ps apart after routing, ``u_port1`` latest, although the eight feeds are alike (see Insertion delay and skew)
+                                             124.6 ps against 100 ps, TX launch spread
+                                             67.7 ps against 40 ps
 flat timing                          R29     func setup -7.6 ps at SS, func hold -16.5   partition paths under the top's wires and clock: port 0's TX outputs in func (the views read +8.1 ps there), and in shift the first stages of ``u_port4``'s flush synchronisers
                                              ps at FF, shift hold -43.7 ps at SS and
                                              -56.7 ps at FF
-logic cells                          R29     267,084 against about 201,000               a buffer at every partition and top port, and SLVT delay cells for the TX window in every partition
-top views                            R29     LEF and Liberty not written                 ``make views`` not yet run on R29
+logic cells                          R32     268,214 against about 201,000               a buffer at every partition and top port, and SLVT delay cells for the TX window in every partition
+top views                            R32     Liberty with arcs on 94 of 4,290 pins       the top's timing model is written from the standard cells alone, without the SRAM's or the partition's views (see Views)
+sign-off checks                      R32     constraint audit without a result after     the audit's session on the ``func`` constraints at SS did not finish, and the run was stopped before its DRC group ended
+                                             60 minutes, DRC not reported
 ===================================  ======  ==========================================  ==========================================================================
 
 Changes at R28 and R29

@@ -219,7 +219,7 @@ Clock gating, trees and hold delay
 
 Clock gating is inferred by synthesis: every register enable of eight or more flops becomes an integrated clock gate (ICG) with its test enable on ``scan_en``, and no register passes more than one gate. The RTL therefore has no gate instances of its own. A first layout with one explicit gate per pipeline and unit, and inferred gates under them, put two gates and their trees on the deepest branches: 485 ps of core_clk insertion at SS inside the partition and 865 ps at the top (runs R10 and R13). Every register behind such a gate already had its own enable, so those gates were removed and each unit's enable qualifies its registers instead. In idle, every enable is low except the capture flops', so the same registers stop as before.
 
-Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF.
+Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 485.4 to 534.0 ps at SS in run R32, within the range of the top's registers.
 
 At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps.
 
@@ -250,7 +250,7 @@ The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX fl
 
 #. A session with the shift constraints alone repairs slew and shift-mode hold. Under the func constraints the paths between clock domains have no hold check and scan_in is held at 0, while in shift every domain takes scan_clk through its own tree. OpenSTA passes no clock through a gate whose test enable is held at 1, so this session holds scan_en at the scan flops' SE pins and leaves the gates free. At the top the partitions' RDI inputs are left out of this repair, since their delay cells would have to stand in the io strips. Before the repair, at the top, the session compares scan_clk's mean arrival at the partitions' rx_clk pins with that at their core_clk pins (SS). Each partition is closed alone with one scan_clk on both pins, and the tester's timing refers to the top's registers, which are balanced to the partitions' core side. Where the rx_clk pins come later, BUFx2 delay cells are put on scan_clk ahead of the core and cfg multiplexers alone, one at a time while each takes the gap closer to zero. Func timing does not pass through them.
 #. A TX delay cell is removed wherever a TX output has less than 6 ps of setup at SS and its hold slack at FF can spare the cell's delay with 3 ps left.
-#. Slew and capacitance are repaired with 20% of slew margin and 10% of capacitance margin. The margin allows for the routing again that follows, which left 111 pins over the slew limit at the top in run R29.
+#. Slew and capacitance are repaired with 20% of slew margin and 10% of capacitance margin. The margin allows for the routing again that follows, which left 111 pins over the slew limit at the top in run R29 and 30 in run R32.
 #. At the top, a hold cell on a path that misses setup at SS is removed where the hold slack at its output at FF can spare its delay with 3 ps left.
 #. Setup is repaired on every endpoint but the TX outputs.
 #. Hold is repaired with 6 ps of margin, and with none on the TX outputs, whose small misses are left to the trim after routing and its smaller steps. The sign-off tool's closing notes for the ASAP7 kit find hold inside a block 4 to 6 ps worse in flat timing than in the block alone, and run R26 read up to 7.1 ps inside the partitions (design review D3).
@@ -263,6 +263,8 @@ Where setup, hold and slew are already met under the ``func`` constraints after 
 
 A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold. A TX bit whose path is all SLVT gains nothing from such swaps, so where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access. In run R30 the partition's ECO left ``rdi_tx_data[164]`` at -7.9 ps at SS with 21.7 ps of hold at FF; on that database the stage removed one BUFx2 (15.5 ps at FF), and setup was met, with the worst hold at FF at +2.8 ps.
 
+At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times.
+
 The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 
 Floorplan, power and sizes
@@ -272,9 +274,9 @@ The floorplan, clock tree and power grid follow the plan's floorplan: each row h
 
 The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The block assumes the array placed so that its VDD rows lie 12.5 um and its VSS rows 37.5 um above the die's bottom edge, which puts a row of each rail within 12.5 um of the top edge over the SRAMs of the top row, and each bump feeds the grid as its 16 um pad, on every M9 strap of its rail under it. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells.
 
-Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.6% after routing in run R29 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
+Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.2% after routing in run R32 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
 
-The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design has 267,084 logic cells through the hierarchy (run R29, ``make cell-classes``), by class:
+The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design has 268,214 logic cells through the hierarchy (run R32, ``make cell-classes``), by class:
 
 =====================================  ========  =========  ===========================
 class                                  jam_port  carob_jam  carob_jam and 8 x jam_port
@@ -282,16 +284,16 @@ class                                  jam_port  carob_jam  carob_jam and 8 x ja
 synthesised logic                        19,985     29,177                      189,057
 tie cells                                     1         45                           53
 port buffers                              1,123      4,275                       13,259
-repeaters                                 1,157      2,929                       12,185
-clock tree cells                          2,454      2,753                       22,385
-clock delay cells                            25      1,407                        1,607
-hold cells                                1,238      2,919                       12,823
-TX delay cells                            1,576          0                       12,608
-ECO cells                                   304        675                        3,107
-logic cells                              27,863     44,180                      267,084
+repeaters                                 1,157      3,040                       12,296
+clock tree cells                          2,492      2,801                       22,737
+clock delay cells                            20      1,310                        1,470
+hold cells                                1,294      2,802                       13,154
+TX delay cells                            1,537          0                       12,296
+ECO cells                                   400        692                        3,892
+logic cells                              28,009     44,142                      268,214
 =====================================  ========  =========  ===========================
 
-The synthesised logic, 189,057 cells, is close to the plan. The rest comes from what the interfaces and the closure need: a buffer at every port of both levels (13,259), the clock trees (22,385), the TX window's SLVT delay cells in every partition (12,608), the hold cells (12,823) and the top's 1,407 clock delay cells. Taps, end caps, fillers and decaps are not counted.
+The synthesised logic, 189,057 cells, is close to the plan. The rest comes from what the interfaces and the closure need: a buffer at every port of both levels (13,259), the clock trees (22,737), the TX window's SLVT delay cells in every partition (12,296), the hold cells (13,154) and the top's 1,310 clock delay cells. Taps, end caps, fillers and decaps are not counted.
 
 Retry models
 ------------

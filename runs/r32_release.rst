@@ -48,7 +48,7 @@ The top's sign-off run inside ``make signoff`` started at 17:48. Its timing repo
     func  FF  hold  -4.0 ps   g_direction[1].u_buffer.input_data[116]/SI and 4 more scan inputs
     shift SS  hold  -17.4 ps  scan_in[34] to u_reg_port.held_address[9]
     shift FF  hold  -19.8 ps  rdi_rx0_data[237] into u_port0
-    max slew at SS  31 pins, worst u_port7/csr_wdata[29] 0.374 ns against 0.250
+    max slew at SS  30 pins, worst u_port7/csr_wdata[29] 0.374 ns against 0.250
 
 The groups that had ended when this record was written passed: lock, placement, size, design, structure, grid, crossings, bench (21 items), equiv, parasitics, corners, coverage, power, lvs, routing, ir (1.73% VDD, 1.87% VSS), rtl, macros and gatesim. The run's verdict line is given in the README once it ends; with the misses above it cannot pass, and its record group compares against R26's figures, since no run with ``--record`` was made. Neither ``--record`` nor ``--release`` was run on the top.
 

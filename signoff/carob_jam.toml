@@ -1,6 +1,11 @@
 include = "signoff/carob_jam.limits.toml"
 design = "design.json"
 
+# The constraint audit (sdc, exceptions, clocks, constrained) had not ended
+# after its 60 minutes at the default patience of 3 in run R32, beside the
+# project's own reports.
+patience = 8
+
 # where the partition's flow leaves its views
 [vars]
 port_views = "build/flow/jam_port"

@@ -7,6 +7,15 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 foreach lib $::env(${prefix}_NLDM_LIB_FILES) {
   read_liberty $lib
 }
+# At the top, the SRAMs' and the partitions' views too: without them the
+# model had arcs on 94 of its 4,290 pins (run R32).
+foreach name {ADDITIONAL_LIBS PARTITION_LIBS} {
+  if { [info exists ::env($name)] } {
+    foreach lib $::env($name) {
+      read_liberty [regsub {_slow\.lib$} $lib "_$corner.lib"]
+    }
+  }
+}
 read_db $::env(RESULTS_DIR)/6_final.odb
 set ::clock_tree_built 1
 

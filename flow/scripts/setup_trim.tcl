@@ -127,7 +127,7 @@ report_worst_slack -min
 # their slew limit (run R32: hold -4.0 ps at FF on five scan inputs fed
 # straight from the previous flop, shift hold -19.8 ps at FF on the RDI
 # inputs of the top row's partitions and -17.4 ps at SS on scan_in[34],
-# and 31 partition inputs at up to 374 ps of slew against the 250 ps of the
+# and 30 partition inputs at up to 374 ps of slew against the 250 ps of the
 # views). The partition is closed by its ECO and is left as it is. At the
 # top the repair always runs, since only the shift sessions below see the
 # shift misses.
@@ -140,9 +140,8 @@ if { !$top } {
 # Slew first by threshold voltage: the driver of each pin over its limit
 # at SS is swapped to the next faster flavour that shares its footprint and
 # pins, so no wire moves, as long as the pin's slew falls and the hold TNS
-# loses nothing. In R32 this alone brought 27 of the 31 pins under the
-# limit, the buf_rd_data pins driven straight from the top's SDFHx1 read
-# flops among them.
+# loses nothing. On R32's top 5 of the 30 drivers were swapped; the others,
+# mostly the top's SDFHx1 read flops, would have cost hold.
 proc slew_violations { } {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
