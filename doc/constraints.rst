@@ -90,7 +90,7 @@ top        rx_rst_n0-7, raw to each partition        other           from the po
 
 The 700 ps bound is the one that the elastic buffer's margins assume. Synthesis merges the top bit of the Gray write pointer with the top bit of the write count, which it equals, so the crossing list names both registers. Each Gray bus must also keep its bits within 150 ps of each other. That skew is measured by the project's own report, not by these constraints.
 
-In ``shift`` every input keeps its hold check, the RDI receive and register-port inputs too, although scan_en deselects the data pins that they reach while the tester shifts. The partition's timing views are written from its ``func`` constraints and carry the rx capture flops' hold arcs into the top's shift analysis, where the RDI inputs read up to 79.4 ps short at FF (run R26). A hold exception from these inputs was tried (run R29's ECO), but the sign-off rules keep a clocked port's hold check (constrained, port_hold), and the locked tester timing starts the inputs at 0 ns, so the exception was withdrawn. R29's remaining misses (38.6 ps at FF) came from the ECO's rerouting of the scan branch (design review D11). The ECO now keeps the routed clock wires, and its shift session delays scan_clk ahead of the core and cfg multiplexers where the partitions' rx_clk pins take scan_clk later than their core_clk pins. The scan shift simulation, which drives every data input with new random values around each scan_clk edge and still checks every chain bit, shows that the data does not reach the chains in shift, but it is no timing check.
+In ``shift`` every input keeps its hold check, the RDI receive and register-port inputs too, although scan_en deselects the data pins that they reach while the tester shifts. The partition's timing views are written from its ``func`` constraints and carry the rx capture flops' hold arcs into the top's shift analysis, where the RDI inputs read up to 79.4 ps short at FF (run R26). A hold exception from these inputs was tried (run R29's ECO), but the sign-off rules keep a clocked port's hold check (constrained, port_hold), and the locked tester timing starts the inputs at 0 ns, so the exception was withdrawn. R29's remaining misses (38.6 ps at FF) came from the ECO's rerouting of the scan branch (design review D11). The ECO now keeps the routed clock wires, and its shift session delays scan_clk ahead of the core and cfg multiplexers where the partitions' rx_clk pins take scan_clk later than their core_clk pins. After routing, R32's top still missed by 19.8 ps at FF on the inputs of ports 0 and 4, whose scan branch is the slowest (design review D15). The setup trim then swaps that branch's row buffer and rx multiplexer to SLVT and adds delay buffers ahead of the core and cfg multiplexers until the RDI inputs have 5 ps of hold at FF, one corner a session (two buffers each in run R33). This moves the top's registers, and with them the tester's reference, later than the rx side, while every other port is timed between registers that move together. The scan shift simulation, which drives every data input with new random values around each scan_clk edge and still checks every chain bit, shows that the data does not reach the chains in shift, but it is no timing check.
 
 Partition budgets
 -----------------

@@ -3,7 +3,7 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in the interface document (carob-jam interface, sections Top ports and Registers), and the behaviour behind it in the specification.
 
-These notes give what was built and measured. Each measured figure names its run. R32 rebuilt both levels from a clean checkout. Its sign-off of ``jam_port`` ended SIGNOFF PASS, and the top was not signed off (see Not signed off). The outline, pins, power grid, bumps, clock tree, Gray bus, cell counts, power and views of the top come from R32 as well. The top's port timing, its mean clock arrivals, its reset recovery and the setup and hold figures under Not signed off are still those of R29, the first run with the narrower die, the new core_clk trunk and the core reset stages, which was built with R28's partition. The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
+These notes give what was built and measured. Each measured figure names its run. R32 rebuilt both levels from a clean checkout. Its sign-off of ``jam_port`` ended SIGNOFF PASS, and the top was not signed off (see Not signed off). The outline, pins, power grid, bumps, clock tree, Gray bus, cell counts, power and views of the top come from R32 as well. R33 continued R32's build with the same partition and kept every stage of the top before the setup trim, which now repairs slew and hold on the routed top. The top's port timing, its mean clock arrivals, its reset recovery, its insertion delay and skew, its flat timing and the sign-off figures under Not signed off come from R33. The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
 
 ========================  ================================================================  ========
 item                      value                                                             run
@@ -125,7 +125,7 @@ scan_clk    north, x = 153.756 um         entry buffer, spine buffer, a branch b
                                           setup trim adds
 ==========  ============================  ==============================================  =========  ==================
 
-In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). R32 has none. After routing, the setup trim may add cells there as well, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side. The number of cells is set on the routed layout and is given in the record of the final run.
+In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). The ECO added none in R32 or R33. After routing, the setup trim may add cells there as well, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side. The number of cells is set on the routed layout. In R33 the setup trim put two BUFx2 ahead of each of the two multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), which take the top's registers 18.6 ps later in shift against the partitions' rx side.
 
 The chip delivers the clocks as follows.
 
@@ -144,25 +144,25 @@ The project's clock report measures these on the routed top, through the hierarc
 =======================  ======  ====================  ======  ====================  ======  ===========  ======
 sinks                    count   SS range (ps)         skew    FF range (ps)         skew    limit at SS  run
 =======================  ======  ====================  ======  ====================  ======  ===========  ======
-core_clk, all            40,279  477.9 to 602.5        124.6   301.2 to 401.3        100.1   600, 100 ps  R32
-core_clk, top registers  11,423  477.9 to 555.2        77.3    305.0 to 349.4        44.4    none         R32
-core_clk, SRAM pins      96      485.4 to 534.0        48.7    301.2 to 330.8        29.6    none         R32
-core_clk, partitions     3,595   506.7 to 602.5        52.3    328.8 to 401.3        33.5    none         R32
-core_clk, TX launch      2,056   506.8 to 574.5        67.7    339.5 to 401.3        61.8    40 ps        R32
-rx_clk0 to rx_clk7       4,391   270.9 to 301.0        28.7    156.5 to 174.1        16.8    350, 80 ps   R32
-rx capture flops         257     272.4 to 287.6        13.9    159.5 to 172.6        12.2    none         R32
+core_clk, all            40,279  478.9 to 603.5        124.6   302.0 to 402.1        100.1   600, 100 ps  R33
+core_clk, top registers  11,423  478.9 to 556.3        77.4    305.8 to 350.3        44.5    none         R33
+core_clk, SRAM pins      96      486.3 to 535.1        48.7    302.0 to 331.6        29.6    none         R33
+core_clk, partitions     3,595   507.7 to 603.5        52.3    329.6 to 402.1        33.5    none         R33
+core_clk, TX launch      2,056   507.7 to 575.4        67.7    340.3 to 402.1        61.8    40 ps        R33
+rx_clk0 to rx_clk7       4,391   260.8 to 300.3        28.8    153.6 to 173.7        16.8    350, 80 ps   R33
+rx capture flops         257     262.3 to 286.9        13.9    156.6 to 172.1        12.2    none         R33
 =======================  ======  ====================  ======  ====================  ======  ===========  ======
 
-The partition and rx rows give the range over all copies and the worst skew within one copy. The TX launch row covers the 257 TX flops of every port, and its skew is the spread over all eight ports (24.2 ps within one port at SS). Every partition has the same tree, so the spread of their earliest sinks at SS (506.7 ps in ``u_port6`` to 550.3 ps in ``u_port1``) is the spread of the top's tree at the partitions' core_clk pins, 43.6 ps. The eight feeds are alike, and the tree stage put the eight pins within 2 ps of each other on placed estimates, so the spread comes from routing. It follows no row order. The latest sink is a register of ``u_port1`` at 602.5 ps, and the earliest a flit buffer register of ``g_direction[3]`` at 477.9 ps. Each SRAM clock pin, driven by a buffer beside it, takes the clock within the range of the top's registers at SS. No top register is clocked ahead of its balanced leaf any longer, since the core reset fans out from a stage in each region (see Resets).
+The partition and rx rows give the range over all copies and the worst skew within one copy. The TX launch row covers the 257 TX flops of every port, and its skew is the spread over all eight ports (24.2 ps within one port at SS). Every partition has the same tree, so the spread of their earliest sinks at SS (507.7 ps in ``u_port6`` to 551.2 ps in ``u_port1``) is the spread of the top's tree at the partitions' core_clk pins, 43.5 ps. The eight feeds are alike, and the tree stage put the eight pins within 2 ps of each other on placed estimates, so the spread comes from routing. It follows no row order. The latest sink is a register of ``u_port1`` at 603.5 ps, and the earliest a flit buffer register of ``g_direction[3]`` at 478.9 ps. Each SRAM clock pin, driven by a buffer beside it, takes the clock within the range of the top's registers at SS. No top register is clocked ahead of its balanced leaf any longer, since the core reset fans out from a stage in each region (see Resets). The rx multiplexers of ports 0 and 4 are SLVT since the setup trim of R33, which swapped them for hold in shift, so rx_clk0 and rx_clk4 reach their earliest sinks about 10 ps before the other six (260.8 and 261.4 ps at SS, against 270.9 to 271.5 ps).
 
 The port budgets that are written against a mean arrival take these references. They come from the sign-off runs, in which the top sees its partitions through their timing views.
 
 =========================================  ========  ========  ======
 mean clock arrival                         SS        FF        run
 =========================================  ========  ========  ======
-core_clk at the top's registers            475.3 ps  303.2 ps  R29
-cfg_clk at the cfg registers               431.2 ps  241.6 ps  R29
-scan_clk at the top's registers, shift     486.1 ps  307.6 ps  R29
+core_clk at the top's registers            471.5 ps  301.0 ps  R33
+cfg_clk at the cfg registers               437.8 ps  244.6 ps  R33
+scan_clk at the top's registers, shift     524.6 ps  328.3 ps  R33
 core_clk inside a partition, from its pin  239.5 ps  142.9 ps  R32
 rx_clk inside a partition, from its pin    227.1 ps  132.0 ps  R32
 =========================================  ========  ========  ======
@@ -179,17 +179,17 @@ The budgets are the specification's (Timing constraints, section Top budgets), a
 =======================  =====  =====================  ==========================  ========================  ================================================  ======
 ports                    mode   budget                 reference                   setup slack               hold slack                                        run
 =======================  =====  =====================  ==========================  ========================  ================================================  ======
-rdi_rx{p}_data, _valid   func   input 250 to 450 ps    rx_clk{p} at the pin        +375.4 ps at SS           +191.9 ps at SS, +189.0 ps at FF                  R29
-rdi_tx{p}_data, _valid   func   output -450 to -50 ps  core_clk at the pin         +8.1 ps at SS             +18.3 ps at FF                                    R29
-reg_* inputs             func   input 0 to 5 ns        mean arrival of cfg_clk     +4.44 ns at SS            +9.7 ps at FF (reg_addr[2])                       R29
-reg_ack, reg_rdata       func   output 0 to 5 ns       mean arrival of cfg_clk     +4.42 ns at SS            +62.2 ps at FF (reg_rdata[12])                    R29
-scan_in                  shift  input 0 to 4 ns        mean arrival of scan_clk    +4.98 ns at SS            +17.0 ps at FF                                    R29
-scan_out                 shift  output 0 to 4 ns       mean arrival of scan_clk    +5.38 ns at SS            +11.0 ps at FF                                    R29
-rdi_rx, reg inputs       shift  input 0 to 4 ns        mean arrival of scan_clk    +5.52 ns at SS            -38.6 ps at FF (rdi_rx4_data[2]), missed          R29
-rdi_tx, reg outputs      shift  output 0 to 4 ns       mean arrival of scan_clk    +5.53 ns at SS            +6.6 ps at FF (reg_rdata[12])                     R29
+rdi_rx{p}_data, _valid   func   input 250 to 450 ps    rx_clk{p} at the pin        +373.8 ps at SS           +183.0 ps at SS, +183.4 ps at FF                  R33
+rdi_tx{p}_data, _valid   func   output -450 to -50 ps  core_clk at the pin         +16.1 ps at SS            +22.4 ps at FF                                    R33
+reg_* inputs             func   input 0 to 5 ns        mean arrival of cfg_clk     +4.43 ns at SS            +9.6 ps at FF (reg_wdata[18])                     R33
+reg_ack, reg_rdata       func   output 0 to 5 ns       mean arrival of cfg_clk     +4.43 ns at SS            +63.3 ps at FF (reg_rdata[28])                    R33
+scan_in                  shift  input 0 to 4 ns        mean arrival of scan_clk    +5.04 ns at SS            +47.3 ps at FF                                    R33
+scan_out                 shift  output 0 to 4 ns       mean arrival of scan_clk    +5.39 ns at SS            +36.7 ps at FF                                    R33
+rdi_rx, reg inputs       shift  input 0 to 4 ns        mean arrival of scan_clk    +5.48 ns at SS            +13.8 ps at FF (rdi_rx0_data[237])                R33
+rdi_tx, reg outputs      shift  output 0 to 4 ns       mean arrival of scan_clk    +5.53 ns at SS            +10.4 ps at FF (reg_rdata[28])                    R33
 =======================  =====  =====================  ==========================  ========================  ================================================  ======
 
-The RDI transmit slacks set how far the PHY's clock may move from 450 ps after the edge at the block's core_clk pin. As built in R29 it may come up to 8.1 ps early (setup at SS) or 18.3 ps late (hold at FF), beyond the 30 ps and 8 ps of uncertainty already taken. The RDI receive data may change as early as 189.0 ps before the stated 250 ps (at FF) and as late as 375.4 ps after the stated 450 ps (at SS). A budget against a mean arrival moves, at the pins, by that arrival. A register input may therefore arrive up to 5.431 ns after the cfg_clk edge at the pin at SS, and must not change until 241.6 ps after that edge at FF.
+The RDI transmit slacks set how far the PHY's clock may move from 450 ps after the edge at the block's core_clk pin. As built in R33 it may come up to 16.1 ps early (setup at SS) or 22.4 ps late (hold at FF), beyond the 30 ps and 8 ps of uncertainty already taken. The RDI receive data may change as early as 183.0 ps before the stated 250 ps and as late as 373.8 ps after the stated 450 ps, both at SS. A budget against a mean arrival moves, at the pins, by that arrival. A register input may therefore arrive up to 5.438 ns after the cfg_clk edge at the pin at SS, and must not change until 244.6 ps after that edge at FF.
 
 In mission mode ``test_mode``, ``scan_en``, ``scan_in`` and scan_clk must be held low. The chain outputs are not timed in that mode.
 
@@ -211,7 +211,7 @@ rx_rst_n{p}  port p's row  two rx_clk stages,       after two rx_clk edges, and 
                            inside partition p
 ===========  ============  =======================  ============================================================================
 
-Each pin is bounded at 700 ps to its first stage and has no removal check. The core reset's worst recovery slack is +459.4 ps at SS, at a region's reset stage (R29), and the rx reset's +659.2 ps inside the partition (R32).
+Each pin is bounded at 700 ps to its first stage and has no removal check. The core reset's worst recovery slack is +458.8 ps at SS, at a region's reset stage (R33), and the rx reset's +659.2 ps inside the partition (R32).
 
 At power-up core_rst_n must be asserted while core_clk and every rx_clk run. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the sequence that was verified. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10 and 100 cycles, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
 
@@ -243,7 +243,7 @@ chains         ports                         functional domain           flops p
 
 The chains hold 75,295 flops in all (R32). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those of the scan stage. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
 
-``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk (486.1 ps at SS in R29). The longest chain (32) takes 5,706 cycles, or 57.1 us, to load. The functional inputs are timed in shift too, against the same budget, and missed hold there in R29 (see Port timing), so they should be held steady while the tester shifts.
+``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk (524.6 ps at SS in R33). The longest chain (32) takes 5,706 cycles, or 57.1 us, to load. The functional inputs are timed in shift too, against the same budget. R29 and R32 missed hold there, and R33 meets it by 13.8 ps at FF on the RDI inputs of port 0 (see Port timing). In R33 that margin comes from the scan_clk delay cells ahead of the core and cfg multiplexers (see Clocks).
 
 The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R32's netlists of both levels. Capture with ``test_mode`` high and ``scan_en`` low is neither constrained nor simulated.
 
@@ -281,20 +281,20 @@ Views
 ====================  ======================================  ==============================================================
 view                  jam_port                                carob_jam
 ====================  ======================================  ==============================================================
-GDS                   written (R32)                           written (R32), SRAM cells empty (see Estimates)
-LEF abstract          written (R32)                           written (R32)
-Liberty SS, TT, FF    written (R32)                           written (R32), arcs on the top's own registers only
-netlist               written (R32)                           written (R32), jam_port left to its own netlist
-SPEF                  one file, extracted (R32)               one file, extracted (R32)
+GDS                   written (R32)                           written (R33), SRAM cells empty (see Estimates)
+LEF abstract          written (R32)                           written (R33)
+Liberty SS, TT, FF    written (R32)                           written (R33), arcs on 4,286 of 4,290 pins
+netlist               written (R32)                           written (R33), jam_port left to its own netlist
+SPEF                  one file, extracted (R32)               one file, extracted (R33)
 SDC, func and shift   the committed constraints               the committed constraints
-Gray-bus report       in the top's report                     written and collected (R32)
-idle-ratio report     in the top's report                     written and collected (R32)
-file list             one list for both levels (R32)          one list for both levels (R32)
+Gray-bus report       in the top's report                     written and collected (R33)
+idle-ratio report     in the top's report                     written and collected (R33)
+file list             one list for both levels (R33)          one list for both levels (R33)
 ====================  ======================================  ==============================================================
 
-``make views`` ran in R32, from the routed databases of both levels, before the top's sign-off. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``. ``make views`` copies them to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, 24 files in R32. The top's timing model is written from the standard cells of its corner alone, without the SRAM's view or the partition's. In R32 it therefore has arcs on 94 of its 4,290 pins: the register port, the core and cfg clocks and resets, scan_en and the top's own chains (32 to 34). It has none on the RDI ports, the rx clocks and resets or the partitions' chains, whose paths run through a partition. Until the session loads those views, the chip must time the block from its netlist and SPEF with the partition's views.
+``make views`` ran in R33, from the routed databases of both levels (the partition's unchanged since R32), before the top's sign-off. The Gray-bus and idle-ratio reports are written to build/reports by ``make gray-report idle-ratio``. ``make views`` copies them to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, 24 files in R33. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded. In R33 it has arcs on 4,286 of its 4,290 pins; R32's, written from the standard cells alone, had them on 94.
 
-The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R32). The top's repair and sign-off check its wires against that limit, which R32 exceeded on 30 partition inputs (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
+The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R32). The top's repair and sign-off check its wires against that limit, which R32 exceeded on 30 partition inputs and R33 met, with 241.4 ps at worst (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
 
 The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top's stages took 190 minutes from synthesis to GDS on eight threads in R32, beside the partition's flow and sign-off, not counting the first setup trim, whose repair was withdrawn.
 
@@ -325,24 +325,23 @@ These figures rest on the typical-only SRAM view or on other estimates.
 Not signed off
 --------------
 
-The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. The top is not. In R32 its sign-off run missed slack and slew, its constraint audit (groups sdc, exceptions, clocks and constrained) gave no result within its hour, and the run was stopped before its DRC group and its verdict. The items open at the top are listed below, each with the run that measured it and the flow's change where one has been made.
+The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. In R32 the top's sign-off run missed slack and slew, its constraint audit (groups sdc, exceptions, clocks and constrained) gave no result within its hour, and the run was stopped before its DRC group and its verdict. The timing reports of R33's top sign-off show setup, hold, slew and capacitance met in both modes at SS, TT and FF. Setup is met by 8.6 ps at SS (``u_release.g_group[0].age[0]`` from ``u_port0``'s ``rx_flit_ready``), hold by 2.5 ps at FF in both modes (a scan input in ``g_direction[5]``), slew by 8.6 ps at SS (241.4 ps at ``u_port2/buf_rd_data[236]``) and capacitance by 6.2 fF at FF. The items that were open at the top are listed below, each with the run that last measured it and the flow's change where one has been made. The first three are met in R33.
 
 ===================================  ======  ==========================================  ==========================================================================
 item                                 run     measured against limit                      cause
 ===================================  ======  ==========================================  ==========================================================================
-hold at FF, func                     R29     -16.5 ps on 12 endpoints                    SRAM clock buffers placed far from their pins (design review D10). Fixed in the flow, result from the final run.
-hold at FF, shift                    R29     -38.6 ps on 267 endpoints, 252 of them at   the ECO's rerouting of the scan branch, which brought scan_clk to port 4's rx_clk pin 78 ps later at FF (design review D11). Fixed in the flow, result from the final run.
-                                             the RDI inputs of port 4
-slew at SS                           R32     30 partition inputs, worst 0.374 ns         the top's long wires to the partitions' register-bus and flit buffer inputs, which the ECO's routing again lengthened after its repair (design review D13). The setup trim now repairs slew on the routed top, result from the final run.
-                                             against the views' 250 ps
-core_clk, hierarchy                  R32     insertion 602.5 ps against 600 ps, skew     the partitions' core_clk pins take the clock up to 43.6 ps apart after routing, ``u_port1`` latest, although the eight feeds are alike (see Insertion delay and skew)
+hold at FF, func                     R33     met, +2.5 ps                                missed by 16.5 ps in R29, with the SRAM clock buffers far from their pins (design review D10), and by 4.0 ps in R32 on five scan inputs after the ECO's reroute. The SRAM clock buffers now stand beside their pins, and the setup trim repairs hold on the routed top in both modes (20 hold cells in R33).
+hold at FF, shift                    R33     met, +2.5 ps, and +13.8 ps at the RDI       missed by 38.6 ps in R29 after the ECO's rerouting of the scan branch (design review D11), and by 19.8 ps in R32 at the RDI inputs of ports 0 and 4 (design review D15). In R33 the setup trim put the scan branch buffers and rx multiplexers of ports 0 and 4 in SLVT and two BUFx2 on scan_clk ahead of each of the core and cfg multiplexers.
+                                             inputs (rdi_rx0_data[237])
+slew at SS                           R33     met, worst 241.4 ps against the views'      R32 left 30 partition inputs over the limit, worst 0.374 ns, on the top's long wires that the ECO's routing lengthened after its repair (design review D13). In R33 the setup trim swapped 5 drivers to a faster threshold voltage and added 35 buffers on the routed top.
+                                             250 ps (u_port2/buf_rd_data[236])
+core_clk, hierarchy                  R33     insertion 603.5 ps against 600 ps, skew     the partitions' core_clk pins take the clock up to 43.5 ps apart after routing, ``u_port1`` latest, although the eight feeds are alike (see Insertion delay and skew)
                                              124.6 ps against 100 ps, TX launch spread
                                              67.7 ps against 40 ps
-flat timing                          R29     func setup -7.6 ps at SS, func hold -16.5   partition paths under the top's wires and clock: port 0's TX outputs in func (the views read +8.1 ps there), and in shift the first stages of ``u_port4``'s flush synchronisers
-                                             ps at FF, shift hold -43.7 ps at SS and
-                                             -56.7 ps at FF
+flat timing                          R33     func setup -5.8 ps at SS, func hold met     func setup from ``u_port0``'s Gray-pointer synchroniser through ``rx_flit_ready`` to ``u_release.g_group[0].age[0]``, in a partition that the top clocks later than its views assume. Shift hold inside the partitions, from the rx side's ``store_data`` to the core side's ``read_data`` (``u_port1``), a path that scan_en deselects in shift but whose hold check the cell keeps. Each partition is closed alone with one scan_clk on both pins, while at the top scan_clk reaches a partition's core side 186 ps after its rx side at SS, and the setup trim's delay ahead of the core and cfg multiplexers adds to that.
+                                             (+1.1 ps at FF), shift hold -90.8 ps at
+                                             SS, -77.0 ps at TT and -66.8 ps at FF
 logic cells                          R32     268,214 against about 201,000               a buffer at every partition and top port, and SLVT delay cells for the TX window in every partition
-top views                            R32     Liberty with arcs on 94 of 4,290 pins       the top's timing model is written from the standard cells alone, without the SRAM's or the partition's views (see Views)
 sign-off checks                      R32     constraint audit without a result after     the audit's session on the ``func`` constraints at SS did not finish, and the run was stopped before its DRC group ended
                                              60 minutes, DRC not reported
 ===================================  ======  ==========================================  ==========================================================================

@@ -219,7 +219,7 @@ Clock gating, trees and hold delay
 
 Clock gating is inferred by synthesis: every register enable of eight or more flops becomes an integrated clock gate (ICG) with its test enable on ``scan_en``, and no register passes more than one gate. The RTL therefore has no gate instances of its own. A first layout with one explicit gate per pipeline and unit, and inferred gates under them, put two gates and their trees on the deepest branches: 485 ps of core_clk insertion at SS inside the partition and 865 ps at the top (runs R10 and R13). Every register behind such a gate already had its own enable, so those gates were removed and each unit's enable qualifies its registers instead. In idle, every enable is low except the capture flops', so the same registers stop as before.
 
-Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 485.4 to 534.0 ps at SS in run R32, within the range of the top's registers.
+Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 486.3 to 535.1 ps at SS in run R33, within the range of the top's registers.
 
 At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps.
 
@@ -227,7 +227,7 @@ A gate whose registers lie in several rows gets a copy on the same enable for ea
 
 Two more pieces of the top's tree serve the shift mode, each from a sign-off finding of the first full pass (run R16):
 
-- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side, and the multiplexers are LVT. As one unbuffered net from the north edge it reached the capture registers 368 ps after the mean clock arrival that the tester works to. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the receive window's hold, which its 500 ps of setup room pays for.
+- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side, and the multiplexers are LVT, or SLVT where the setup trim swaps them (ports 0 and 4 in run R33). As one unbuffered net from the north edge it reached the capture registers 368 ps after the mean clock arrival that the tester works to. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the receive window's hold, which its 500 ps of setup room pays for.
 - A BUFx2 chain at the root of the cfg_clk tree brings the cfg registers' mean arrival to the core registers' at SS. In func the cfg domain is timed only against itself and its port budgets, which follow its own mean arrival. In shift its registers share scan_clk with the core registers, and the request synchroniser and reg_ack missed hold against them.
 
 The released core reset is registered once more in each region before it fans out (``jam_reset_stage``): one stage for the central logic (release, register port and register bus) and one for each direction with its partition. Each stage is asynchronously cleared by core_rst_n like the synchroniser, takes the synchroniser's output and releases in the same cycle as every other stage, so the whole design leaves reset one core_clk cycle later than with the synchroniser alone. In test mode each stage passes core_rst_n straight through. Before this change the synchroniser's second stage fanned out over the whole die to the clock gates' enables, which sit near the branch roots where the clock comes early, and it missed the gating checks by 62 ps from a balanced leaf (run R16). It was therefore clocked ahead of its leaf on purpose, which the clock report counted as 276.9 ps of core_clk skew (run R26).
@@ -263,7 +263,7 @@ Where setup, hold and slew are already met under the ``func`` constraints after 
 
 A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold. A TX bit whose path is all SLVT gains nothing from such swaps, so where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access. In run R30 the partition's ECO left ``rdi_tx_data[164]`` at -7.9 ps at SS with 21.7 ps of hold at FF; on that database the stage removed one BUFx2 (15.5 ps at FF), and setup was met, with the worst hold at FF at +2.8 ps.
 
-At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times.
+At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times. In run R33 the stage swapped five slew drivers and the scan branch buffers and rx multiplexers of ports 0 and 4 to a faster threshold voltage, added 35 slew buffers and 20 hold cells, and put two BUFx2 ahead of the scan input of each of the core and cfg multiplexers, which took the top's registers 18.6 ps later in shift. Its routing needed one attempt, and the sign-off then read +13.8 ps of hold at FF at the RDI inputs in shift.
 
 The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
 
