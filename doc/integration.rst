@@ -11,7 +11,7 @@ item                      value                                                 
 outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R32
 core                      2.16 um inside the outline on every side                          R32
 partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R32
-logic cells               268,214 (top 44,142, each partition 28,009)                       R32
+logic cells               268,273 (top 44,201, each partition 28,009)                       R33
 macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R32
 signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R32
 ``MATCH_RULES``           4                                                                 R32
@@ -341,7 +341,7 @@ core_clk, hierarchy                  R33     insertion 603.5 ps against 600 ps, 
 flat timing                          R33     func setup -5.8 ps at SS, func hold met     func setup from ``u_port0``'s Gray-pointer synchroniser through ``rx_flit_ready`` to ``u_release.g_group[0].age[0]``, in a partition that the top clocks later than its views assume. Shift hold inside the partitions, from the rx side's ``store_data`` to the core side's ``read_data`` (``u_port1``), a path that scan_en deselects in shift but whose hold check the cell keeps. Each partition is closed alone with one scan_clk on both pins, while at the top scan_clk reaches a partition's core side 186 ps after its rx side at SS, and the setup trim's delay ahead of the core and cfg multiplexers adds to that.
                                              (+1.1 ps at FF), shift hold -90.8 ps at
                                              SS, -77.0 ps at TT and -66.8 ps at FF
-logic cells                          R32     268,214 against about 201,000               a buffer at every partition and top port, and SLVT delay cells for the TX window in every partition
+logic cells                          R33     268,273 against about 201,000               a buffer at every partition and top port, and SLVT delay cells for the TX window in every partition
 sign-off checks                      R32     constraint audit without a result after     the audit's session on the ``func`` constraints at SS did not finish, and the run was stopped before its DRC group ended
                                              60 minutes, DRC not reported
 ===================================  ======  ==========================================  ==========================================================================

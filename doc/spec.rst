@@ -276,7 +276,7 @@ The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps eve
 
 Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.2% after routing in run R32 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
 
-The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design has 268,214 logic cells through the hierarchy (run R32, ``make cell-classes``), by class:
+The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design has 268,273 logic cells through the hierarchy (run R33, ``make cell-classes``), by class:
 
 =====================================  ========  =========  ===========================
 class                                  jam_port  carob_jam  carob_jam and 8 x jam_port
@@ -289,8 +289,8 @@ clock tree cells                          2,492      2,801                      
 clock delay cells                            20      1,310                        1,470
 hold cells                                1,294      2,802                       13,154
 TX delay cells                            1,537          0                       12,296
-ECO cells                                   400        692                        3,892
-logic cells                              28,009     44,142                      268,214
+ECO cells                                   400        751                        3,951
+logic cells                              28,009     44,201                      268,273
 =====================================  ========  =========  ===========================
 
 The synthesised logic, 189,057 cells, is close to the plan. The rest comes from what the interfaces and the closure need: a buffer at every port of both levels (13,259), the clock trees (22,737), the TX window's SLVT delay cells in every partition (12,296), the hold cells (13,154) and the top's 1,310 clock delay cells. Taps, end caps, fillers and decaps are not counted.

@@ -26,3 +26,45 @@ In all, 59 cells were added at the top (35 slew buffers, 20 hold cells, 4 scan_c
 Two trials came first, on copies of R32's routed top. In the first, the shift session put 201 hold cells on the RDI inputs of ports 0 and 4, in the io strips of the top row. The router routed 12 of their nets with detours of 51 to 87 fF, which put up to 1.1 ns of delay on RDI inputs of port 0 in ``func``, and it moved the top row's scan branch, whose wire to port 0's rx multiplexer grew from 33 to 42 fF, so that 110 RDI inputs still missed hold in shift by up to 21.9 ps at FF. In the second, the delay buffers ahead of the test multiplexers were added only while no other endpoint missed, which stopped after one pair at -3.3 ps on the RDI inputs; that trial was stopped when its slow-corner session failed on a script that was replaced while it ran. The rule now lets other endpoints miss by up to 10 ps and restores them with hold cells. The stage's database above was made in a folder of its own from the scripts of commit a118d32 and copied into the build folder, and the stage's input list was then written by make, so that make counts the stage as done.
 
 The scan_clk delay buffers move the top's registers, to which the tester's timing is referred, 18.6 ps later in shift against the partitions' rx side. Inside the partitions the paths from the rx side to the core side, which scan_en deselects in shift, lose as much in flat timing.
+
+Views, reports and sign-off
+---------------------------
+
+``make -k -j3 own-reports RUN=R33`` then ran the top's final stage, its GDS and views and the project's reports, and the top's sign-off ran beside them with ``signoff run signoff/carob_jam.toml --record`` (22:30 to 23:45, eight threads), from the checkout under /work, so that the lock group compared the locked limits. The partition's sign-off was not run again, since its database, GDS and views are R32's, which passed. The top's run ended::
+
+    SIGNOFF FAIL carob_jam (not signed off): 27 passed; failed: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  slack        39 of 40 items passed
+            fail pending/*: nothing fails under the pending row carob_jam:slack: remove the row
+    FAIL  electrical   13 of 14 items passed
+            fail pending/*: nothing fails under the pending row carob_jam:electrical: remove the row
+
+Every timing and electrical item was met; only the two rows of signoff/pending that R32 had left were stale, and commit 2ac9dcb removes them. The constraint audit (sdc, exceptions, clocks, constrained) took 64 minutes, past the 60 minutes at which R32's run had stopped it, and passed at the project's patience of 8. DRC passed on the top for the first time (210 windows). The run wrote 17 figures to runs/signoff.csv.
+
+=====================================  ==============================  ==============================
+figure, top                            R33                             R32
+=====================================  ==============================  ==============================
+setup WNS at SS, func                  +8.6 ps                         +8.6 ps
+hold WNS at FF, func                   +2.5 ps                         -4.0 ps
+hold WNS at FF, shift                  +2.5 ps (RDI inputs +13.8 ps)   -19.8 ps
+hold WNS at SS, shift                  met                             -17.4 ps
+max slew at SS                         met (241.4 ps at worst)         30 pins, 374 ps
+static drop, VDD and VSS               1.65%, 1.87%                    1.73%, 1.87%
+power at SS, workload                  240.6 mW                        240.6 mW
+logic cells, top's own                 44,201                          44,142
+DRC                                    clean                           not reported
+core_clk insertion at SS               603.5 ps (limit 600)            602.5 ps
+core_clk skew at SS                    124.6 ps (limit 100)            124.6 ps
+TX launch spread at SS                 67.7 ps (budget 40)             67.7 ps
+rx_clk insertion, skew at SS           300.3 ps, 28.8 ps               301.0 ps, 28.7 ps
+flat setup at SS, func                 -5.8 ps                         -5.8 ps
+flat hold at FF, func                  +1.1 ps                         -4.0 ps
+flat hold, shift                       -90.8 ps SS, -66.8 ps FF        -47.1 ps SS, -42.7 ps FF
+Gray bus at SS, delay and spread       225.5 ps, 102.3 ps              225.5 ps, 102.3 ps
+idle over full load at SS              12.0%                           12.0%
+SLVT share, whole design               15.6%                           15.6%
+top utilisation                        53.2%                           53.2%
+=====================================  ==============================  ==============================
+
+The project's reports pass on R33 except the clock report and flat timing. The cell-class report first failed on the four new scan_clk delay buffers, whose names its class table did not know; with the table corrected it passed, and it counts them among the ECO cells. The flat shift-mode miss inside the partitions grew by the scan_clk delay that closes the RDI inputs against the tester's timing: at SS the core side of ``u_port1`` now takes scan_clk 186 ps after its rx side (656.5 against 470.3 ps), on paths from ``store_data`` to ``read_data`` that scan_en deselects in shift. The scan shift simulation with random data inputs passes on R33's netlists of both levels.
+
+The Murphi models were run again at commit 0de47c6 (``make model``, unchanged since): the message model in 189 s (8,360,004 states) and the pipeline model in 248 s (5,536,732 states), both without error.

@@ -167,7 +167,7 @@ proc kinds_of { name master } {
            && [dict exists $::synthesised $prefix$gate]) } {
     lappend found "clock tree cells"
   }
-  if { [regexp {^(clock_delay_\d+|cfg_clock_delay_\d+|scan_clock_delay_(core|cfg)_\d+|delaybuf_\d+_.+)$} $local] } {
+  if { [regexp {^(clock_delay_\d+|cfg_clock_delay_\d+|scan_clock_delay_(core|cfg)_(routed_)?\d+|delaybuf_\d+_.+)$} $local] } {
     lappend found "clock delay cells"
   }
   if { [regexp {^hold\d+$} $local] } {

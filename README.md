@@ -2,19 +2,19 @@
 
 carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASAP7. It sits in the package between two dies: ports 0-3 face die A and ports 4-7 face die B, each an x16 standard-package link at 16 GT/s, and a flit received on port p leaves on port p xor 4. On the way each flit's CRC is checked, its streaming-protocol messages can be rewritten or dropped by match rules, it can be held for a programmed delay, and it is replayed toward the receiving die when that die sends a Nak that the jammer can serve. Eight recovered 1.0 GHz receive clocks close into one 1.0625 GHz core clock. The partition `jam_port` holds one port and is hardened once and placed eight times under the top `carob_jam`, which holds the 32 two-port SRAMs of the flit buffers.
 
-![carob_jam after routing, run R32](runs/images/carob_jam_final_r32.png)
+![carob_jam after routing, run R33](runs/images/carob_jam_final_r33.png)
 
-The picture is the routed top (run R32, cell outlines): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
+The picture is the routed top (run R33, cell outlines): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
 ## Release 1.0
 
-Release 1.0 is commit b23315d, built by run R32 (runs/r32_release.rst): `make -k -j3 signoff RUN=R32` in a clean checkout of b43a1d6 with an empty build folder, brought to b23315d after the top's setup trim stopped, and run again, which kept every stage whose inputs were unchanged. The partition's databases and views are the same at both commits. The top's documents (doc/integration.rst and the specification's top figures) still give R29's figures where R32 has not replaced them.
+Release 1.0 is built by run R33 (runs/r33_release.rst) at commit 2ac9dcb. R33 continued R32's build, a rebuild of both levels from a clean checkout with an empty build folder (runs/r32_release.rst), in the same checkout and build folder at commit a118d32, so that every stage whose inputs were unchanged was kept. The partition's stages ran again and gave the same databases and views; the top was repaired after routing by its setup trim stage and then finished, extracted, viewed and signed off. R33 ran `make own-reports` (views and the project's reports) and the sign-off command on the top directly, not `make signoff` as a whole.
 
-- The partition `jam_port` is signed off: SIGNOFF PASS in `make signoff` and in `signoff run signoff/jam_port.toml --release` (at b43a1d6, on the same database), with the locked limits compared (28 groups passed).
-- The top `carob_jam` is not signed off. Its sign-off run in `make signoff` had not ended when this release was written; its timing reports miss hold and slew (below), so it cannot pass, and 19 groups had passed (runs/r32_release.rst). Its release run (`--release`) and the run that renews runs/signoff.csv (`--record`) were not made for this release, since the top's run ended late and cannot pass with the misses below; its record group therefore still compares against R26's figures.
-- The project's own reports: flat timing and the clock report fail (see Open); the Gray-bus report and the idle ratio pass; the others, which run after these in `make signoff`, had not finished when this release was written, and their last passing figures are R29's.
+- The partition `jam_port` is signed off: SIGNOFF PASS in `make signoff` and in `signoff run signoff/jam_port.toml --release` in R32, with the locked limits compared (28 groups passed). R33 left its database and views unchanged.
+- The top `carob_jam`: R33's sign-off run with `--record` passed 27 groups with the locked limits compared, DRC among them, and failed only on the slack and electrical rows of signoff/pending, under which nothing failed any more; commit 2ac9dcb removes both rows and holds the figures that the run wrote to runs/signoff.csv. Every slack, slew and capacitance check is met in both modes at every corner (setup +8.6 ps at SS, hold +2.5 ps at FF). The release runs of both levels at 2ac9dcb had not ended when this was written.
+- The project's own reports on R33: Gray-bus skew, idle ratio, SLVT share, scan shift simulation, four-state simulation and the floorplan check pass; the clock report and flat timing fail (see Open).
 
-The hand-off views (`make views`) were built by R32 from the routed databases that its sign-off read. The top's views rest on a layout that is not signed off; the misses are listed below, each a row in signoff/pending.
+The hand-off views were built by R33 with `make views` (build/views/manifest.txt names commit a118d32 and run R33). The top's Liberty views now carry arcs on 4,286 of its 4,290 pins (R32's had 94).
 
 ## Targets
 
@@ -22,33 +22,33 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk period, setup at SS | 0.941 ns | partition met (+2.6 ps); top met in sign-off (+8.6 ps); flat through the hierarchy -5.8 ps (see pending) | R32 |
-| hold at SS and FF | 0 | partition met in both modes (+2.8 ps func, +4.3 ps shift at FF); top -4.0 ps at FF on 5 scan inputs, and in shift -19.8 ps at FF at the RDI inputs and -17.4 ps at SS from scan_in (see pending) | R32 |
-| throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R32 |
-| RX pin to partner TX pin | at most 33 core cycles | 28.02 cycles | R32 |
-| placed cells | about 201,000 | 267,084 logic cells after routing (partition 27,863, top 44,180), 189,057 of them synthesised logic; the partition has 28,009 in R32; see the specification's sizes | R29, R32 |
+| core_clk period, setup at SS | 0.941 ns | partition met (+2.6 ps, R32); top met in sign-off (+8.6 ps); flat through the hierarchy -5.8 ps (see pending) | R33 |
+| hold at SS and FF | 0 | partition met in both modes (+2.8 ps func, +4.3 ps shift at FF, R32); top met in both modes (+2.5 ps at FF, RDI inputs +13.8 ps in shift); flat: func met, shift -90.8 ps inside the partitions (see pending) | R33 |
+| throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R33 |
+| RX pin to partner TX pin | at most 33 core cycles | 28.02 cycles | R33 |
+| placed cells | about 201,000 | 268,273 logic cells after routing (partition 28,009, top 44,201), 189,057 of them synthesised logic; see the specification's sizes | R33 |
 | partition utilisation | 58% | 58.7% after routing (110.2 x 86.4 um) | R32 |
-| top utilisation | 52% | 53.6% after routing | R29 |
+| top utilisation | 52% | 53.2% after routing | R33 |
 | plain channels | at most 12 um | met (SRAM channel 2.16 um) | R32 |
-| outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R32 |
-| core_clk insertion and skew at SS | 600 ps, 100 ps | through the hierarchy after routing 602.5 ps, skew 124.6 ps: missed (see pending) | R32 |
-| TX launch spread at SS | 40 ps | 67.7 ps: missed | R32 |
-| rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 301.0 ps and 28.7 ps for every port, capture flops within 13.9 ps | R32 |
-| Gray-bus delay and skew | 700 ps, 150 ps | every copy 225.5 ps, 102.3 ps at SS (102.3 and 43.5 ps at FF) | R32 |
-| static IR drop | 2.0% top, 0.5% partition | partition 0.28%; top 1.73% VDD, 1.87% VSS with each SRAM at its Liberty power | R32 |
-| idle power over full load | at most 15% | 12.0% at SS on the final netlists (partitions 10.8%, the top's own cells 18.3%) | R32 |
-| SLVT share | at most 28% of cells | 15.8% through the hierarchy after routing | R29 |
-| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, DRC see the top's verdict | R32 |
+| outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R33 |
+| core_clk insertion and skew at SS | 600 ps, 100 ps | through the hierarchy after routing 603.5 ps, skew 124.6 ps: missed (see pending) | R33 |
+| TX launch spread at SS | 40 ps | 67.7 ps: missed | R33 |
+| rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 300.3 ps and 28.8 ps for every port | R33 |
+| Gray-bus delay and skew | 700 ps, 150 ps | every copy 225.5 ps, 102.3 ps at SS (102.3 and 43.5 ps at FF) | R33 |
+| static IR drop | 2.0% top, 0.5% partition | partition 0.28% (R32); top 1.65% VDD, 1.87% VSS with each SRAM at its Liberty power | R33 |
+| idle power over full load | at most 15% | 12.0% at SS on the final netlists (partitions 10.8%, the top's own cells 18.3%) | R33 |
+| SLVT share | at most 28% of cells | 15.6% through the hierarchy after routing | R33 |
+| DRC, LVS, routing | clean | clean at both levels (partition R32, top R33) | R33 |
 
 ## Status
 
-Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and its rerun of the setup trim gave the same database); the partition's sign-off and release (R32); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
+Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the partition's sign-off and release (R32); every sign-off check of the top met in R33 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
 RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at commit 3bdda28, for a reason from a report: the clock report's core_clk skew (276.9 ps in R26) came from the core reset synchroniser's second stage, clocked early on purpose because its fanout over the whole die missed the clock gates' enables. A reset stage for each region (the central logic, and each direction with its partition) now takes the synchroniser's output, so the whole design leaves reset one core_clk cycle later (review case D2). The bench from every start, coverage and mutants pass on the new RTL.
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: hold at FF on 5 scan inputs of the top (-4.0 ps) and shift-mode hold at the partitions' RDI inputs (-19.8 ps at FF) and from scan_in (-17.4 ps at SS) (carob_jam:slack); slew on 31 partition input pins across the top's wires, worst 374 ps against 250 (carob_jam:electrical); core_clk insertion, skew and the TX launch spread through the hierarchy (602.5 ps, 124.6 ps, 67.7 ps), from the partition rows receiving the clock up to 44 ps apart after routing (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, hold as in sign-off, and in shift -47.1 ps at SS inside the partitions, from the rx side to the core side, whose scan_clk arrives about 142 ps later at the top) (flat_timing); and the cell count, 267,084 against about 201,000, for the causes that the specification's sizes give (cell_count). The top's record group compares against R26's figures until a run with `--record` renews runs/signoff.csv.
+Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps), from the partition rows receiving the clock up to 44 ps apart after routing (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
 
 Known weaknesses, found by the mutants, the models, the project's reports or review of the code, and not yet fixed:
 
@@ -56,7 +56,8 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - No test carries a counter past its low 16 bits, because that takes 65,536 events.
 - The specification defines the backlog as the age of the oldest unsent flit less the delay, and the BACKLOG register as the slots due but not yet sent. They differ when empty slots lie between queued flits, which only the register shows.
 - The message model's liveness with two faults per run did not finish in 25 minutes.
-- The ECO stage routes every net again except the TX and clock nets whose cells its repair left alone; the TX window is then trimmed by threshold voltage on the routed layout, which can slow a path cell by cell but can speed up an all-SLVT path only by the trim before routing, which therefore aims at 6 ps of setup (R28: at 3 ps two bits ended 1.3 and 1.55 ps short). Rerouting only the changed nets stopped on a pin without access (DRT-1231) in R28 and again in R32, where a repair of slew and hold after routing rerouted 898 nets, so that repair was withdrawn and the slew and hold misses that the full reroute leaves stay open.
+- The ECO stage routes every net again except the TX and clock nets whose cells its repair left alone; the TX window is then trimmed by threshold voltage on the routed layout, which can slow a path cell by cell but can speed up an all-SLVT path only by the trim before routing, which therefore aims at 6 ps of setup (R28: at 3 ps two bits ended 1.3 and 1.55 ps short). The slew and hold that this routing takes back are repaired after it by the setup trim at the top (R33), whose routing clears a net that stops on a pin without access (DRT-1231) and routes again; no run has yet taken that retry.
+- The setup trim closes the RDI inputs' shift hold by delaying the top's registers in shift, which widens the flat shift-mode miss inside the partitions (flat_timing); the scan branch to the top row is the slowest for a cause in its routed wires that the tree stage does not see (design review D15). The chain of scan_clk delay buffers there repeats six lines of the ECO's shift session.
 - If the ECO's func session finds nothing to repair, cells that its shift session added are neither legalised nor routed by it. This has not occurred in any run.
 - The partition's inputs that the top drives over long wires have the BUFx4 driving cell that the sign-off rules require, so the partition's input checks rest on a fast slew, and flat timing is the check of what the top's slower wires cost.
 - Some flow comments still describe earlier behaviour: the abstract's note on input slews, and the tree stage's note that the SRAM clock pins join the leaf net of a flop (they are clocked by their own buffer beside the pin).
