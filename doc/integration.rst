@@ -325,7 +325,7 @@ These figures rest on the typical-only SRAM view or on other estimates.
 Not signed off
 --------------
 
-The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. In R32 the top's sign-off run missed slack and slew, its constraint audit (groups sdc, exceptions, clocks and constrained) gave no result within its hour, and the run was stopped before its DRC group and its verdict. The timing reports of R33's top sign-off show setup, hold, slew and capacitance met in both modes at SS, TT and FF. Setup is met by 8.6 ps at SS (``u_release.g_group[0].age[0]`` from ``u_port0``'s ``rx_flit_ready``), hold by 2.5 ps at FF in both modes (a scan input in ``g_direction[5]``), slew by 8.6 ps at SS (241.4 ps at ``u_port2/buf_rd_data[236]``) and capacitance by 6.2 fF at FF. The items that were open at the top are listed below, each with the run that last measured it and the flow's change where one has been made. The first three are met in R33.
+The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. In R33 the partition's release run ended SIGNOFF PASS and the top's ended SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults. In R32 the top's sign-off run missed slack and slew, its constraint audit (groups sdc, exceptions, clocks and constrained) gave no result within its hour, and the run was stopped before its DRC group and its verdict. The timing reports of R33's top sign-off show setup, hold, slew and capacitance met in both modes at SS, TT and FF. Setup is met by 8.6 ps at SS (``u_release.g_group[0].age[0]`` from ``u_port0``'s ``rx_flit_ready``), hold by 2.5 ps at FF in both modes (a scan input in ``g_direction[5]``), slew by 8.6 ps at SS (241.4 ps at ``u_port2/buf_rd_data[236]``) and capacitance by 6.2 fF at FF. The items that were open at the top are listed below, each with the run that last measured it and the flow's change where one has been made. The first three are met in R33.
 
 ===================================  ======  ==========================================  ==========================================================================
 item                                 run     measured against limit                      cause

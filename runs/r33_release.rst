@@ -68,3 +68,18 @@ top utilisation                        53.2%                           53.2%
 The project's reports pass on R33 except the clock report and flat timing. The cell-class report first failed on the four new scan_clk delay buffers, whose names its class table did not know; with the table corrected it passed, and it counts them among the ECO cells. The flat shift-mode miss inside the partitions grew by the scan_clk delay that closes the RDI inputs against the tester's timing: at SS the core side of ``u_port1`` now takes scan_clk 186 ps after its rx side (656.5 against 470.3 ps), on paths from ``store_data`` to ``read_data`` that scan_en deselects in shift. The scan shift simulation with random data inputs passes on R33's netlists of both levels.
 
 The Murphi models were run again at commit 0de47c6 (``make model``, unchanged since): the message model in 189 s (8,360,004 states) and the pipeline model in 248 s (5,536,732 states), both without error.
+
+Release runs
+------------
+
+With the pending rows removed and the figures recorded (commit 2ac9dcb), both levels were run with ``--release`` from the same checkout, beside each other and beside CI. The partition's run took 35 minutes on six threads and ended::
+
+    SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The top's took 82 minutes on eight threads and ended::
+
+    SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+At a release only the design's own bench counts against the mutants; the run with ``--record``, which counts the other benches as well, passed the same group with the same 30 mutants. Every other group passed, with the locked limits compared: slack, electrical, DRC, LVS, IR drop, the constraint audit, which ended 74 minutes into the run, beside the partition's release run and CI, and the record group against the figures of commit 2ac9dcb. The five survivors are listed in the README; the top is not signed off until the bench catches enough of them.

@@ -8,10 +8,11 @@ The picture is the routed top (run R33, cell outlines): partitions at the west a
 
 ## Release 1.0
 
-Release 1.0 is built by run R33 (runs/r33_release.rst) at commit 2ac9dcb. R33 continued R32's build, a rebuild of both levels from a clean checkout with an empty build folder (runs/r32_release.rst), in the same checkout and build folder at commit a118d32, so that every stage whose inputs were unchanged was kept. The partition's stages ran again and gave the same databases and views; the top was repaired after routing by its setup trim stage and then finished, extracted, viewed and signed off. R33 ran `make own-reports` (views and the project's reports) and the sign-off command on the top directly, not `make signoff` as a whole.
+Release 1.0 is commit 2ac9dcb, built by run R33 (runs/r33_release.rst). R33 continued R32's build, a rebuild of both levels from a clean checkout with an empty build folder (runs/r32_release.rst), in the same checkout and build folder at commit a118d32, so that every stage whose inputs were unchanged was kept. The partition's stages ran again and gave the same databases and views; the top was repaired after routing by its setup trim stage and then finished, extracted, viewed and judged by the sign-off command. R33 ran `make own-reports` (views and the project's reports) and the sign-off command on the top directly, not `make signoff` as a whole.
 
-- The partition `jam_port` is signed off: SIGNOFF PASS in `make signoff` and in `signoff run signoff/jam_port.toml --release` in R32, with the locked limits compared (28 groups passed). R33 left its database and views unchanged.
-- The top `carob_jam`: R33's sign-off run with `--record` passed 27 groups with the locked limits compared, DRC among them, and failed only on the slack and electrical rows of signoff/pending, under which nothing failed any more; commit 2ac9dcb removes both rows and holds the figures that the run wrote to runs/signoff.csv. Every slack, slew and capacitance check is met in both modes at every corner (setup +8.6 ps at SS, hold +2.5 ps at FF). The release runs of both levels at 2ac9dcb had not ended when this was written.
+- The partition `jam_port` is signed off: SIGNOFF PASS in `signoff run signoff/jam_port.toml --release` at commit 2ac9dcb in R33 (28 groups passed, the locked limits compared), on the database and views that R32 built and signed off.
+- The top `carob_jam` is not signed off. Its release run, `signoff run signoff/carob_jam.toml --release` at commit 2ac9dcb, ended `SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` (82 minutes): every layout, timing, power and logic group passed, DRC and the constraint audit among them, and the mutant group failed, since at a release only the design's own bench counts, and it catches 25 of the 30 mutants over all modules (83.3%, at least 85%) where the run without `--release` counts the other benches too and passed. The survivors are listed under Open. Its run with `--record` at a118d32 had passed 27 groups and failed only on two stale rows of signoff/pending, which 2ac9dcb removes. Every slack, slew and capacitance check is met in both modes at every corner (setup +8.6 ps at SS, hold +2.5 ps at FF).
+- R33 is not a rebuild from an empty build folder (R32 was, two commits of flow change earlier), and it did not run `make signoff` as a whole.
 - The project's own reports on R33: Gray-bus skew, idle ratio, SLVT share, scan shift simulation, four-state simulation and the floorplan check pass; the clock report and flat timing fail (see Open).
 
 The hand-off views were built by R33 with `make views` (build/views/manifest.txt names commit a118d32 and run R33). The top's Liberty views now carry arcs on 4,286 of its 4,290 pins (R32's had 94).
@@ -49,6 +50,8 @@ RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at comm
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
 Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps), from the partition rows receiving the clock up to 44 ps apart after routing (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
+
+The top's release is held by its mutants: at a release only the design's own bench counts, and it catches 25 of 30 mutants over all modules (83.3% against 85%; 90.0% of the control mutants, against 70%). The survivors are a stuck bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158: the bench reads no word with that bit set there), the SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11), the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), which the functional bench never drives, and a condition of the TX scheduler's queue (rtl/jam_tx_scheduler.sv line 272). The run without `--release`, which counts the other benches too, passes the group, so the item is not a row of signoff/pending, whose rows that nothing fails under make a run fail. Each survivor needs a test that catches it.
 
 Known weaknesses, found by the mutants, the models, the project's reports or review of the code, and not yet fixed:
 
