@@ -9,6 +9,9 @@ VIEWS_MANIFEST := $(VIEWS_DIR)/manifest.txt
 RUN ?=
 SIGNOFF_DIR := $(abspath $(BUILD))/signoff
 SIGNOFF_THREADS ?= 8
+# extra flags for both levels' sign-off runs: SIGNOFF_ARGS=--release makes the
+# runs inside make signoff the release runs, with their bars
+SIGNOFF_ARGS ?=
 
 # top views, one corner a session, as for the partition
 TOP_VIEWS := $(FLOW_DIR)/carob_jam/carob_jam.lef \
@@ -81,12 +84,12 @@ bump-sources: $(BUMP_FILE)
 # end.
 signoff-jam_port: $(PARTITION_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/jam_port.failed
-	signoff run signoff/jam_port.toml --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS) \
+	signoff run signoff/jam_port.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/jam_port.failed
 
 signoff-carob_jam: views signoff-jam_port
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/carob_jam.failed
-	signoff run signoff/carob_jam.toml --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS) \
+	signoff run signoff/carob_jam.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/carob_jam.failed
 
 OWN_REPORTS := flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim \
