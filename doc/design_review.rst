@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D15 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32 and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
+The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D15 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32 and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -53,13 +53,13 @@ The plan was reviewed before design work by working concrete cases through it. E
      - high
      - The receive window fails hold at SS at the 350 ps insertion cap: hold slack is 275 - 1.05 L ps, or -93 ps.
      - rx insertion to the capture flops about 200 ps on the shortest branch, with delay cells in front only where hold needs them.
-     - Sign-off hold at SS and FF on the RDI inputs; the insertion and skew report. In run R15 the partition's RDI input hold is met at SS and FF with the rx registers at 229 ps mean arrival at SS. Through the hierarchy of the routed top (R29) the rx capture flops are clocked 268.8 to 278.3 ps after the rx_clk pins at SS, within the 350 ps cap, and the RDI inputs keep +191.9 ps of hold at SS and +189.0 ps at FF in ``func``.
+     - Sign-off hold at SS and FF on the RDI inputs; the insertion and skew report. In run R15 the partition's RDI input hold is met at SS and FF with the rx registers at 229 ps mean arrival at SS. Through the hierarchy of the routed top, rx_clk reaches every sink within 300.3 ps of its pin at SS, with 28.8 ps of skew, inside the 350 ps and 80 ps limits (R33). In R29 the RDI inputs kept +191.9 ps of hold at SS and +189.0 ps at FF in ``func``.
      - passed (sign-off slack, clock report rx rows, R33)
    * - R8
      - high
      - The TX window with OCV needs an SS to FF delay ratio under 1.9, but RVT cells run at 2.0 to 2.2, so setup at SS or hold at FF fails.
      - TX flops, their clock branch and TX delay cells in LVT or SLVT, hold delay after the TX flop, the path aimed at the middle of the window.
-     - Sign-off setup at SS and hold at FF on ``rdi_tx*``; SLVT share report. After run R15 the routed partition missed setup by 3.9 ps on 2 TX bits and hold at FF by 17.1 ps on 58, where the delay cells' ratios at their real loads (about 2.0 for the smallest SLVT buffers) leave a window of a few picoseconds. The trims before and after the ECO's routing met both from run R24 on (R28: setup +1.9 ps and hold +2.7 ps over all endpoints). At the top, R29 left +8.1 ps of setup at SS and +18.3 ps of hold at FF on ``rdi_tx*``, with the TX launch spread through the hierarchy at 75.9 ps against 40 ps.
+     - Sign-off setup at SS and hold at FF on ``rdi_tx*``; SLVT share report. After run R15 the routed partition missed setup by 3.9 ps on 2 TX bits and hold at FF by 17.1 ps on 58, where the delay cells' ratios at their real loads (about 2.0 for the smallest SLVT buffers) leave a window of a few picoseconds. The trims before and after the ECO's routing met both from run R24 on (R32: setup +2.6 ps at SS and hold +2.8 ps at FF over all endpoints). At the top, R29 left +8.1 ps of setup at SS and +18.3 ps of hold at FF on ``rdi_tx*``. The TX launch spread through the hierarchy is 67.7 ps against 40 ps (R33).
      - passed (sign-off slack R33; SLVT share report R33)
    * - R9
      - medium
@@ -71,7 +71,7 @@ The plan was reviewed before design work by working concrete cases through it. E
      - medium
      - Hold repair at the SRAM inputs and the TX outputs adds 13,000 to 35,000 cells after placement, so a count fixed at synthesis ends 6 to 17% over 201,000 placed cells.
      - Placement, tree and hold-repair growth are projected before ``MATCH_RULES`` is fixed, with room left at SRAM pin edges and partition outer edges.
-     - Cell counts at the first synthesis and first placed run, in the run records. Run R15 confirms the growth: the partition goes from 20,856 placed cells to 27,587 after routing, with its port buffers and about 1,600 TX delay cells, and the design to about 260,000.
+     - Cell counts at the first synthesis and first placed run, in the run records. Run R15 confirms the growth: the partition goes from 20,856 placed cells to 27,587 after routing, with its port buffers and about 1,600 TX delay cells, and the design to about 260,000. The routed design of R33 has 268,273 logic cells.
      - open: cell count (pending cell_count)
    * - R11
      - medium
@@ -106,7 +106,7 @@ The plan was reviewed before design work by working concrete cases through it. E
    * - A5
      - high
      - The TX window is at most 47 ps wide at SS once OCV is counted, but the core clock may spread 100 ps across the ports that share one hardened netlist.
-     - The TX launch paths of all ports get their own spread budget of 40 ps, split between the top's tree to the partitions' core_clk pins and the partition. The top's part is built as matched partition feeds (D1). Missed in R29: 75.9 ps at SS, 20.7 ps of it inside each partition, and the partition rows up to 55 ps apart after routing.
+     - The TX launch paths of all ports get their own spread budget of 40 ps, split between the top's tree to the partitions' core_clk pins and the partition. The top's part is built as matched partition feeds (D1). Missed in R33: 67.7 ps at SS, with the partition rows up to 44 ps apart after routing.
      - Sign-off slack at SS and FF on ``rdi_tx*`` at the top; the clock report's TX launch spread.
      - sign-off slack passed; TX launch spread missed, 67.7 ps (R33)
    * - B1
@@ -186,7 +186,7 @@ The plan was reviewed before design work by working concrete cases through it. E
      - ``optimize_mirroring`` chose its flips in an order that followed net addresses, so the partition's detailed placement differed from one build folder to the next (R17).
      - The flow mirrors cells by its own pass over the nets, longest first, ties in database order.
      - Detailed placement rerun in several folders and thread counts, identical to R24's database.
-     - passed (R32 and R33 rebuilt the partition database exactly)
+     - passed (R32 rebuilt R31's partition database exactly, and R33's rerun of the partition's setup trim gave R32's database)
    * - D8
      - medium
      - The flow holds scan_in at 0 in ``func``, so its slew repair never saw the scan_in wires across the top: 89 pins over the slew limit at SS, worst 0.52 ns (R26).
@@ -216,7 +216,7 @@ The plan was reviewed before design work by working concrete cases through it. E
      - The partition's top-driven inputs took input transitions in place of a driving cell, which the sign-off rules do not accept: SIGNOFF FAIL on the partition's constraints alone (R28).
      - Every input is driven by the specification's port driver; the views keep the 250 ps slew limit, and flat timing shows what the top's wires cost.
      - Sign-off sdc on the partition.
-     - passed (partition sign-off, R32)
+     - passed (partition sign-off R32, release run R33)
    * - D13
      - high
      - The ECO's routing again after its repairs took back hold and slew: hold -4.0 ps at FF on scan inputs fed straight from the previous flop, and 30 partition inputs over the views' 250 ps slew limit at SS, worst 374 ps (R32). A repair after routing that let legalisation move neighbouring cells routed 898 nets again and stopped on a pin without an access point (DRT-1231, R32).
@@ -232,6 +232,6 @@ The plan was reviewed before design work by working concrete cases through it. E
    * - D15
      - medium
      - scan_clk reached the rx_clk pins of the top row's partitions (ports 0 and 4) 30 to 35 ps after the other rows, over slower wires from the spine and across the partition to the rx multiplexer, so 198 RDI inputs missed hold in ``shift`` at FF, worst -19.8 ps (R32).
-     - After routing, a partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan row buffer and rx multiplexer in SLVT (12 ps earlier at FF), and delay buffers ahead of the core and cfg multiplexers' scan inputs move the top's registers, to which the tester's timing is referred, later than the rx side. Hold cells at the RDI inputs were tried first: 201 of them in the full io strips of the top row routed with detours and moved the scan branch, which left 110 inputs short by up to 21.9 ps. The scan branch wires themselves are not balanced before routing.
+     - After routing, a partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan row buffer and rx multiplexer in SLVT (12 ps earlier at FF), and delay buffers ahead of the core and cfg multiplexers' scan inputs move the top's registers, to which the tester's timing is referred, later than the rx side. Hold cells at the RDI inputs were tried first: 201 of them in the full io strips of the top row routed with detours and moved the scan branch, which left 110 inputs short by up to 21.9 ps. The scan branch wires themselves are not balanced before routing. The delay buffers took the top's registers 18.6 ps later in shift (R33), and the paths inside the partitions from the rx side to the core side lose as much in flat timing.
      - Sign-off slack in ``shift`` at the top; clock report (rx_clk insertion).
      - passed (sign-off shift slack, R33)

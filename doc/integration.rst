@@ -3,20 +3,20 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in the interface document (carob-jam interface, sections Top ports and Registers), and the behaviour behind it in the specification.
 
-These notes give what was built and measured. Each measured figure names its run. R32 rebuilt both levels from a clean checkout. Its sign-off of ``jam_port`` ended SIGNOFF PASS, and the top was not signed off (see Not signed off). The outline, pins, power grid, bumps, clock tree, Gray bus, cell counts, power and views of the top come from R32 as well. R33 continued R32's build with the same partition and kept every stage of the top before the setup trim, which now repairs slew and hold on the routed top. The top's port timing, its mean clock arrivals, its reset recovery, its insertion delay and skew, its flat timing and the sign-off figures under Not signed off come from R33. The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
+These notes give what was built and measured. Each measured figure names its run. R32 rebuilt both levels from a clean checkout. Its sign-off of ``jam_port`` ended SIGNOFF PASS, and the top was not signed off (see Not signed off). The outline, pins, power grid, bumps and clock tree of the top come from R32's build. R33 continued R32's build with the same partition and kept every stage of the top before the setup trim, which now repairs slew and hold on the routed top. The top's port timing, its mean clock arrivals, its reset recovery, its insertion delay and skew, its flat timing, the Gray bus, the cell counts, the views and the sign-off figures under Not signed off come from R33. The run table and the run records are in Runs. Figures that rest on estimates are listed under Estimates, and what R28 and R29 changed at the block's boundary is summarised under Changes at R28 and R29.
 
 ========================  ================================================================  ========
 item                      value                                                             run
 ========================  ================================================================  ========
-outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R32
+outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R33
 core                      2.16 um inside the outline on every side                          R32
 partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R32
 logic cells               268,273 (top 44,201, each partition 28,009)                       R33
 macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R32
 signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R32
 ``MATCH_RULES``           4                                                                 R32
-RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33)    R32
-throughput                2,045.5 Gb/s over eight ports, workload run (limit 2,000)         R32
+RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33)    R33
+throughput                2,045.5 Gb/s over eight ports, workload run (limit 2,000)         R33
 ========================  ================================================================  ========
 
 Outline and pins
@@ -53,7 +53,7 @@ port  edge  rdi_tx{p} (y, um)     rx_clk{p}  rx_rst_n{p}  rdi_rx{p} (y, um)
 
 The other 160 pins are on M5 at the north edge (y = 349.920 um), in one group from x = 145.404 um to 160.668 um at a pitch of 0.096 um. From west to east they are in name order: cfg_clk, cfg_rst_n, core_clk, core_rst_n, reg_ack, reg_addr[0] to [15], reg_rdata[0] to [31], reg_req, reg_wdata[0] to [31], reg_write, scan_clk, scan_en, scan_in[0] to [34], scan_out[0] to [34] and test_mode. All positions are read from R32's routed database.
 
-Every port has a buffer of its own beside its pin, in the io strip for the west and east pins, so the chip sees one cell at the pin. The clock ports, test_mode and scan_en are the exceptions. Each clock pin drives its test multiplexer directly (scan_clk its entry buffer and the core and cfg multiplexers), and test_mode and scan_en drive their loads without a port buffer. The block is timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). That load allows only a short wire, so the chip should buffer the RDI and register outputs at the block's edge.
+Every port has a buffer of its own beside its pin, in the io strip for the west and east pins, so the chip sees one cell at the pin. The clock ports, test_mode and scan_en are the exceptions. Each clock pin drives its test multiplexer directly (scan_clk its entry buffer and, through the setup trim's delay cells, the core and cfg multiplexers), and test_mode and scan_en drive their loads without a port buffer. The block is timed with each input driven by ``BUFx4_ASAP7_75t_R`` and each output loaded with 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). That load allows only a short wire, so the chip should buffer the RDI and register outputs at the block's edge.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -125,7 +125,7 @@ scan_clk    north, x = 153.756 um         entry buffer, spine buffer, a branch b
                                           setup trim adds
 ==========  ============================  ==============================================  =========  ==================
 
-In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). The ECO added none in R32 or R33. After routing, the setup trim may add cells there as well, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side. The number of cells is set on the routed layout. In R33 the setup trim put two BUFx2 ahead of each of the two multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), which take the top's registers 18.6 ps later in shift against the partitions' rx side.
+In shift the ECO may put a chain of BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers, so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins (carob-jam specification, section Clock gating, trees and hold delay). The ECO added none in R32, whose ECO R33 kept. After routing, the setup trim may add cells there as well, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side. The number of cells is set on the routed layout. In R33 the setup trim put two BUFx2 ahead of each of the two multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), which take the top's registers 18.6 ps later in shift against the partitions' rx side.
 
 The chip delivers the clocks as follows.
 
@@ -169,7 +169,7 @@ rx_clk inside a partition, from its pin    227.1 ps  132.0 ps  R32
 
 No run reports the insertion delay of cfg_clk or scan_clk from the pin to every sink.
 
-Each partition's Gray write pointer (5 bits, rx_clk to core_clk) was measured on every copy in the routed top, and every copy reads the same. The worst bit takes 225.5 ps and the bits spread by 102.3 ps at SS (102.3 ps and 43.5 ps at FF), against limits of 700 ps and 150 ps (R32).
+Each partition's Gray write pointer (5 bits, rx_clk to core_clk) was measured on every copy in the routed top, and every copy reads the same. The worst bit takes 225.5 ps and the bits spread by 102.3 ps at SS (102.3 ps and 43.5 ps at FF), against limits of 700 ps and 150 ps (R33).
 
 Port timing
 -----------
@@ -213,7 +213,7 @@ rx_rst_n{p}  port p's row  two rx_clk stages,       after two rx_clk edges, and 
 
 Each pin is bounded at 700 ps to its first stage and has no removal check. The core reset's worst recovery slack is +458.8 ps at SS, at a region's reset stage (R33), and the rx reset's +659.2 ps inside the partition (R32).
 
-At power-up core_rst_n must be asserted while core_clk and every rx_clk run. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the sequence that was verified. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10 and 100 cycles, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
+At power-up core_rst_n must be asserted while core_clk and every rx_clk run. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the only power-up sequence that it runs. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10 and 100 cycles, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
 
 After rx_rst_n{p} ends, and after every core reset, port p ignores received beats until it has sampled ``rdi_rx{p}_valid`` low, so the PHY must leave at least one idle rx_clk cycle before its first flit. A flit that starts before that cycle is dropped whole, and framing starts with the next flit. Valid may drop only between flits.
 
@@ -245,7 +245,9 @@ The chains hold 75,295 flops in all (R32). The synchroniser and core reset stage
 
 ``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk (524.6 ps at SS in R33). The longest chain (32) takes 5,706 cycles, or 57.1 us, to load. The functional inputs are timed in shift too, against the same budget. R29 and R32 missed hold there, and R33 meets it by 13.8 ps at FF on the RDI inputs of port 0 (see Port timing). In R33 that margin comes from the scan_clk delay cells ahead of the core and cfg multiplexers (see Clocks).
 
-The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R32's netlists of both levels. Capture with ``test_mode`` high and ``scan_en`` low is neither constrained nor simulated.
+The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R33's netlists of both levels.
+
+Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is neither constrained nor simulated, so the chip's test engineer cannot rely on it as built. At the top, scan_clk reaches a partition's core side 186 ps after its rx side at SS (R33), part of it from the setup trim's delay ahead of the core and cfg multiplexers. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, miss hold in flat timing by up to 90.8 ps at SS (R33, see Not signed off). In a capture cycle on scan_clk those paths are live, and the misses would be real hold failures.
 
 Power
 -----
@@ -255,11 +257,11 @@ The block has one supply, VDD and VSS, at 0.63 V at SS. The specification allows
 =======================================  ======  ================  ================  ======
 level                                    limit   VDD               VSS               run
 =======================================  ======  ================  ================  ======
-top, bumps to partition pins and cells   2.0%    1.73% (10.9 mV)   1.87% (11.8 mV)   R32
+top, bumps to partition pins and cells   2.0%    1.65%             1.87%             R33
 partition, inside                        0.5%    0.28% (1.73 mV)   0.22% (1.41 mV)   R32
 =======================================  ======  ================  ================  ======
 
-The top's worst drop on both rails is in the north row at the east edge of the central column, beside the clock buffers of the SRAMs of ``g_direction[4]``. The SRAMs themselves see at most 1.54% on VDD (``g_direction[1]``) and 1.72% on VSS (``g_direction[6]``) (R32). The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
+In R32 the top's worst drop on both rails was in the north row at the east edge of the central column, beside the clock buffers of the SRAMs of ``g_direction[4]``, and the SRAMs themselves saw at most 1.54% on VDD (``g_direction[1]``) and 1.72% on VSS (``g_direction[6]``). The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
 
 Power at SS was measured from the testbench's runs on the final netlists with extracted parasitics. The project's idle-ratio report gives the standard cells alone, over 1,024 core cycles of sustained traffic in the workload run and 2,048 core cycles of the idle run (all ports enabled, rules loaded, every clock running, no flits).
 
@@ -271,7 +273,7 @@ top's own cells   6.019 mW    32.879 mW   18.3%   R32
 whole design      24.921 mW   208.012 mW  12.0%   R32
 ================  ==========  ==========  ======  ======
 
-The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run's power analysis gives 240.6 mW at SS, averaged over the whole workload run (R32). Of that, the 32 SRAMs count with 187.3 mW, the top's own cells with 11.6 mW and each partition with the 5.21 mW of its own sign-off over the workload run. That partition figure is about a quarter of the full load that the idle-ratio report gives a partition (R32), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
+R33's report on its final netlists gives the same ratios (10.8%, 18.3% and 12.0%). The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run's power analysis gives 240.6 mW at SS, averaged over the whole workload run (R32, and the same in R33). Of that, the 32 SRAMs count with 187.3 mW, the top's own cells with 11.6 mW and each partition with the 5.21 mW of its own sign-off over the workload run. That partition figure is about a quarter of the full load that the idle-ratio report gives a partition (R32), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
 
 Views
 -----
@@ -296,7 +298,7 @@ file list             one list for both levels (R33)          one list for both 
 
 The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (R32). The top's repair and sign-off check its wires against that limit, which R32 exceeded on 30 partition inputs and R33 met, with 241.4 ps at worst (see Not signed off), and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top's stages took 190 minutes from synthesis to GDS on eight threads in R32, beside the partition's flow and sign-off, not counting the first setup trim, whose repair was withdrawn.
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). The top's stages took 190 minutes from synthesis to GDS on eight threads in R32, beside the partition's flow and sign-off, not counting the first attempt of its setup trim, which stopped on DRT-1231. In R33 the setup trim, which now repairs slew and hold after routing, took 39 minutes on eight threads.
 
 ==================================  ========================================================================
 command                             result
@@ -305,7 +307,7 @@ command                             result
 ``make views``                      the partition's and the top's views under build/views
 ``make gray-report idle-ratio``     the Gray-bus and idle-ratio reports under build/reports
 ``make bump-sources``               the bump feed points from the top's layout, for its [power] sources
-``make signoff``                    all of the above, the sign-off command on both levels and every report
+``make signoff``                    all of the above, the sign-off command on both levels (with ``SIGNOFF_ARGS=--release``, its release runs) and every report
 ==================================  ========================================================================
 
 Estimates
@@ -318,14 +320,14 @@ These figures rest on the typical-only SRAM view or on other estimates.
 * The kit has no layout for the SRAM, so the merged GDS holds an empty cell at each of the 32 SRAM places, and the top's DRC saw no SRAM geometry.
 * Activity comes from simulation without cell delays, so glitch power is left out.
 * One set of RC rules serves the slow and the fast corner, and one SPEF is handed off for each level.
-* The top's clock balance is set at SS only. The scan_clk branches and the cfg root delay are set on placed estimates, and the ECO's shift session then balances scan_clk at the partitions' pins on the routed layout.
+* The top's clock balance is set at SS only. The scan_clk branches and the cfg root delay are set on placed estimates. On the routed layout the ECO's shift session balances scan_clk at the partitions' pins, and the setup trim then delays scan_clk ahead of the core and cfg multiplexers for the RDI inputs' hold in shift.
 * The partition's views are written without driving cells. The partition is closed alone with every input driven by ``BUFx4_ASAP7_75t_R``, and its views limit the top's wires to 250 ps of slew at its inputs, so only flat timing shows what the top's actual slews cost.
 * The partition's receive and transmit budgets rest on estimated io strip delays (Timing constraints, section Partition budgets).
 
 Not signed off
 --------------
 
-The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. In R33 the partition's release run ended SIGNOFF PASS and the top's ended SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults. In R32 the top's sign-off run missed slack and slew, its constraint audit (groups sdc, exceptions, clocks and constrained) gave no result within its hour, and the run was stopped before its DRC group and its verdict. The timing reports of R33's top sign-off show setup, hold, slew and capacitance met in both modes at SS, TT and FF. Setup is met by 8.6 ps at SS (``u_release.g_group[0].age[0]`` from ``u_port0``'s ``rx_flit_ready``), hold by 2.5 ps at FF in both modes (a scan input in ``g_direction[5]``), slew by 8.6 ps at SS (241.4 ps at ``u_port2/buf_rd_data[236]``) and capacitance by 6.2 fF at FF. The items that were open at the top are listed below, each with the run that last measured it and the flow's change where one has been made. The first three are met in R33.
+The sign-off status of each level is given for the final run in the README and in that run's record. The partition is signed off in R32. In R33 the partition's release run ended SIGNOFF PASS and the top's ended SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults. Every other group of the top passed in R33, the constraint audit (groups sdc, exceptions, clocks and constrained) and DRC among them, which R32's top sign-off run had not finished. The timing reports of R33's top sign-off show setup, hold, slew and capacitance met in both modes at SS, TT and FF. Setup is met by 8.6 ps at SS (``u_release.g_group[0].age[0]`` from ``u_port0``'s ``rx_flit_ready``), hold by 2.5 ps at FF in both modes (a scan input in ``g_direction[5]``), slew by 8.6 ps at SS (241.4 ps at ``u_port2/buf_rd_data[236]``) and capacitance by 6.2 fF at FF. The items that were open at the top are listed below, each with the run that last measured it and the flow's change where one has been made. The first three are met in R33.
 
 ===================================  ======  ==========================================  ==========================================================================
 item                                 run     measured against limit                      cause
@@ -341,9 +343,9 @@ core_clk, hierarchy                  R33     insertion 603.5 ps against 600 ps, 
 flat timing                          R33     func setup -5.8 ps at SS, func hold met     func setup from ``u_port0``'s Gray-pointer synchroniser through ``rx_flit_ready`` to ``u_release.g_group[0].age[0]``, in a partition that the top clocks later than its views assume. Shift hold inside the partitions, from the rx side's ``store_data`` to the core side's ``read_data`` (``u_port1``), a path that scan_en deselects in shift but whose hold check the cell keeps. Each partition is closed alone with one scan_clk on both pins, while at the top scan_clk reaches a partition's core side 186 ps after its rx side at SS, and the setup trim's delay ahead of the core and cfg multiplexers adds to that.
                                              (+1.1 ps at FF), shift hold -90.8 ps at
                                              SS, -77.0 ps at TT and -66.8 ps at FF
-logic cells                          R33     268,273 against about 201,000               a buffer at every partition and top port, and SLVT delay cells for the TX window in every partition
-sign-off checks                      R32     constraint audit without a result after     the audit's session on the ``func`` constraints at SS did not finish, and the run was stopped before its DRC group ended
-                                             60 minutes, DRC not reported
+logic cells                          R33     268,273 against about 201,000               a buffer at every partition and top port, the clock trees, SLVT delay cells for the TX window in every partition and hold cells (carob-jam specification, section Floorplan, power and sizes)
+mutants, release run                 R33     25 of 30 caught by the design's own bench,  at a release only the design's own bench counts. The run without ``--release``, which counts the other benches too, passed the group. The five surviving mutants are listed in the README.
+                                             83.3% against 85%
 ===================================  ======  ==========================================  ==========================================================================
 
 Changes at R28 and R29
@@ -356,4 +358,4 @@ These changes since R24 and R26 bear on the chip.
 * The core reset is released one core_clk edge later (see Resets).
 * The bump array is assumed 12.5 um lower against the block, and each bump feeds the grid as its 16 um pad (see Power grid and bumps).
 * Every data input of the partition's views carries a 250 ps slew limit (see Views).
-* The top's shift constraints keep the hold check on the RDI receive and register-port inputs (see Not signed off).
+* The top's shift constraints keep the hold check on the RDI receive and register-port inputs (Timing constraints, section Crossings and exceptions).

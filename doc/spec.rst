@@ -221,18 +221,18 @@ Clock gating is inferred by synthesis: every register enable of eight or more fl
 
 Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 486.3 to 535.1 ps at SS in run R33, within the range of the top's registers.
 
-At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps.
+At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps. With the matched feeds the tree stage puts the eight pins within 2 ps of each other on placed estimates, but after routing they still received core_clk up to 44 ps apart in run R33 (``u_port6`` earliest, ``u_port1`` latest), so core_clk insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) miss their limits through the hierarchy.
 
 A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (179.0 to 231.8 ps at SS in R32's timing views) is centred on the top's sinks.
 
 Two more pieces of the top's tree serve the shift mode, each from a sign-off finding of the first full pass (run R16):
 
-- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side, and the multiplexers are LVT, or SLVT where the setup trim swaps them (ports 0 and 4 in run R33). As one unbuffered net from the north edge it reached the capture registers 368 ps after the mean clock arrival that the tester works to. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the receive window's hold, which its 500 ps of setup room pays for.
+- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side, and the multiplexers are LVT, or SLVT where the setup trim swaps them (ports 0 and 4 in run R33). As one unbuffered net from the north edge it reached the capture registers 368 ps after the mean clock arrival that the tester works to. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the RDI inputs' hold in shift, where scan_clk reaches the capture registers through the rx multiplexers later than the tester's reference, and the receive window's 500 ps of setup room pays for them.
 - A BUFx2 chain at the root of the cfg_clk tree brings the cfg registers' mean arrival to the core registers' at SS. In func the cfg domain is timed only against itself and its port budgets, which follow its own mean arrival. In shift its registers share scan_clk with the core registers, and the request synchroniser and reg_ack missed hold against them.
 
 The released core reset is registered once more in each region before it fans out (``jam_reset_stage``): one stage for the central logic (release, register port and register bus) and one for each direction with its partition. Each stage is asynchronously cleared by core_rst_n like the synchroniser, takes the synchroniser's output and releases in the same cycle as every other stage, so the whole design leaves reset one core_clk cycle later than with the synchroniser alone. In test mode each stage passes core_rst_n straight through. Before this change the synchroniser's second stage fanned out over the whole die to the clock gates' enables, which sit near the branch roots where the clock comes early, and it missed the gating checks by 62 ps from a balanced leaf (run R16). It was therefore clocked ahead of its leaf on purpose, which the clock report counted as 276.9 ps of core_clk skew (run R26).
 
-Every top port has a buffer of its own except the clock ports and the inputs held by case analysis in ``func`` (test_mode and scan_en), which the detailed placement stage leaves out. scan_clk therefore drives its entry buffer and the core and cfg multiplexers directly. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin. Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs, so before global placement each load instance of a tie cell gets a tie cell of its own at its first pin (204 at the top).
+Every top port has a buffer of its own except the clock ports and the inputs held by case analysis in ``func`` (test_mode and scan_en), which the detailed placement stage leaves out. scan_clk therefore drives its entry buffer directly, and the core and cfg multiplexers through the delay cells that the ECO or the setup trim puts ahead of them (two each, from the setup trim, in run R33). Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin. Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs, so before global placement each load instance of a tie cell gets a tie cell of its own at its first pin (204 at the top in run R26).
 
 The TX launch path has the tightest ratio. The partition's budget (at least 290 ps at FF, at most 621 ps at SS once the uncertainty is taken, both from its core_clk pin) allows an overall ratio of about 1.88. With the kit's tables the worst ratios (slowest edge at SS over fastest edge at FF, middle slew, 2.9 fF, from scripts/delay_ratio.py) are:
 
@@ -274,7 +274,7 @@ The floorplan, clock tree and power grid follow the plan's floorplan: each row h
 
 The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The block assumes the array placed so that its VDD rows lie 12.5 um and its VSS rows 37.5 um above the die's bottom edge, which puts a row of each rail within 12.5 um of the top edge over the SRAMs of the top row, and each bump feeds the grid as its 16 um pad, on every M9 strap of its rail under it. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells.
 
-Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.2% after routing in run R32 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
+Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.2% after routing in run R33 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
 
 The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design has 268,273 logic cells through the hierarchy (run R33, ``make cell-classes``), by class:
 
