@@ -83,7 +83,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 10.0,
       "target_ns": 10.0
     }
   ],
@@ -162,7 +162,8 @@
       "+test=replay",
       "+test=skew",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=shift"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,7 +9,6 @@ BENCH_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wild
 	rtl/macro/fakeregfile_128x64.sv
 BENCH_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 BENCH_BINARY := $(BENCH_DIR)/obj/Vcarob_jam_tb
-BENCH_SHIFT_BINARY := $(BENCH_DIR)/obj_shift/Vcarob_jam_tb
 PYTHON ?= python3
 
 .PHONY: cases bench bench-build bench-starts
@@ -17,15 +16,11 @@ PYTHON ?= python3
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-bench-build: $(BENCH_BINARY) $(BENCH_SHIFT_BINARY)
+bench-build: $(BENCH_BINARY)
 
-# the shift run has its own build, with test_mode tied high by JAM_SHIFT_BENCH
-$(BENCH_BINARY): BENCH_DEFINES :=
-$(BENCH_SHIFT_BINARY): BENCH_DEFINES := +define+JAM_SHIFT_BENCH
-
-$(BENCH_BINARY) $(BENCH_SHIFT_BINARY): $(BENCH_TB) $(BENCH_RTL)
+$(BENCH_BINARY): $(BENCH_TB) $(BENCH_RTL)
 	@mkdir -p $(@D)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 $(BENCH_DEFINES) \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 4 \
 		--top-module carob_jam_tb -Mdir $(@D) \
 		$(BENCH_TB) $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) > $(@D).log 2>&1 \
 		|| { tail -30 $(@D).log; exit 1; }
@@ -43,13 +38,11 @@ bench_verdict = last=$$(grep -v '^- ' $(1) | tail -1); \
 
 # Each run starts from the project's root, as sign-off runs it, and passes
 # only when its last line of its own is BENCH PASS.
-bench: $(BENCH_BINARY) $(BENCH_SHIFT_BINARY)
+bench: $(BENCH_BINARY)
 	@failed=0; \
 	for test in $(BENCH_TESTS) $(BENCH_SHIFT_TESTS); do \
-		binary=$(BENCH_BINARY); \
-		case " $(BENCH_SHIFT_TESTS) " in *" $$test "*) binary=$(BENCH_SHIFT_BINARY);; esac; \
 		start=$$(date +%s.%N); \
-		$$binary +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
+		$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$$test.log 2>&1; \
 		status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		$(call bench_verdict,$(BENCH_DIR)/$$test.log); \

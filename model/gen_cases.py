@@ -51,8 +51,9 @@ OP_FIGURES = 23
 OP_SKEW_RANGE = 24
 OP_RX_HOLD = 25
 OP_READ_HELD = 26
+OP_READ_BACKLOG = 27
 
-MODE_STREAM, MODE_SLOT, MODE_FOLLOW = 0, 1, 2
+MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
 MARK_IDLE_FROM, MARK_IDLE_TO = 1, 2
 
@@ -442,6 +443,7 @@ class SlotRun:
                                         case.counters[port]) for port in range(8)]
         self.replay_late = replay_late
         self.verdicts = []
+        self.backlogs = {port: {} for port in range(8)}
 
     def run(self, arrivals, last_slot, settings=None):
         """arrivals: {slot: [flit, ...]}; settings: {slot: (delays, serve)}, taken at that slot
@@ -480,6 +482,7 @@ class SlotRun:
                 held = self.directions[port].schedule(now)
                 if held is not None:
                     out[port ^ 4].append((now, held, self.directions[port].sent[-1][2]))
+                self.backlogs[port][now] = self.directions[port].backlog(now)
         return out
 
 
@@ -505,6 +508,14 @@ def slot_case(make, name, seed, rules):
             case.expected[port].append(jm.expected_line(port, held, flags,
                                                         min(slot_a, slot_b),
                                                         max(slot_a, slot_b)))
+    # A BACKLOG read expects the value of the replay start that the TX pins show, since one
+    # more flit queues when the replay starts a slot later.
+    for read, other in zip(getattr(early[0], "backlog_reads", []),
+                           getattr(late[0], "backlog_reads", [])):
+        index, port, now, first, value = read
+        case.op(OP_READ_BACKLOG, address(port, BACKLOG), value, other[4], arg=port, arg2=first,
+                arg3=now)
+        case.control[index] = case.control.pop()
     early[3](case)
     return case, early[2]
 
@@ -519,6 +530,21 @@ def check_groups(arrivals):
             if before and not now <= before:
                 raise SystemExit("slot plan: ports %s join ports %s of slot %d" %
                                  (sorted(now - before), sorted(before), slot - 1))
+
+
+def check_dense(port, starts):
+    """starts: (slot, early) of every flit of one die. A flit starts when its slot's target,
+    less the lead of an early start, has come and the last flit has ended."""
+    end = None
+    for slot, early in sorted(starts):
+        target = 8 * slot
+        begin = target - (EARLY_CYCLES if early else 0) + 1.07
+        if end is not None and end > begin:
+            begin = end
+        if begin - target > LATE_LIMIT:
+            raise SystemExit("slot plan: die %d starts slot %d %.2f cycles late" %
+                             (port, slot, begin - target))
+        end = begin + RX_FLIT_CYCLES
 
 
 def check_quiet(verdicts, outputs):
@@ -649,6 +675,22 @@ def delay_slots(case, late):
 REPLAY_PHASES = ((0, 0, 0, 0, 2, 1, 3, 2), (2, 1, 3, 2, 0, 0, 0, 0), (0,) * 8)
 PHASE_GAP = 24
 
+# A die's flit may start at most 3 core cycles after its slot's target, or the bench fails the
+# plan. Back to back, each flit falls 8 rx cycles (8.5 core cycles at the slowest rx clock)
+# behind the last, and the first waits up to one rx cycle for its edge. An early start leads
+# the target by 2 cycles, which the calibration leaves inside the slot.
+RX_FLIT_CYCLES = 8 * 1.0003 / 0.941
+EARLY_CYCLES = 2
+LATE_LIMIT = 2.75
+
+# In a backlog episode the read of BACKLOG is set off by beat BACKLOG_EVENT[1] of the flit that
+# arrives BACKLOG_EVENT[0] slots after the Nak, and the backlog must hold over the slots
+# BACKLOG_WINDOW after the Nak. The slot that the read samples depends on the register port's
+# latency, which the specification leaves open. The design samples 5 or 6 slots after the Nak,
+# so the window leaves a slot or more either side.
+BACKLOG_EVENT = (6, 4)
+BACKLOG_WINDOW = range(4, 9)
+
 
 class ReplayPlan:
     """Episodes by model slot: (slot, port, what), with the verdict each Nak must get."""
@@ -657,10 +699,11 @@ class ReplayPlan:
         self.entries = []
         self.wanted = []
         self.reasons = {}
+        self.backlog_reads = []
 
-    def new(self, port, *slots, cmd=jm.SEQ, flags=0):
+    def new(self, port, *slots, cmd=jm.SEQ, flags=0, beat=0, early=False):
         for slot in slots:
-            self.entries.append((slot, port, ("new", cmd, flags)))
+            self.entries.append((slot, port, ("new", cmd, flags, beat, early)))
 
     def nak(self, port, slot, target_slot, served, reason=None):
         self.entries.append((slot, port, ("nak", target_slot)))
@@ -715,6 +758,21 @@ class ReplayPlan:
                 self.nak(partner, now, slot + 2, False, "bad or unknown in range")
                 self.resend(port, (now + 3 + back, now + 4 + back), (slot + 2, slot + 3))
                 slot = now + 8 + back
+            elif part == "backlog":
+                # Four flits are replayed from a served Nak. New flits arrive in the seven
+                # slots after the Nak, queue behind the replay and then leave one a slot, so
+                # that the backlog holds for six slots while the flit written two slots back
+                # waits too. BACKLOG is read there.
+                self.new(port, slot, slot + 2, slot + 3, slot + 5, slot + 6)
+                now = slot + 8 + delay
+                self.nak(partner, now, slot + 2, serve)
+                event_slot, event_beat = BACKLOG_EVENT
+                for when in range(now + 1, now + 8):
+                    marked = when == now + event_slot
+                    self.new(port, when, flags=jm.FLAG_EVENT if marked else 0,
+                             beat=event_beat if marked else 0, early=True)
+                self.backlog_reads.append((port, now, slot + 2))
+                slot = now + 12 + back
             elif part in ("edge", "past"):
                 # a lone flit, Naked at age 12 (12 + 1 + 2 = 15: served) or at age 13
                 self.new(port, slot)
@@ -752,11 +810,14 @@ def replay_slots(case, late):
                 parts = ("overlap", "edge")
             else:
                 parts = ("disabled",)
+            if phase < 2 and delays[port] == 0:
+                parts += ("backlog",)
             slot = plan.episodes(port, slot, delays, parts, serve[port])
         slot += PHASE_GAP
 
     sent = {}
     arrivals = {}
+    reads = []
     for phase, start in enumerate(starts):
         end = starts[phase + 1] if phase + 1 < len(starts) else slot
         if phase > 0:
@@ -770,24 +831,33 @@ def replay_slots(case, late):
         if phase == 0:
             case.barrier_all(3)
         case.op(OP_GO_SLOTS, arg=3 + phase, arg2=start)
+
+        # each read waits for its die's marked beat; the values are set after the model runs
+        for port, now, first in sorted(plan.backlog_reads, key=lambda item: item[1]):
+            if start <= now < end:
+                case.op(OP_WAIT_EVENT, arg=port, arg2=1)
+                reads.append((len(case.control), port, now, first))
+                case.op(OP_READ_BACKLOG)
+
         entries = [entry for entry in plan.entries if start <= entry[0] < end]
         for when, port, what in sorted(entries, key=lambda item: (item[0], item[1])):
             die = case.dies[port]
+            mode = MODE_SLOT
             if what[0] == "new":
-                flit = die.flit(what[1], flags=what[2])
+                flit = die.flit(what[1], flags=what[2], beat=what[3])
+                if what[4]:
+                    mode = MODE_SLOT_EARLY
             elif what[0] == "nak":
                 target = sent[(port ^ 4, what[1])]
                 flit = die.flit(jm.NAK, (target.true_seq - 1) & 0xFF)
             else:
                 flit = die.replay(sent[(port, what[1])].true_seq)
             sent[(port, when)] = flit
-            case.send(flit, MODE_SLOT, when)
+            case.send(flit, mode, when)
             arrivals.setdefault(when, []).append(flit)
     for port in range(8):
-        slots = sorted(when for when, owner, _ in plan.entries if owner == port)
-        for a, c in zip(slots, slots[2:]):
-            if c - a < 3:
-                raise SystemExit("replay plan: die %d sends in three slots in a row" % port)
+        check_dense(port, [(when, what[0] == "new" and what[4])
+                           for when, owner, what in plan.entries if owner == port])
     check_groups(arrivals)
 
     run = SlotRun(case, REPLAY_PHASES[0], replay_late=late)
@@ -803,6 +873,15 @@ def replay_slots(case, late):
         if wanted and reason != wanted:
             raise SystemExit("replay plan: Nak(%d) in slot %d judged '%s', not '%s'" %
                              (number, now, reason, wanted))
+
+    # BACKLOG for this run's replay start; slot_case joins the values of both starts
+    case.backlog_reads = []
+    for index, port, now, first in reads:
+        values = [run.backlogs[port][now + offset] for offset in BACKLOG_WINDOW]
+        if len(set(values)) != 1 or values[0] < 2:
+            raise SystemExit("replay plan: the backlog of direction %d after the Nak in slot %d "
+                             "does not hold at two or more: %s" % (port, now, values))
+        case.backlog_reads.append((index, port, now, sent[(port, first)].index, values[0]))
 
     # byte 63 carries the die's own number for the flit
     for port in range(8):

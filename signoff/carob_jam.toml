@@ -73,13 +73,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, and the RTL ties scan_out low"
 
-# scan shift: test_mode high, every clock entry on scan_clk, reset pins direct
-[[extra_bench]]
-top = "carob_jam_tb"
-files = ["tb/jam_tb_pkg.sv", "tb/jam_clock.sv", "tb/jam_die.sv", "tb/jam_reg_driver.sv", "tb/jam_scoreboard.sv", "tb/carob_jam_tb.sv"]
-defines = ["JAM_SHIFT_BENCH"]
-plusargs = ["+test=shift"]
-
 # the partition's read side takes only its six named state codes
 [[coverage.exclude]]
 module = "jam_elastic_read"

@@ -92,7 +92,6 @@ model = ["rtl/macro/fakeregfile_128x64.sv"]
 [[extra_bench]]
 top = "carob_jam_tb"
 files = ["rtl/jam_clock_mux.sv", "rtl/jam_sram_128x64.sv", "rtl/jam_flit_buffer.sv", "rtl/jam_phase_counter.sv", "rtl/jam_read_path.sv", "rtl/jam_reg_bus.sv", "rtl/jam_reg_port.sv", "rtl/jam_release.sv", "rtl/jam_ones_count.sv", "rtl/jam_retry_tracker.sv", "rtl/jam_top_regs.sv", "rtl/jam_tx_scheduler.sv", "rtl/carob_jam.sv", "tb/jam_tb_pkg.sv", "tb/jam_clock.sv", "tb/jam_die.sv", "tb/jam_reg_driver.sv", "tb/jam_scoreboard.sv", "tb/carob_jam_tb.sv"]
-defines = ["JAM_SHIFT_BENCH"]
 plusargs = ["+test=shift"]
 
 # the read side's state register takes only its six named codes

@@ -2,14 +2,9 @@ module carob_jam_tb;
 
   import jam_tb_pkg::*;
 
-  // The shift run has a build of its own with test_mode tied high. A test_mode that could
-  // change at run time would put the test clock multiplexers into every clock path of the
-  // simulation and slow every other run several times over.
-`ifdef JAM_SHIFT_BENCH
-  localparam bit SHIFT_BUILD = 1'b1;
-`else
-  localparam bit SHIFT_BUILD = 1'b0;
-`endif
+  // test_mode follows the test name from time 0, so that the shift run shares the build of the
+  // functional runs. The test clock multiplexers then stay in every clock path, which slows the
+  // functional runs by about a quarter on RTL and by a tenth or less on the netlists.
 
   localparam real WATCHDOG_NS = 150000.0;
   localparam int DRAIN_TIMEOUT = 20000;
@@ -37,6 +32,7 @@ module carob_jam_tb;
   localparam int OP_SKEW_RANGE = 24;
   localparam int OP_RX_HOLD = 25;
   localparam int OP_READ_HELD = 26;
+  localparam int OP_READ_BACKLOG = 27;
 
   logic core_clk;
   logic cfg_clk;
@@ -84,7 +80,7 @@ module carob_jam_tb;
   jam_clock #(.INDEX(10)) u_scan_clock (.clk(scan_clock), .pin(scan_clk));
 
   assign scan_en = 1'b0;
-  assign test_mode = SHIFT_BUILD;
+  assign test_mode = shift_mode;
   assign scan_in = '0;
 
   initial
@@ -360,6 +356,7 @@ module carob_jam_tb;
     logic [31:0] value;
     int waited;
     int cut_before;
+    longint replay_start;
     code = int'(record[183:176]);
     addr = record[175:160];
     data = record[159:128];
@@ -513,6 +510,16 @@ module carob_jam_tb;
         read_register(addr, value, 1'b0, int'(arg));
         compare(addr, value, data, mask);
       end
+      // The read expects the backlog for the slot in which the replay that its Nak started
+      // left the TX pins, the Nak's own slot (data) or the next (mask).
+      OP_READ_BACKLOG: begin
+        replay_start = tx_slot_of[arg][arg2] - base_slot - longint'(arg3);
+        if (replay_start != 0 && replay_start != 1)
+          fail($sformatf("the replay of port %0d flit %0d left %0d slots after its Nak", arg, arg2,
+                         replay_start));
+        read_register(addr, value);
+        compare(addr, value, (replay_start == 0) ? data : mask, 32'hFFFFFFFF);
+      end
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase
@@ -524,12 +531,7 @@ module carob_jam_tb;
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period_ns))
       core_period_ns = 0.941;
-    shift_mode = SHIFT_BUILD;
-    if (shift_mode != (test_name == "shift")) begin
-      $display("BENCH FAIL: test %s needs the %s build", test_name,
-               (test_name == "shift") ? "shift" : "functional");
-      $finish;
-    end
+    shift_mode = test_name == "shift";
     void'($value$plusargs("messages=%d", messages_left));
     verbose = $test$plusargs("verbose");
 

@@ -69,12 +69,14 @@ module jam_die #(
       return;
     end
     case (mode)
-      MODE_SLOT: begin
+      // an early start leads the slot's target, so that a run of flits back to back stays
+      // inside its slots for longer
+      MODE_SLOT, MODE_SLOT_EARLY: begin
         target = longint'(grid_phase)
                  + 8 * (base_slot + longint'(timing) - longint'(calibration_latency[GROUP]))
                  + longint'(calibration_offset[GROUP]);
         wait_edge();
-        while (core_cycle < target) begin
+        while (core_cycle < target - ((mode == MODE_SLOT_EARLY) ? EARLY_CYCLES : 0)) begin
           drive(1'b0, '0);
           wait_edge();
         end

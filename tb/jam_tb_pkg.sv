@@ -27,6 +27,8 @@ package jam_tb_pkg;
 
   localparam int MODE_SLOT = 1;
   localparam int MODE_FOLLOW = 2;
+  localparam int MODE_SLOT_EARLY = 3;
+  localparam int EARLY_CYCLES = 2;
 
   localparam logic [7:0] FLAG_BAD_CRC0 = 8'h01;
   localparam logic [7:0] FLAG_BAD_CRC1 = 8'h02;
