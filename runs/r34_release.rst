@@ -1,0 +1,25 @@
+R34 release 1.0 from a clean checkout
+=====================================
+
+``make -k -j3 signoff RUN=R34 SIGNOFF_ARGS=--release`` ran in a new clone of commit d4a49a5 with an empty build folder, on eight threads a level, from 01:54. With ``SIGNOFF_ARGS=--release`` the sign-off runs inside ``make signoff`` are the release runs. The checkout lay beside the locked limits, so the lock group compared them.
+
+While the top's flow ran, the checkout was brought to commit fc9fa34, whose changes against d4a49a5 lie only in the bench, the reference model's cases, design.json's bench entry, the sign-off configurations' benches, the documents and the README. No flow stage reads any of them, and ``git diff d4a49a5 fc9fa34`` touches nothing under flow/, constraints/, rtl/ or scripts/. The top's sign-off, views and reports ran at the later commit.
+
+Partition
+---------
+
+The partition's flow took 67 minutes to its views (03:03). Its netlist, SPEF (but for its date line), LEF and the three Liberty views equal R33's byte for byte::
+
+    1_synth 70.86 s   5_global_place 86.32 s   8_cts 223.32 s   9_global_route 307.04 s
+    10_detail_route 1142.61 s   11_eco 1405.67 s   12_setup_trim 596.61 s   6_final 70.11 s
+
+Its release run inside ``make signoff``, at d4a49a5, ended at 03:18::
+
+    SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The bench changed after that run, and the partition's bench is the top's testbench around the partition, so ``signoff run signoff/jam_port.toml --release --out build/signoff/jam_port_release -j 6`` ran again at fc9fa34, from 03:22 to 03:44, beside the top's flow, and ended the same way (bench 12 of 12, mutants 2 of 2, record 19 of 19, lock 2 of 2).
+
+Top
+---
+
+The top's flow started from the partition's views at 03:03 and reached global routing at 03:45. Its later stages, sign-off and the project's reports are given below once they end.
