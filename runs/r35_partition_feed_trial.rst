@@ -35,7 +35,7 @@ The pins' slews became equal and their spread fell from 33.4 to 23.1 ps, but eve
 Routing the feeds first
 -----------------------
 
-The global route of R33's top (its 9_global_route database) already gives these nets guides on M2 and M3 (1 to 16 M2 guides a net, u_port7 the most), although the stage routes clock nets on M4 to M7. A second trial took that database, held every other net back as a special net, and routed the eight feed nets alone, to route the rest around them afterwards. The eight nets routed without violations, but the router then crashed while it wrote their access points back::
+The global route of R33's top (its 9_global_route database) already gives these nets guides on M2 and M3 (1 to 16 M2 guides a net, u_port7 the most), although the stage routes clock nets on M4 to M7 and found 3,270 clock nets. OpenROAD's global router gives the clock layer range only to clock nets that reach no leaf, and each feed ends on the partition's core_clk pin, which the partition's Liberty view marks as a clock pin (``clock : true``, 11.9 fF), so the feeds are routed as signals on M2 to M7. A second trial took that database, held every other net back as a special net, and routed the eight feed nets alone, to route the rest around them afterwards. The eight nets routed without violations, but the router then crashed while it wrote their access points back::
 
     [INFO DRT-0199]   Number of violations = 0.
     Signal 11 received
@@ -47,4 +47,4 @@ so nothing of that trial was measured.
 Next
 ----
 
-The eight feed wires need a route that matches the tree stage's estimate: a site for each feed buffer held free beside its pin from the floorplan on, and the wire across the SRAM block kept on M5 and M6, where the global route must give these nets no M2 or M3 guides (a non-default rule, or their guides written by the flow), since routing them first in a session of their own crashed the router. The clock report and flat timing were not run on the trial; its figures above are from the top's views, and the flat timing of the partition rows' sinks was read only for R33.
+The eight feed wires need a route that matches the tree stage's estimate. A site held free beside each partition's core_clk pin from the floorplan on would take the feed buffer, so that only a stub of about a micron ends on the clock pin, and the wire across the SRAM block, from the row buffer to the feed buffer, would then reach no leaf and be routed on M4 to M7 like the rest of the trunk. Routing the feeds first in a session of their own crashed the router, as above. The clock report and flat timing were not run on the trial; its figures above are from the top's views, and the flat timing of the partition rows' sinks was read only for R33.
