@@ -47,4 +47,4 @@ so nothing of that trial was measured.
 Next
 ----
 
-The eight feed wires need a route that matches the tree stage's estimate. A site held free beside each partition's core_clk pin from the floorplan on would take the feed buffer, so that only a stub of about a micron ends on the clock pin, and the wire across the SRAM block, from the row buffer to the feed buffer, would then reach no leaf and be routed on M4 to M7 like the rest of the trunk. Routing the feeds first in a session of their own crashed the router, as above. The clock report and flat timing were not run on the trial; its figures above are from the top's views, and the flat timing of the partition rows' sinks was read only for R33.
+The eight feed wires need a route that matches the tree stage's estimate. Each partition's core_clk pin faces the side of an SRAM, 1.08 um from it (u_port3's pin at y = 38.5 um, the SRAM from 21.4 to 55.0 um), with no row between, which is why the legaliser found no site beside the pins. With the pin moved along the partition's edge to where the top's rows meet it, below or above the SRAM block, a site held free there from the floorplan on would take the feed buffer, so that only a stub of about a micron ends on the clock pin, and the wire across the SRAM block, from the row buffer to the feed buffer, would then reach no leaf and be routed on M4 to M7 like the rest of the trunk. Routing the feeds first in a session of their own crashed the router, as above. The clock report and flat timing were not run on the trial; its figures above are from the top's views, and the flat timing of the partition rows' sinks was read only for R33.
