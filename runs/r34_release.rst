@@ -17,7 +17,7 @@ Its release run inside ``make signoff``, at d4a49a5, ended at 03:18::
 
     SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-The bench changed after that run, and the partition's bench is the top's testbench around the partition, so ``signoff run signoff/jam_port.toml --release --out build/signoff/jam_port_release -j 6`` ran again at fc9fa34, from 03:22 to 03:44, beside the top's flow, and ended the same way (bench 12 of 12, mutants 2 of 2, record 19 of 19, lock 2 of 2).
+The bench changed after that run, and the partition's bench is the top's testbench around the partition, so ``signoff run signoff/jam_port.toml --release --out build/signoff/jam_port_release -j 6`` ran again at fc9fa34, from 03:22 to 03:44, beside the top's flow, and ended the same way (bench 12 of 12, mutants 2 of 2, record 19 of 19, lock 2 of 2). Once the partition's rows of runs/signoff.csv had been renewed (below), the release run was made a third time at commit 8417693, the commit at which the top's sign-off also ran, from 05:58 to 06:24 on six threads, and ended ``SIGNOFF PASS jam_port: 28 passed`` again, its record group within its bounds on 19 of 19 items.
 
 ``signoff run signoff/jam_port.toml --record`` on the same database, from a separate clone of commit 3add910 on four threads (04:35 to 05:16), renewed the partition's rows of runs/signoff.csv, which still held R24's figures (setup +1.7 ps, hold +1.9 ps), with R34's: setup +2.6 ps at SS, hold +2.8 ps at FF, 5.21 mW, 217,568 um of wire. It ended ``SIGNOFF PASS jam_port: 27 passed``, the record group not applying to a run that writes it.
 
