@@ -24,4 +24,6 @@ The bench changed after that run, and the partition's bench is the top's testben
 Top
 ---
 
-The top's flow started from the partition's views at 03:03 and reached global routing at 03:45. Its later stages, sign-off and the project's reports are given below once they end.
+The top's flow started from the partition's views at 03:03 and repeated R33 stage by stage: global routing at 03:45, detailed routing at 04:46, the ECO at 05:55 (2,500 cells new, moved or resized; 43,622 nets routed again, 4,112 TX nets and 3,013 clock nets kept; setup +8.63 ps at SS and hold -3.96 ps at FF after it, as in R32), and the setup trim at 06:31, with the same repairs as R33 (5 slew swaps, 4 scan branch cells to SLVT, 2 delay buffers ahead of each of the core and cfg multiplexers, routed in its first attempt). Its final netlist and its SPEF (but for the date line) are byte for byte R33's.
+
+The top's release run inside ``make signoff`` started at 06:50, at commit 8417693. Its verdict and the project's reports are given below once they end.

@@ -13,7 +13,7 @@ Release 1.0 is commit 2ac9dcb, built by run R33 (runs/r33_release.rst). R33 cont
 - The partition `jam_port` is signed off: SIGNOFF PASS in `signoff run signoff/jam_port.toml --release` at commit 2ac9dcb in R33 (28 groups passed, the locked limits compared), on the database and views that R32 built and signed off.
 - The top `carob_jam` is not signed off. Its release run, `signoff run signoff/carob_jam.toml --release` at commit 2ac9dcb, ended `SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` (82 minutes): every layout, timing, power and logic group passed, DRC and the constraint audit among them, and the mutant group failed, since at a release only the design's own bench counts, and it catches 25 of the 30 mutants over all modules (83.3%, at least 85%) where the run without `--release` counts the other benches too and passed. The survivors are listed under Open. Its run with `--record` at a118d32 had passed 27 groups and failed only on two stale rows of signoff/pending, which 2ac9dcb removes. Every slack, slew and capacitance check is met in both modes at every corner (setup +8.6 ps at SS, hold +2.5 ps at FF).
 - R33 is not a rebuild from an empty build folder (R32 was, two commits of flow change earlier), and it did not run `make signoff` as a whole.
-- R34, a rebuild of both levels from a clean checkout of commit d4a49a5 with an empty build folder by `make signoff SIGNOFF_ARGS=--release`, is under way (runs/r34_release.rst). Its partition equals R33's (netlist, SPEF, LEF and Liberty) and passed its release run at d4a49a5 and again at fc9fa34, after the bench changes: `SIGNOFF PASS jam_port: 28 passed`. Its top was at global routing when this was written.
+- R34, a rebuild of both levels from a clean checkout of commit d4a49a5 with an empty build folder by `make signoff SIGNOFF_ARGS=--release`, is under way (runs/r34_release.rst); the checkout was brought to commit 8417693 before the top's sign-off, with changes in the bench, documents and records only. R34 reproduced R33: both levels' final netlists and SPEFs and the partition's LEF and Liberty views are byte for byte R33's. The partition passed its release run at d4a49a5, at fc9fa34 and at 8417693 (`SIGNOFF PASS jam_port: 28 passed`). The top's release run started at 06:50 inside `make signoff`.
 - The project's own reports on R33: Gray-bus skew, idle ratio, SLVT share, scan shift simulation, four-state simulation and the floorplan check pass; the clock report and flat timing fail (see Open).
 
 The hand-off views were built by R33 with `make views` (build/views/manifest.txt names commit a118d32 and run R33). The top's Liberty views now carry arcs on 4,286 of its 4,290 pins (R32's had 94).
