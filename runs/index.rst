@@ -44,5 +44,7 @@ R32  carob_jam  3bdda28      sign-off, stopped    +8.6    0       -4.0     0    
 R33  carob_jam  3bdda28      sign-off, recorded   +8.6    0       +2.5     0         0    44,201 cells, 299.8 x 349.9 um, 53.2%        r33_release
 R33  carob_jam  3bdda28      release, not PASS    +8.6    0       +2.5     0         0    44,201 cells, 299.8 x 349.9 um, 53.2%        r33_release
 R33  jam_port   3bdda28      released, PASS       +2.6    0       +2.8     0         0    28,009 cells, 110.2 x 86.4 um, 58.7%         r33_release
+R34  jam_port   3bdda28      released, PASS       +2.6    0       +2.8     0         0    28,009 cells, 110.2 x 86.4 um, 58.7%         r34_release
+R34  carob_jam  3bdda28      released, PASS       +8.6    0       +2.5     0         0    44,201 cells, 299.8 x 349.9 um, 53.2%        r34_release
 R35  carob_jam  3bdda28      feed trial, dropped  -7.4    -       +2.6     -         -    R33's layout, pins 332-355 ps                r35_partition_feed_trial
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

@@ -26,4 +26,32 @@ Top
 
 The top's flow started from the partition's views at 03:03 and repeated R33 stage by stage: global routing at 03:45, detailed routing at 04:46, the ECO at 05:55 (2,500 cells new, moved or resized; 43,622 nets routed again, 4,112 TX nets and 3,013 clock nets kept; setup +8.63 ps at SS and hold -3.96 ps at FF after it, as in R32), and the setup trim at 06:31, with the same repairs as R33 (5 slew swaps, 4 scan branch cells to SLVT, 2 delay buffers ahead of each of the core and cfg multiplexers, routed in its first attempt). Its final netlist and its SPEF (but for the date line) are byte for byte R33's.
 
-The top's release run inside ``make signoff`` started at 06:50, at commit 8417693. Its verdict and the project's reports are given below once they end.
+The top's release run inside ``make signoff`` ran from 06:50 to 08:05 at commit 8417693, on eight threads beside the project's own reports::
+
+    PASS  gatesim      18 of 18 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  sdc          32 of 32 items passed, 4008 s
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS carob_jam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The design's own bench, which now holds the shift run and the BACKLOG read during a replay, caught 28 of 30 mutants over all modules (93.3%, at least 85%) and 18 of 20 control mutants (90.0%). Setup +8.6 ps at SS, hold +2.5 ps at FF, 240.6 mW, as in R33.
+
+Project's reports
+-----------------
+
+``make signoff`` ended with status 2 at 08:08 (``own reports failed: flat-timing clock-report``), both with R33's figures, which the pending rows give:
+
+=====================================  ==============================
+report                                 R34
+=====================================  ==============================
+clock report                           FAIL: core_clk insertion 603.5 ps, skew 124.6 ps, TX launch spread 67.7 ps at SS
+flat timing                            FAIL: func setup -5.8 ps at SS; shift hold -90.8 ps SS, -77.0 ps TT, -66.8 ps FF
+Gray bus                               PASS: 225.5 ps, 102.3 ps at SS
+idle ratio                             PASS: 12.0% at SS
+SLVT share                             PASS
+scan shift simulation, four-state      PASS
+floorplan check, cell classes          PASS: 268,273 logic cells
+negative cases                         each failed as it must
+=====================================  ==============================
+
+The whole run took 6 h 14 min from an empty build folder. Both levels are signed off at release; the clock report, flat timing and the cell count stay open as rows of signoff/pending.

@@ -8,19 +8,18 @@ The picture is the routed top (run R33, cell outlines): partitions at the west a
 
 ## Release 1.0
 
-Release 1.0 is commit 2ac9dcb, built by run R33 (runs/r33_release.rst). R33 continued R32's build, a rebuild of both levels from a clean checkout with an empty build folder (runs/r32_release.rst), in the same checkout and build folder at commit a118d32, so that every stage whose inputs were unchanged was kept. The partition's stages ran again and gave the same databases and views; the top was repaired after routing by its setup trim stage and then finished, extracted, viewed and judged by the sign-off command. R33 ran `make own-reports` (views and the project's reports) and the sign-off command on the top directly, not `make signoff` as a whole.
+Release 1.0 is commit 8417693, built by run R34 (runs/r34_release.rst): `make -k -j3 signoff RUN=R34 SIGNOFF_ARGS=--release` in a clean checkout of commit d4a49a5 with an empty build folder, in 6 h 14 min, so that the sign-off runs inside `make signoff` were the release runs. Before the top's sign-off the checkout was brought to 8417693, whose changes against d4a49a5 lie only in the bench, the documents and the records, which no flow stage reads. Both levels reproduced R33 byte for byte (netlists, SPEFs, the partition's views).
 
-- The partition `jam_port` is signed off: SIGNOFF PASS in `signoff run signoff/jam_port.toml --release` at commit 2ac9dcb in R33 (28 groups passed, the locked limits compared), on the database and views that R32 built and signed off.
-- The top `carob_jam` is not signed off. Its release run, `signoff run signoff/carob_jam.toml --release` at commit 2ac9dcb, ended `SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults` (82 minutes): every layout, timing, power and logic group passed, DRC and the constraint audit among them, and the mutant group failed, since at a release only the design's own bench counts, and it catches 25 of the 30 mutants over all modules (83.3%, at least 85%) where the run without `--release` counts the other benches too and passed. The survivors are listed under Open. Its run with `--record` at a118d32 had passed 27 groups and failed only on two stale rows of signoff/pending, which 2ac9dcb removes. Every slack, slew and capacitance check is met in both modes at every corner (setup +8.6 ps at SS, hold +2.5 ps at FF).
-- R33 is not a rebuild from an empty build folder (R32 was, two commits of flow change earlier), and it did not run `make signoff` as a whole.
-- R34, a rebuild of both levels from a clean checkout of commit d4a49a5 with an empty build folder by `make signoff SIGNOFF_ARGS=--release`, is under way (runs/r34_release.rst); the checkout was brought to commit 8417693 before the top's sign-off, with changes in the bench, documents and records only. R34 reproduced R33: both levels' final netlists and SPEFs and the partition's LEF and Liberty views are byte for byte R33's. The partition passed its release run at d4a49a5, at fc9fa34 and at 8417693 (`SIGNOFF PASS jam_port: 28 passed`). The top's release run started at 06:50 inside `make signoff`.
-- The project's own reports on R33: Gray-bus skew, idle ratio, SLVT share, scan shift simulation, four-state simulation and the floorplan check pass; the clock report and flat timing fail (see Open).
+- The partition `jam_port` is signed off: `SIGNOFF PASS jam_port: 28 passed` in its release runs at d4a49a5 (inside `make signoff`), fc9fa34 and 8417693, the locked limits compared.
+- The top `carob_jam` is signed off: `SIGNOFF PASS carob_jam: 30 passed; not applicable: frozen, antenna, rebuilt, faults` in its release run at 8417693 (75 minutes). The design's own bench caught 28 of 30 mutants (93.3%). Setup +8.6 ps at SS, hold +2.5 ps at FF, every slew and capacitance met, IR drop 1.65% and 1.87%.
+- `make signoff` ended with status 2, since two of the project's own reports fail: the clock report (core_clk insertion 603.5 ps, skew 124.6 ps, TX launch spread 67.7 ps) and flat timing (func setup -5.8 ps at SS, shift hold -90.8 ps inside the partitions). They and the cell count are the open rows of signoff/pending (see Open).
+- The project's own reports on R34 (as on R33): Gray-bus skew, idle ratio, SLVT share, scan shift simulation, four-state simulation and the floorplan check pass; the clock report and flat timing fail (see Open).
 
-The hand-off views were built by R33 with `make views` (build/views/manifest.txt names commit a118d32 and run R33). The top's Liberty views now carry arcs on 4,286 of its 4,290 pins (R32's had 94).
+The hand-off views were built by R34 inside `make signoff` (build/views/manifest.txt names commit 8417693 and run R34). The top's Liberty views now carry arcs on 4,286 of its 4,290 pins (R32's had 94).
 
 ## Targets
 
-Figures name the run in runs/ that made them, at the commits in runs/index.rst.
+Figures name the run in runs/ that made them, at the commits in runs/index.rst. R34, the release build, reproduced R33's layouts byte for byte, and its sign-off runs and the project's reports gave the same figures, so every R32 and R33 figure below is R34's as well.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,7 +43,7 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst.
 
 ## Status
 
-Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the partition's sign-off and release (R32); every sign-off check of the top met in R33 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
+Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34: SIGNOFF PASS at both levels from a clean checkout); every sign-off check of the top met in R33 and R34 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
 RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at commit 3bdda28, for a reason from a report: the clock report's core_clk skew (276.9 ps in R26) came from the core reset synchroniser's second stage, clocked early on purpose because its fanout over the whole die missed the clock gates' enables. A reset stage for each region (the central logic, and each direction with its partition) now takes the synchroniser's output, so the whole design leaves reset one core_clk cycle later (review case D2). The bench from every start, coverage and mutants pass on the new RTL.
 
@@ -52,7 +51,7 @@ Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locke
 
 Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps), from the partition rows receiving the clock up to 44 ps apart after routing, because six of the eight feed wires across the SRAM blocks detour through M2 and M3: the global router keeps the clock layers for clock nets without a leaf, and each feed ends on the partition's clock pin, which faces the side of an SRAM with no site beside it (run R35, runs/r35_partition_feed_trial.rst) (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
 
-The top's release run at 2ac9dcb was held by its mutants: at a release only the design's own bench counts, and it caught 25 of 30 mutants over all modules (83.3% against 85%). The bench now catches three of the five survivors. test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16). The replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). `signoff run signoff/carob_jam.toml --only bench,mutants` at the bench's commit a81fd86 gives 28 of 30 by the design's own bench alone (93.3%) and 18 of 20 control mutants (90.0%); `--release` refuses `--only`, so the release figure comes from the next whole release run. Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
+The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%). Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
 Known weaknesses, found by the mutants, the models, the project's reports or review of the code, and not yet fixed:
 
