@@ -47,5 +47,5 @@ R33  jam_port   3bdda28      released, PASS       +2.6    0       +2.8     0    
 R34  jam_port   3bdda28      released, PASS       +2.6    0       +2.8     0         0    28,009 cells, 110.2 x 86.4 um, 58.7%         r34_release
 R34  carob_jam  3bdda28      released, PASS       +8.6    0       +2.5     0         0    44,201 cells, 299.8 x 349.9 um, 53.2%        r34_release
 R35  carob_jam  3bdda28      feed trial, dropped  -7.4    -       +2.6     -         -    R33's layout, pins 332-355 ps                r35_partition_feed_trial
-R36  carob_jam  3bdda28      feed layers trial    -       -       -        -         -    tree stage as R33, pins 304-361 ps at GR     r36_feed_layers_trial
+R36  carob_jam  3bdda28      feed layers trial    -       -       -        -         -    tree stage as R33, pins 295-332 ps at GR     r36_feed_layers_trial
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

@@ -20,16 +20,35 @@ The global-route stage was changed to read the partition's Liberty views only af
     u_port0 319.8/73.2  u_port1 329.3/96.2  u_port2 324.1/90.2  u_port3 316.8/62.3
     u_port4 314.8/59.9  u_port5 361.4/193.0 u_port6 303.8/29.1  u_port7 319.1/72.9
 
-The pins still spread by 57.6 ps, with slews up to 193 ps, against 303 to 305 ps on the tree stage's estimate; only u_port6 came where the estimate put it, as in R33's routed top. The feeds' detours therefore do not come from the leaf rule alone. The likelier cause is the one that R35's record names next: each partition's core_clk pin lies on M4 in the 1.08 um gap between the partition and the side of an SRAM, where the partition's other pins on that edge compete for the same tiles.
+The pins still spread by 57.6 ps, with slews up to 193 ps, against 303 to 305 ps on the tree stage's estimate; only u_port6 came where the estimate put it, as in R33's routed top.
 
-Two limits of this trial:
+Two limits of that run: Liberty read after the first global route is not linked to the partition's instances (a separate session on the tree stage's database, timed on placed estimates, gave a worst setup slack of +72.7 ps with the views read late against +18.3 ps with them read first; with ``sta::network_changed`` after the late read nothing was timed), so the stage's repair worked on timing without the partitions' arcs and the run was stopped in it; and the partition pins' own capacitance (11.9 fF each) is missing from its arrivals.
 
-- Liberty read after the first global route is not linked to the partition's instances. A separate session on the tree stage's database, timed on placed estimates, gave a worst setup slack of +72.7 ps with the views read late against +18.3 ps with them read first, equal hold slack, and unchanged pin arrivals; with ``sta::network_changed`` after the late read, nothing was timed. The stage's repair after the route was therefore made on timing without the partitions' arcs, and the run was stopped in it. The arrivals above come from the same session, so the partition pins' own capacitance (11.9 fF each) may be missing from them, which would make every figure a little early but does not explain the spread.
-- The layers that the router gave the feeds were not dumped from this run; a session that dumps the feeds' guides with the views read and without them was started at the end of the session and its result is not recorded here.
+Guides
+------
 
-The change was not taken, and the global-route stage is as in R34.
+Two further sessions on the tree stage's database, six threads each, ran the same global route once with the partition's views read first, as the flow does, and once without them, and listed each feed's guides by layer (um of guide, longest side) and the pin arrivals on global-route estimates at SS:
+
+==========  ======================================  ===========  ======================================  ===========
+feed        views read: guides                      pin          views withheld: guides                  pin
+==========  ======================================  ===========  ======================================  ===========
+u_port0     M3 4, M4 18, M5 41, M6 5, M7 6          319.3/84.6   M4 8, M5 21, M6 16, M7 30               304.3/29.6
+u_port1     M2 7, M3 22, M4 11, M5 35, M6 9         333.6/123.7  M4 23, M5 54, M6 3                      310.4/42.1
+u_port2     M3 13, M4 10, M5 35, M6 13              318.3/90.6   M2 4, M3 21, M4 5, M5 14, M6 15, M7 7   305.1/35.2
+u_port3     M2 13, M3 20, M4 5, M5 18, M6 4         321.0/94.8   M4 2, M5 36, M6 21                      303.2/24.9
+u_port4     M3 2, M4 16, M5 50, M6 6                319.1/83.8   M4 3, M5 33, M6 21                      301.8/24.3
+u_port5     M3 12, M4 2, M5 25, M6 21               314.7/72.0   M4 12, M5 115, M6 20                    331.7/105.8
+u_port6     M2 1, M5 1, M6 21                       297.7/29.6   M4 2, M5 1, M6 19                       294.9/10.8
+u_port7     M2 13, M3 30, M4 4, M5 23, M6 6         329.5/124.1  M4 12, M5 45, M6 11                     304.2/30.7
+==========  ======================================  ===========  ======================================  ===========
+
+(pin: arrival/slew in ps; without the views the pins' capacitance is missing, so those figures are early.)
+
+The leaf rule does put the feeds on M2 and M3: with the views read, all eight feeds have guides there (u_port6 only 1 um of M2); withheld, only u_port2's. But the spread does not close with it: 35.9 ps with the views read and 36.8 ps without them, where u_port5's feed took 115 um of M5 instead. Six of the eight pins came within 8.6 ps (301.8 to 310.4 ps) without the views, near the tree stage's estimate. The layers are therefore one cause; the other, which moved u_port5 and u_port2, is the crowding of the tiles in front of the pin: each partition's core_clk pin lies on M4 in the 1.08 um gap between the partition and the side of an SRAM, where the partition's other pins on that edge compete for the same tiles.
+
+The change was not taken, since the views cannot be read late in the stage's session and the spread stayed; the global-route stage is as in R34.
 
 Next
 ----
 
-As R35's record gives: move each partition's core_clk pin along its edge to where the top's rows meet it, clear of the SRAM block, with a site held free there for the feed buffer. That changes the partition's floorplan, so both levels are rebuilt and signed off again.
+Both causes sit at the pin. As R35's record gives: move each partition's core_clk pin along its edge to where the top's rows meet it, clear of the SRAM block, with a site held free there for the feed buffer. That changes the partition's floorplan, so both levels are rebuilt and signed off again.

@@ -49,7 +49,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at comm
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps), from the partition rows receiving the clock up to 44 ps apart after routing, because six of the eight feed wires across the SRAM blocks detour through M2 and M3; routed as clock nets without a leaf they still spread the pins by 57.6 ps on global-route estimates (run R36, runs/r36_feed_layers_trial.rst), so the cause lies at the partition's clock pin, which faces the side of an SRAM 1.08 um away with no site beside it (run R35, runs/r35_partition_feed_trial.rst) (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
+Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps), from the partition rows receiving the clock up to 44 ps apart after routing, because six of the eight feed wires across the SRAM blocks detour through M2 and M3; the global router leaves the clock layers to clock nets without a leaf, and each feed ends on the partition's clock pin, but routed as such nets the feeds still spread the pins by 36.8 ps on global-route estimates (run R36, runs/r36_feed_layers_trial.rst), so the rest of the cause lies at that pin, which faces the side of an SRAM 1.08 um away with no site beside it (run R35, runs/r35_partition_feed_trial.rst) (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%). Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
