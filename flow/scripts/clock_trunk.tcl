@@ -228,21 +228,12 @@ proc build_trunk { partitions } {
 
   # taps and partition feeds
   # Each row buffer drives the tap of the row's own sinks and one feed for
-  # each partition, placed at the column's edge level with the partition's
-  # core_clk pin, so that the feed's wire runs straight over the SRAM block.
-  set edges {}
-  foreach inst [$block getInsts] {
-    if { [string match fakeregfile* [[$inst getMaster] getName]] } {
-      set box [$inst getBBox]
-      if { [$box xMax] < $column_x } {
-        dict lappend edges west [$box xMax]
-      } else {
-        dict lappend edges east [$box xMin]
-      }
-    }
-  }
-  set west_edge [expr { [tcl::mathfunc::max {*}[dict get $edges west]] + [dbu 1.08] }]
-  set east_edge [expr { [tcl::mathfunc::min {*}[dict get $edges east]] - [dbu 2.16] }]
+  # each partition. The feed stands in the rows that the floorplan held free
+  # beside the partition's core_clk pin, below the SRAM block, so that the
+  # wire from the row buffer ends on no leaf and is routed on the clock
+  # layers, and only a stub of about a micron ends on the pin. Placed at the
+  # column's edge instead, its wire to the pin ran over the SRAM block and
+  # the router spread the eight pins by up to 33 ps (runs R35 and R36).
   # The clock gates and the free registers of a row hang on taps of their
   # own, so that the free registers' branch can be delayed as a whole to
   # match the gated ones.
@@ -260,7 +251,24 @@ proc build_trunk { partitions } {
     $iterm disconnect
     if { [[$inst getMaster] getName] == "jam_port" } {
       set pin_y [[$iterm getBBox] yMin]
-      set x [expr { [lindex [$inst getLocation] 0] < $column_x ? $west_edge : $east_edge }]
+      set box [$inst getBBox]
+      set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      if { [$inst getOrient] == "R0" } {
+        set x [expr { [$box xMax] + [dbu 1.08] }]
+      } else {
+        set x [expr { [$box xMin] - [dbu 1.08] - [$feed_master getWidth] }]
+      }
+      set held 0
+      foreach blockage [$block getBlockages] {
+        set area [$blockage getBBox]
+        if { [$area xMin] <= $x && [$area xMax] >= $x && [$area yMin] <= $pin_y && [$area yMax] >= $pin_y } {
+          odb::dbBlockage_destroy $blockage
+          incr held
+        }
+      }
+      if { $held != 1 } {
+        utl::error FLW 178 "[$inst getName]: $held feed sites held beside core_clk, not 1"
+      }
       $iterm connect [clock_buffer clock_trunk_feed_[$inst getName] BUFx12f_ASAP7_75t_L $x $pin_y [lindex $row_nets $row]]
       incr feeds
     } elseif { [string match ICG* [[$inst getMaster] getName]] } {

@@ -11,10 +11,14 @@ move_to_rows
 # are freed for it. At the top the buffers stand in the io strips, whose
 # rows the floorplan kept under a blockage that comes off here; each buffer
 # starts at its pin, so legalisation puts it in the strip row beside it.
+# The small blockages beside the partitions' core_clk pins stay for the tree
+# stage's feed buffers.
 set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
 if { $top } {
   foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
+    if { [[$blockage getBBox] dy] > [dbu 10.0] } {
+      odb::dbBlockage_destroy $blockage
+    }
   }
 }
 unset_case_analysis [get_ports {scan_in[*]}]

@@ -185,10 +185,24 @@ proc pin_splits { bottom top groups } {
 lassign $die die_x0 die_y0 die_x1 die_y1
 if { $::env(DESIGN_NAME) == "jam_port" } {
   set transmit [pin_names buf_rd_*]
-  set control [pin_names {core_clk core_rst_n test_mode flit_phase* rx_flit_* csr_* scan_*}]
+  set control [pin_names {core_rst_n test_mode flit_phase* rx_flit_* csr_* scan_*}]
   set receive [pin_names buf_wr_*]
   lassign [pin_splits 0 $die_y1 [list $transmit $control $receive]] y0 y1 y2 y3
-  pin_group right $y0 $y1 $transmit
+  # core_clk enters on the inner edge below the top's SRAM block, where the
+  # top's rows meet the partition, so that the top's feed buffer stands
+  # beside the pin. In the middle of the edge the pin faced the side of an
+  # SRAM 1.08 um away, with no site beside it, and the routed feeds spread
+  # the eight pins by up to 33 ps (runs R35 and R36). The top's block is two
+  # SRAMs and a halo tall, flush with the row's top. The transmit pins, one
+  # group on one layer, need about 25 um of the edge in one piece, so the
+  # clock pin sits 8.64 um below the band's top edge and they start just
+  # above it.
+  set band_top [expr { $die_y1 - 2 * $sram_height - $halo }]
+  set clock_pin_y [expr { floor(($band_top - 8.64) / $macro_pitch_y) * $macro_pitch_y + $macro_pitch_y / 2 }]
+  place_pin -pin_name core_clk -layer [lindex $::env(PIN_LAYERS) 0] -location [list $die_x1 $clock_pin_y] \
+    -pin_size {0.084 0.024} -force_to_die_boundary
+  puts [format "core_clk pin at y = %.3f um, below the SRAM band from %.3f um" $clock_pin_y $band_top]
+  pin_group right [expr { $clock_pin_y + $macro_pitch_y / 2 }] $y1 $transmit
   pin_group right $y1 $y2 $control
   pin_group right $y2 $y3 $receive
   pin_group left $y0 $y1 [pin_names {rdi_tx_data* rdi_tx_valid}]
@@ -291,6 +305,27 @@ if { $::env(DESIGN_NAME) == "carob_jam" } {
   # Rows go under the halos and in the plain channel between the SRAM
   # columns, whose pins escape through it on M4 to M5.
   cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width $site_width
+
+  # core_clk feed sites
+  # Each partition's core_clk pin lies below the SRAM block, and the tree
+  # stage puts the pin's feed buffer in the rows beside it. A blockage of
+  # 4.32 x 2.16 um keeps those rows free until then; the tree stage removes it.
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] != "jam_port" } {
+      continue
+    }
+    set pin_box [[$inst findITerm core_clk] getBBox]
+    set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+    set box [$inst getBBox]
+    if { [$inst getOrient] == "R0" } {
+      set x0 [$box xMax]
+      set x1 [expr { $x0 + [dbu 4.32] }]
+    } else {
+      set x1 [$box xMin]
+      set x0 [expr { $x1 - [dbu 4.32] }]
+    }
+    odb::dbBlockage_create $block $x0 [expr { $pin_y - [dbu 1.08] }] $x1 [expr { $pin_y + [dbu 1.08] }]
+  }
 
   # rx clock entries
   # Each port's rx clock multiplexer stands in the die-edge strip beside its
