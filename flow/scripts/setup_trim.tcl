@@ -108,12 +108,19 @@ foreach port [get_ports -quiet rdi_tx*] {
   incr removed
 }
 
+# The joined nets are routed in sessions of their own, as after the repair
+# below, so that a stop on a pin without an access point (DRT-1231) clears
+# that net too and routes again; routed in this session, the partition's
+# stage stopped there (run R37).
 set spef $::env(RESULTS_DIR)/11_eco.spef
+set trim_routed 0
 if { $removed > 0 } {
-  route_unrouted setup_trim
-  write_routed 12_setup_trim
-  read_extracted 12_setup_trim
-  set spef $::env(RESULTS_DIR)/12_setup_trim.spef
+  set trim_db $::env(RESULTS_DIR)/12_setup_trim_tx_removed.odb
+  write_db $trim_db
+  route_in_sessions $trim_db 12_setup_trim_tx
+  read_extracted 12_setup_trim_tx
+  set spef $::env(RESULTS_DIR)/12_setup_trim_tx.spef
+  set trim_routed 1
 }
 utl::info FLW 191 "$removed TX delay cells removed after routing"
 
@@ -133,7 +140,11 @@ report_worst_slack -min
 # shift misses.
 set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
 if { !$top } {
-  write_db $::env(RESULTS_DIR)/12_setup_trim.odb
+  if { $trim_routed } {
+    file copy -force $::env(RESULTS_DIR)/12_setup_trim_tx.odb $::env(RESULTS_DIR)/12_setup_trim.odb
+  } else {
+    write_db $::env(RESULTS_DIR)/12_setup_trim.odb
+  }
   exit
 }
 
