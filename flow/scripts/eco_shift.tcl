@@ -123,9 +123,16 @@ if { [llength $rdi_pins] > 0 } {
   set_false_path -hold -to $rdi_pins
 }
 
+# The partition's margin is the func repair's 6 ps: its paths from the rx
+# side to the core side are timed only in shift, and with its core_clk pin
+# below the SRAM band the core side's clock came later, and three of them
+# lost 2.4 ps to the ECO's routing and missed by 0.4 ps at FF in the
+# sign-off run (run R37). Flat timing reads a partition's hold 4 to 6 ps
+# worse than the partition alone.
+set shift_margin [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 ? 2 : 6 }]
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
-repair_timing -hold -hold_margin 2 -allow_setup_violations -max_buffer_percent 5
+repair_timing -hold -hold_margin $shift_margin -allow_setup_violations -max_buffer_percent 5
 report_worst_slack -min
 
 # A net that the repair split must be routed again by the ECO stage. The
