@@ -16,7 +16,7 @@ move_to_rows
 set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
 if { $top } {
   foreach blockage [$block getBlockages] {
-    if { [[$blockage getBBox] dy] > [dbu 10.0] } {
+    if { [[$blockage getBBox] getDY] > [dbu 10.0] } {
       odb::dbBlockage_destroy $blockage
     }
   }
