@@ -253,10 +253,12 @@ proc build_trunk { partitions } {
       set pin_y [[$iterm getBBox] yMin]
       set box [$inst getBBox]
       set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+      # after the halo and the rows' end caps
+      set feed_x [expr { [dbu $::env(SRAM_HALO)] + [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth] }]
       if { [$inst getOrient] == "R0" } {
-        set x [expr { [$box xMax] + [dbu 1.08] }]
+        set x [expr { [$box xMax] + $feed_x }]
       } else {
-        set x [expr { [$box xMin] - [dbu 1.08] - [$feed_master getWidth] }]
+        set x [expr { [$box xMin] - $feed_x - [$feed_master getWidth] }]
       }
       set held 0
       foreach blockage [$block getBlockages] {

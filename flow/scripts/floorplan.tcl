@@ -310,6 +310,9 @@ if { $::env(DESIGN_NAME) == "carob_jam" } {
   # Each partition's core_clk pin lies below the SRAM block, and the tree
   # stage puts the pin's feed buffer in the rows beside it. A blockage of
   # 4.32 x 2.16 um keeps those rows free until then; the tree stage removes it.
+  # It starts after the halo and the rows' end caps, which must stay in rows
+  # that no blockage covers.
+  set feed_x [expr { [dbu $halo] + [[$db findMaster $::env(TAP_CELL_NAME)] getWidth] }]
   foreach inst [$block getInsts] {
     if { [[$inst getMaster] getName] != "jam_port" } {
       continue
@@ -318,10 +321,10 @@ if { $::env(DESIGN_NAME) == "carob_jam" } {
     set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
     set box [$inst getBBox]
     if { [$inst getOrient] == "R0" } {
-      set x0 [$box xMax]
+      set x0 [expr { [$box xMax] + $feed_x }]
       set x1 [expr { $x0 + [dbu 4.32] }]
     } else {
-      set x1 [$box xMin]
+      set x1 [expr { [$box xMin] - $feed_x }]
       set x0 [expr { $x1 - [dbu 4.32] }]
     }
     odb::dbBlockage_create $block $x0 [expr { $pin_y - [dbu 1.08] }] $x1 [expr { $pin_y + [dbu 1.08] }]
