@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D15 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32 and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
+The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D16 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36 and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +235,9 @@ The plan was reviewed before design work by working concrete cases through it. T
      - After routing, a partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan row buffer and rx multiplexer in SLVT (12 ps earlier at FF), and delay buffers ahead of the core and cfg multiplexers' scan inputs move the top's registers, to which the tester's timing is referred, later than the rx side. Hold cells at the RDI inputs were tried first: 201 of them in the full io strips of the top row routed with detours and moved the scan branch, which left 110 inputs short by up to 21.9 ps. The scan branch wires themselves are not balanced before routing. The delay buffers took the top's registers 18.6 ps later in shift (R33), and the paths inside the partitions from the rx side to the core side lose as much in flat timing.
      - Sign-off slack in ``shift`` at the top; clock report (rx_clk insertion).
      - passed (sign-off shift slack, R33)
+   * - D16
+     - high
+     - Each partition's core_clk pin faced the side of an SRAM 1.08 um away, with no row beside it, so its feed buffer stood at the column's edge and the wire over the SRAM block ended on the pin, a register clock pin in the partition's view, which the global router routes as a signal on M2 to M7. Six of eight such wires detoured through M2 and M3: the pins took core_clk up to 44 ps apart after routing, and insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) missed (R33, traced in R35 and R36).
+     - The pin sits below the top's SRAM band, where the top's rows meet the partition; the top's floorplan holds a site beside it, and the feed buffer stands there, so only a short stub ends on the pin. The partition's shift hold repair keeps 6 ps, since its core side now takes the clock later.
+     - Clock report at the top; sign-off slack of the partition in ``shift``.
+     - not yet in a release: partition signed off at release in R38; top before its ECO in R37 at 589.8 ps insertion, 103.9 ps skew, 41.5 ps TX launch spread

@@ -221,9 +221,9 @@ Clock gating is inferred by synthesis: every register enable of eight or more fl
 
 Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 486.3 to 535.1 ps at SS in run R33, within the range of the top's registers.
 
-At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. A feed stands at the column's edge level with its partition's core_clk pin, so that its wire runs straight over the SRAM block, and every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing, with slews of 69 to 172 ps. With the matched feeds the tree stage puts the eight pins within 2 ps of each other on placed estimates, but after routing they still received core_clk up to 44 ps apart in run R33 (``u_port6`` earliest, ``u_port1`` latest), so core_clk insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) miss their limits through the hierarchy.
+At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. The partition's core_clk pin lies on its inner edge 9.708 um above its bottom, below the band that the top's SRAM block takes (two SRAMs and a halo, flush with the row's top), where the top's rows meet the partition. The top's floorplan holds a 4.32 x 2.16 um site free beside each pin, after the halo and the rows' end caps, and the feed stands there, so that the wire from the row buffer ends on no register clock pin and is routed on the clock layers, and only a stub of about 1.5 um ends on the pin. Every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing. In run R33 each feed stood at the column's edge level with a pin in the middle of the partition's edge, which faced the side of an SRAM, and its wire over the SRAM block ended on the pin, so the router took it on M2 and M3 as well: the pins received core_clk up to 44 ps apart after routing, and core_clk insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) missed their limits through the hierarchy. With the pin below the SRAM band (run R37) the pins lie within 2.9 ps on global-route estimates, and after detailed routing within 23.3 ps, the north rows later; the detailed-routed top before its ECO gave insertion 589.8 ps, skew 103.9 ps and a TX launch spread of 41.5 ps. With the pin at its corner, each partition's own sinks spread by 63.5 ps at SS against about 51 ps with the pin in the middle of the edge.
 
-A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (179.0 to 231.8 ps at SS in R32's timing views) is centred on the top's sinks.
+A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (179.5 to 245.9 ps at SS in R38's timing views; 179.0 to 231.8 ps in R32's, with the pin in the middle of the edge) is centred on the top's sinks.
 
 Two more pieces of the top's tree serve the shift mode, each from a sign-off finding of the first full pass (run R16):
 
