@@ -58,7 +58,18 @@ Detailed routing took 24 minutes, with no violations. The slews are equal and ev
     level0 234.1  level1 235.7  level2 246.4  level3 249.7
     feed outputs: u_port3/7 305.7/304.1  u_port2/6 310.2/310.2  u_port1/5 325.3/325.8  u_port0/4 327.3/327.1
 
-The north half is later at every level: its half buffer by 8.9 ps, its row buffers by 11 to 16 ps, and from row buffer to feed output its rows take 77.6 to 79.4 ps against 70.0 to 74.5 ps in the south, although the buffers stand at the same places in every row (row buffer on the column's centre, the feed's delay buffer and the feed at the same offsets from the pin). The global router gave the row buffers' nets of rows 1 and 2 (ports 1, 2, 5, 6) 47 and 48 guides with 19 and 20 on M4, against 29 and 31 for rows 0 and 3; the routed wires were not yet measured by layer, and the spine's and half buffers' nets not at all. That is the next thing to read.
+The north half is later at every level: its half buffer by 8.9 ps, its row buffers by 11 to 16 ps, and from row buffer to feed output its rows take 77.6 to 79.4 ps against 70.0 to 74.5 ps in the south, although the buffers stand at the same places in every row (row buffer on the column's centre, the feed's delay buffer and the feed at the same offsets from the pin). The routed wires of the trunk's nets, by layer (um, from the detailed-routed database)::
+
+    clock_trunk_spine_out    M6 2.5   M7 172.7                      21 vias   to half0 and half1
+    clock_trunk_half0_out    M5 85.6                                13 vias   south: level0, level1
+    clock_trunk_half1_out    M5 42.9  M7 41.5                       16 vias   north: level2, level3
+    clock_trunk_level0_out   M4 3.0   M5 49.1  M6 66.1              25 vias   row of ports 3 and 7
+    clock_trunk_level1_out   M4 32.4  M5 34.7  M6 37.9              31 vias   row of ports 2 and 6
+    clock_trunk_level2_out   M4 24.9  M5 34.8  M6 42.6              29 vias   row of ports 1 and 5
+    clock_trunk_level3_out   M4 72.5  M5 32.9                       22 vias   row of ports 0 and 4
+    clock_delay_1555..1562_out (delay buffer to feed)  M2 0.1  M3 0.1  4 vias each
+
+The cells are placed alike, but the router chose a different mix of layers for each of the trunk's nets, and the north rows' nets carry more M4 and vias; the eight stubs from delay buffer to feed are identical. The tree stage balances on one wire model (M5), so it cannot see this. Two fixes follow from it, neither yet made: balance the eight feeds again on the routed layout (a delay cell ahead of each early feed, about 20 ps on the south rows, which also brings the TX launch spread inside its budget), and pad the earliest of the top's leaves after routing, since the skew of 103.9 ps runs from a top register at 485.9 ps (``g_direction[3].u_read_path``) to a partition register at 589.8 ps and the top's own registers alone spread by 96.1 ps.
 
 Clock report on the routed top
 ------------------------------

@@ -12,6 +12,149 @@ report_tns
 report_wns
 report_worst_slack -min
 
+# partition feeds balanced on the routed layout
+# The tree stage balances the eight partition feeds on one wire model (M5),
+# and the router gives each trunk net its own mix of layers: in run R37 the
+# routed pins of the north rows took core_clk 15 to 23 ps after the south
+# rows', which widened the TX launch spread and the core_clk skew. Each
+# feed whose pin comes more than 4 ps before the latest gets BUFx2 delay
+# cells ahead of it, one at a time while the gap left is over half the step
+# just measured. Before the setup trim below, so that the swaps see them.
+set block [ord::get_db_block]
+set partition_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == jam_port" *] \
+  -filter "lib_pin_name == core_clk"]
+if { [llength $partition_pins] > 0 } {
+  set before_feeds [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_feeds [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set latest_pin [tcl::mathfunc::max {*}[lmap pin $partition_pins { get_property $pin arrival_max_rise }]]
+  set step 12.0
+  set feed_cells 0
+  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  foreach pin $partition_pins {
+    set partition [get_full_name [get_cells -of_objects $pin]]
+    set feed [$block findInst clock_trunk_feed_$partition]
+    if { $feed == "NULL" } {
+      utl::error FLW 213 "no feed clock_trunk_feed_$partition"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set count 0
+    while { $latest_pin - $arrival > max(4.0, $step / 2) && $count < 4 } {
+      set input [$feed findITerm A]
+      set net [$input getNet]
+      lassign [$feed getLocation] x y
+      set name clock_feed_trim_${partition}_$count
+      set cell [odb::dbInst_create $block $delay_master $name]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      $input disconnect
+      [$cell findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$cell findITerm Y] connect $output
+      $input connect $output
+      incr count
+      incr feed_cells
+      set later [get_property $pin arrival_max_rise]
+      set step [expr { $later - $arrival }]
+      set arrival $later
+    }
+    utl::info FLW 214 [format "%s: core_clk pin %.1f ps before the latest with %d delay cells ahead of its feed" \
+      $partition [expr { $latest_pin - $arrival }] $count]
+  }
+  if { $feed_cells > 0 } {
+    remove_fillers
+    place_changed $before_feeds
+  }
+  utl::info FLW 215 "$feed_cells delay cells ahead of the partition feeds"
+
+  # early top leaves padded on the routed layout
+  # After routing the top's registers spread further than the tree stage's
+  # placed estimate (run R37: 485.9 to 582.0 ps at SS), and the earliest of
+  # them set the core_clk skew through the hierarchy (103.9 ps against the
+  # partitions' latest sinks). A leaf with a sink more than 94 ps before the
+  # latest sink of the whole design gets BUFx2 delay cells ahead of it while
+  # its own latest sink stays 2 ps inside the latest. The partitions' latest
+  # sink is their pins' latest arrival plus the slow view's insertion plus
+  # 15 ps, since flat timing read u_port0's latest sink 14.3 ps after its
+  # view did in run R37 (261.1 ps from the pin against 246.8).
+  set view [open [lindex $::env(PARTITION_LIBS) 0]]
+  set text [read $view]
+  close $view
+  set pin_start [string first {pin("core_clk")} $text]
+  if { $pin_start < 0 || ![regexp -start $pin_start {max_clock_tree_path;[^"]*"([0-9.]+)"} $text -> inside_max] } {
+    utl::error FLW 216 "no max_clock_tree_path on core_clk in [lindex $::env(PARTITION_LIBS) 0]"
+  }
+  set before_leaves [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_leaves [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  set sinks [all_registers -clock_pins -rise_clock core_clk -edge_triggered]
+  foreach macro [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
+    lappend sinks [get_pins [get_full_name $macro]/wclk] [get_pins [get_full_name $macro]/rclk]
+  }
+  set top_latest 0.0
+  set leaves [dict create]
+  foreach pin $sinks {
+    set cell [get_cells -of_objects $pin]
+    if { [get_property $cell ref_name] == "jam_port" } {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set top_latest [expr { max($top_latest, $arrival) }]
+    set iterm [[sta::sta_to_db_inst $cell] findITerm [get_property $pin lib_pin_name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver != "NULL" } {
+      dict lappend leaves [$driver getInst] $pin
+    }
+  }
+  set pin_latest [tcl::mathfunc::max {*}[lmap pin $partition_pins { get_property $pin arrival_max_rise }]]
+  set latest [expr { max($top_latest, $pin_latest + $inside_max + 15.0) }]
+  set floor [expr { $latest - 94.0 }]
+  set leaf_cells 0
+  set padded 0
+  dict for {leaf leaf_pins} $leaves {
+    set master [[$leaf getMaster] getName]
+    set arrivals [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
+    if { [tcl::mathfunc::min {*}$arrivals] >= $floor || ![regexp {^(BUF|ICG)} $master]
+         || [string match clock_trunk_* [$leaf getName]] } {
+      continue
+    }
+    set input [$leaf findITerm [expr { [string match ICG* $master] ? "CLK" : "A" }]]
+    set count 0
+    while { $count < 3 } {
+      set own [lmap pin $leaf_pins { get_property $pin arrival_max_rise }]
+      if { [tcl::mathfunc::min {*}$own] >= $floor || [tcl::mathfunc::max {*}$own] + $step > $latest - 2.0 } {
+        break
+      }
+      set net [$input getNet]
+      lassign [$leaf getLocation] x y
+      set name clock_leaf_trim_${leaf_cells}
+      set cell [odb::dbInst_create $block $delay_master $name]
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
+      $input disconnect
+      [$cell findITerm A] connect $net
+      set output [odb::dbNet_create $block ${name}_out]
+      $output setSigType CLOCK
+      [$cell findITerm Y] connect $output
+      $input connect $output
+      incr count
+      incr leaf_cells
+    }
+    if { $count > 0 } {
+      incr padded
+    }
+  }
+  if { $leaf_cells > 0 } {
+    remove_fillers
+    place_changed $before_leaves
+  }
+  utl::info FLW 217 [format "core_clk latest sink %.1f ps at SS (partitions' %.1f ps with 15 ps for flat timing): %d delay cells ahead of %d top leaves with sinks before %.1f ps" \
+    $latest [expr { $pin_latest + $inside_max + 15.0 }] $leaf_cells $padded $floor]
+}
+
 # setup trim by threshold voltage
 # The ECO stage repairs setup on the parasitics of the first routing and
 # then routes again, which moved long paths at the top by up to 100 ps (run
