@@ -91,7 +91,7 @@ $(eval $(call stage,$(1),7_detail_place,$(FLOW_DIR)/$(1)/6_scan.odb $(FLOW_SCRIP
 $(eval $(call stage,$(1),8_cts,$(FLOW_DIR)/$(1)/7_detail_place.odb $(CONSTRAINTS_DIR)/$(1).func.sdc $(FLOW_SCRIPTS)/corners.tcl $(3),cts,$(CTS_SETTINGS)))
 $(eval $(call stage,$(1),9_global_route,$(FLOW_DIR)/$(1)/8_cts.odb $(FLOW_SCRIPTS)/corners.tcl $(5),global_route,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),10_detail_route,$(FLOW_DIR)/$(1)/9_global_route.odb $(FLOW_SCRIPTS)/corners.tcl $(5),detail_route,$(ROUTE_SETTINGS)))
-$(eval $(call stage,$(1),11_eco,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),eco,$(ROUTE_SETTINGS)))
+$(eval $(call stage,$(1),11_eco,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/post_route.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),eco,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),12_setup_trim,$(FLOW_DIR)/$(1)/11_eco.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl \
 	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),setup_trim,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/12_setup_trim.odb $(FLOW_SCRIPTS)/corners.tcl $(5),final,$(FINAL_SETTINGS)))

@@ -1,5 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/post_route.tcl
 
 # Shift-mode hold, in a session with the shift constraints alone. Under the
 # func constraints the paths between the rx and the core domain have no hold
@@ -78,19 +79,9 @@ if { [llength $partitions] > 0 } {
     }
     set next {}
     foreach iterm $ends head $heads {
-      lassign [[$iterm getInst] getLocation] x y
       regexp {^u_(core|cfg)_} [[$iterm getInst] getName] -> side
-      set name scan_clock_delay_${side}_$added
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-      $inst setLocation $x $y
-      $inst setPlacementStatus PLACED
-      $iterm disconnect
-      [$inst findITerm A] connect $head
-      set output [odb::dbNet_create $block ${name}_out]
-      $output setSigType CLOCK
-      [$inst findITerm Y] connect $output
-      $iterm connect $output
-      lappend next $output
+      set inst [delay_cell_ahead $iterm scan_clock_delay_${side}_$added]
+      lappend next [[$inst findITerm Y] getNet]
     }
     set heads $next
     incr added

@@ -100,3 +100,20 @@ proc route_in_sessions { db stage } {
   }
   utl::error FLW 201 "routing after the repair stopped on DRT-1231 in four attempts"
 }
+
+# A BUFx2 delay cell put ahead of an input pin, at the pin's cell, on a net of
+# its own named after the cell; returns the cell. The caller legalises it.
+proc delay_cell_ahead { iterm name } {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+  $inst setLocation {*}[[$iterm getInst] getLocation]
+  $inst setPlacementStatus PLACED
+  set head [$iterm getNet]
+  $iterm disconnect
+  [$inst findITerm A] connect $head
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  $iterm connect $output
+  return $inst
+}

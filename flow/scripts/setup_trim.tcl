@@ -31,7 +31,6 @@ if { [llength $partition_pins] > 0 } {
   set latest_pin [tcl::mathfunc::max {*}[lmap pin $partition_pins { get_property $pin arrival_max_rise }]]
   set step 12.0
   set feed_cells 0
-  set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   foreach pin $partition_pins {
     set partition [get_full_name [get_cells -of_objects $pin]]
     set feed [$block findInst clock_trunk_feed_$partition]
@@ -41,19 +40,7 @@ if { [llength $partition_pins] > 0 } {
     set arrival [get_property $pin arrival_max_rise]
     set count 0
     while { $latest_pin - $arrival > max(4.0, $step / 2) && $count < 4 } {
-      set input [$feed findITerm A]
-      set net [$input getNet]
-      lassign [$feed getLocation] x y
-      set name clock_feed_trim_${partition}_$count
-      set cell [odb::dbInst_create $block $delay_master $name]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      $input disconnect
-      [$cell findITerm A] connect $net
-      set output [odb::dbNet_create $block ${name}_out]
-      $output setSigType CLOCK
-      [$cell findITerm Y] connect $output
-      $input connect $output
+      delay_cell_ahead [$feed findITerm A] clock_feed_trim_${partition}_$count
       incr count
       incr feed_cells
       set later [get_property $pin arrival_max_rise]
@@ -128,18 +115,7 @@ if { [llength $partition_pins] > 0 } {
       if { [tcl::mathfunc::min {*}$own] >= $floor || [tcl::mathfunc::max {*}$own] + $step > $latest - 2.0 } {
         break
       }
-      set net [$input getNet]
-      lassign [$leaf getLocation] x y
-      set name clock_leaf_trim_${leaf_cells}
-      set cell [odb::dbInst_create $block $delay_master $name]
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      $input disconnect
-      [$cell findITerm A] connect $net
-      set output [odb::dbNet_create $block ${name}_out]
-      $output setSigType CLOCK
-      [$cell findITerm Y] connect $output
-      $input connect $output
+      delay_cell_ahead $input clock_leaf_trim_${leaf_cells}
       incr count
       incr leaf_cells
     }

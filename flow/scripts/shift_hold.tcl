@@ -173,18 +173,9 @@ if { $corner == "fast" && [llength [get_cells -quiet -filter "ref_name == jam_po
     foreach iterm $heads {
       set mux [$iterm getInst]
       regexp {^u_(core|cfg)_} [$mux getName] -> side
-      set name scan_clock_delay_${side}_routed_$added
-      set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
-      $inst setLocation {*}[$mux getLocation]
-      $inst setPlacementStatus PLACED
       set head [$iterm getNet]
-      $iterm disconnect
-      [$inst findITerm A] connect $head
-      set output [odb::dbNet_create $block ${name}_out]
-      $output setSigType CLOCK
-      [$inst findITerm Y] connect $output
-      $iterm connect $output
-      lappend trial [list $inst $iterm $head $output]
+      set inst [delay_cell_ahead $iterm scan_clock_delay_${side}_routed_$added]
+      lappend trial [list $inst $iterm $head [[$inst findITerm Y] getNet]]
     }
     if { [worst_other $rdi_pins] < $floor } {
       foreach item $trial {
