@@ -238,6 +238,6 @@ The plan was reviewed before design work by working concrete cases through it. T
    * - D16
      - high
      - Each partition's core_clk pin faced the side of an SRAM 1.08 um away, with no row beside it, so its feed buffer stood at the column's edge and the wire over the SRAM block ended on the pin, a register clock pin in the partition's view, which the global router routes as a signal on M2 to M7. Six of eight such wires detoured through M2 and M3: the pins took core_clk up to 44 ps apart after routing, and insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) missed (R33, traced in R35 and R36).
-     - The pin sits below the top's SRAM band, where the top's rows meet the partition; the top's floorplan holds a site beside it, and the feed buffer stands there, so only a short stub ends on the pin. The partition's shift hold repair keeps 6 ps, since its core side now takes the clock later.
+     - The pin sits below the top's SRAM band, where the top's rows meet the partition; the top's floorplan holds a site beside it, and the feed buffer stands there, so only a short stub ends on the pin. The partition's shift hold repair keeps 6 ps, since its core side now takes the clock later. After routing, the setup trim puts delay cells ahead of the early feeds and the earliest top leaves, since the router gives each trunk net its own mix of layers (R37).
      - Clock report at the top; sign-off slack of the partition in ``shift``.
-     - not yet in a release: partition signed off at release in R38; top before its ECO in R37 at 589.8 ps insertion, 103.9 ps skew, 41.5 ps TX launch spread
+     - not yet in a release: partition signed off at release in R38; R37's final top, not signed off, passes the clock report (593.5 ps insertion, 94.0 ps skew, 24.4 ps TX launch spread at SS), with the setup trim's feed balance and leaf padding on the routed layout

@@ -221,7 +221,7 @@ Clock gating is inferred by synthesis: every register enable of eight or more fl
 
 Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 486.3 to 535.1 ps at SS in run R33, within the range of the top's registers.
 
-At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. The partition's core_clk pin lies on its inner edge 9.708 um above its bottom, below the band that the top's SRAM block takes (two SRAMs and a halo, flush with the row's top), where the top's rows meet the partition. The top's floorplan holds a 4.32 x 2.16 um site free beside each pin, after the halo and the rows' end caps, and the feed stands there, so that the wire from the row buffer ends on no register clock pin and is routed on the clock layers, and only a stub of about 1.5 um ends on the pin. Every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing. In run R33 each feed stood at the column's edge level with a pin in the middle of the partition's edge, which faced the side of an SRAM, and its wire over the SRAM block ended on the pin, so the router took it on M2 and M3 as well: the pins received core_clk up to 44 ps apart after routing, and core_clk insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) missed their limits through the hierarchy. With the pin below the SRAM band (run R37) the pins lie within 2.9 ps on global-route estimates, and after detailed routing within 23.3 ps, the north rows later; the detailed-routed top before its ECO gave insertion 589.8 ps, skew 103.9 ps and a TX launch spread of 41.5 ps. With the pin at its corner, each partition's own sinks spread by 63.5 ps at SS against about 51 ps with the pin in the middle of the edge.
+At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. The partition's core_clk pin lies on its inner edge 9.708 um above its bottom, below the band that the top's SRAM block takes (two SRAMs and a halo, flush with the row's top), where the top's rows meet the partition. The top's floorplan holds a 4.32 x 2.16 um site free beside each pin, after the halo and the rows' end caps, and the feed stands there, so that the wire from the row buffer ends on no register clock pin and is routed on the clock layers, and only a stub of about 1.5 um ends on the pin. Every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing. In run R33 each feed stood at the column's edge level with a pin in the middle of the partition's edge, which faced the side of an SRAM, and its wire over the SRAM block ended on the pin, so the router took it on M2 and M3 as well: the pins received core_clk up to 44 ps apart after routing, and core_clk insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) missed their limits through the hierarchy. With the pin below the SRAM band (run R37) the pins lie within 2.9 ps on global-route estimates, and after detailed routing within 23.3 ps, the north rows later; the detailed-routed top before its ECO gave insertion 589.8 ps, skew 103.9 ps and a TX launch spread of 41.5 ps, and the final top, with the setup trim's balance on the routed layout (below), 593.5 ps, 94.0 ps and 24.4 ps at SS, within the limits. With the pin at its corner, each partition's own sinks spread by 63.5 ps at SS against about 51 ps with the pin in the middle of the edge.
 
 A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (179.5 to 245.9 ps at SS in R38's timing views; 179.0 to 231.8 ps in R32's, with the pin in the middle of the edge) is centred on the top's sinks.
 
@@ -261,7 +261,7 @@ The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX fl
 
 Where setup, hold and slew are already met under the ``func`` constraints after the shift session, the stage makes no further change and writes the shift session's database as it stands. This is a weakness, because any cells that the shift session added would then be neither legalised nor routed. No run has met this case.
 
-A stage of its own after the ECO stage swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold. A TX bit whose path is all SLVT gains nothing from such swaps, so where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access. In run R30 the partition's ECO left ``rdi_tx_data[164]`` at -7.9 ps at SS with 21.7 ps of hold at FF; on that database the stage removed one BUFx2 (15.5 ps at FF), and setup was met, with the worst hold at FF at +2.8 ps.
+A stage of its own after the ECO stage first balances the core_clk tree on the routed layout, at the top only, since the tree stage balances it on one wire model (M5) and the router gives each of the trunk's nets its own mix of layers (run R37: the north rows' partition pins 15 to 23 ps after the south rows', the top's earliest register at 485.9 ps). Each partition feed whose pin comes more than 4 ps before the latest gets BUFx2 delay cells ahead of it, one at a time while the gap left is over half the step just measured; then each of the top's leaves with a sink more than 94 ps before the design's latest sink gets BUFx2 delay cells ahead of it, while its own latest sink stays 2 ps inside the latest. The partitions' latest sink is taken as their pins' latest arrival plus the slow view's insertion plus 15 ps, since flat timing read it 14.3 ps later than the view in run R37. The new cells are legalised with every other cell locked, and their nets are routed with the stage's repairs. The stage then swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold. A TX bit whose path is all SLVT gains nothing from such swaps, so where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access. In run R30 the partition's ECO left ``rdi_tx_data[164]`` at -7.9 ps at SS with 21.7 ps of hold at FF; on that database the stage removed one BUFx2 (15.5 ps at FF), and setup was met, with the worst hold at FF at +2.8 ps.
 
 At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times. In run R33 the stage swapped five slew drivers and the scan branch buffers and rx multiplexers of ports 0 and 4 to a faster threshold voltage, added 35 slew buffers and 20 hold cells, and put two BUFx2 ahead of the scan input of each of the core and cfg multiplexers, which took the top's registers 18.6 ps later in shift. Its routing needed one attempt, and the sign-off then read +13.8 ps of hold at FF at the RDI inputs in shift.
 

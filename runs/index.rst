@@ -49,7 +49,7 @@ R34  carob_jam  3bdda28      released, PASS       +8.6    0       +2.5     0    
 R35  carob_jam  3bdda28      feed trial, dropped  -7.4    -       +2.6     -         -    R33's layout, pins 332-355 ps                r35_partition_feed_trial
 R36  carob_jam  3bdda28      feed layers trial    -       -       -        -         -    tree stage as R33, pins 295-332 ps at GR     r36_feed_layers_trial
 R37  jam_port   3bdda28      signed off, FAIL     +0.2    0       -0.4     0         0    core_clk pin below the SRAM band             r37_partition_clock_pin
-R37  carob_jam  3bdda28      detailed route       -       -       -        0         0    GR met, +3.0 hold; clock skew 103.9 ps       r37_partition_clock_pin
+R37  carob_jam  3bdda28      GDS, flat timing     +4.0    0       -2.7     0         -    not signed off; clock report PASS            r37_partition_clock_pin
 R38  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R37, shift hold repaired at 6 ps          r37_partition_clock_pin
 R38  carob_jam  3bdda28      flow running         -       -       -        -         -    tree stage as R37                            r37_partition_clock_pin
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

@@ -69,7 +69,7 @@ The north half is later at every level: its half buffer by 8.9 ps, its row buffe
     clock_trunk_level3_out   M4 72.5  M5 32.9                       22 vias   row of ports 0 and 4
     clock_delay_1555..1562_out (delay buffer to feed)  M2 0.1  M3 0.1  4 vias each
 
-The cells are placed alike, but the router chose a different mix of layers for each of the trunk's nets, and the north rows' nets carry more M4 and vias; the eight stubs from delay buffer to feed are identical. The tree stage balances on one wire model (M5), so it cannot see this. Two fixes follow from it, neither yet made: balance the eight feeds again on the routed layout (a delay cell ahead of each early feed, about 20 ps on the south rows, which also brings the TX launch spread inside its budget), and pad the earliest of the top's leaves after routing, since the skew of 103.9 ps runs from a top register at 485.9 ps (``g_direction[3].u_read_path``) to a partition register at 589.8 ps and the top's own registers alone spread by 96.1 ps.
+The cells are placed alike, but the router chose a different mix of layers for each of the trunk's nets, and the north rows' nets carry more M4 and vias; the eight stubs from delay buffer to feed are identical. The tree stage balances on one wire model (M5), so it cannot see this. Two fixes followed from it, both now in the setup trim (commits 6d96dc4, e5f8e77): balance the eight feeds again on the routed layout (a delay cell ahead of each early feed), and pad the earliest of the top's leaves after routing, since the skew of 103.9 ps ran from a top register at 485.9 ps (``g_direction[3].u_read_path``) to a partition register at 589.8 ps and the top's own registers alone spread by 96.1 ps.
 
 Clock report on the routed top
 ------------------------------
@@ -93,7 +93,38 @@ partition rows' earliest sinks         507.7 to 551.2 ps   503.0 to 526.3 ps
 each partition's own sinks             about 51 ps         63.5 ps
 =====================================  ==================  ==========================
 
-The pin move took the partition rows' spread from 43.5 to 23.3 ps, met insertion and left skew and the TX launch spread within 4 ps of their limits. What remains is the north-south split of the trunk after routing (about 20 ps) and the partition's own sinks, 11 ps wider with the pin at the corner. The ECO and the setup trim keep the clock wires, so the final figures should stay near these, but they were not measured in this run's record.
+The pin move took the partition rows' spread from 43.5 to 23.3 ps, met insertion and left skew and the TX launch spread within 4 ps of their limits. What remained was the north-south split of the trunk after routing (about 20 ps) and the partition's own sinks, 11 ps wider with the pin at the corner; the final layout below closes both with the setup trim's new clock balance.
+
+R37 top from the ECO to GDS
+---------------------------
+
+The ECO stage took 53 minutes (1,475 cells new, moved or resized; 44,306 nets routed again, 4,112 TX nets and 3,382 clock nets kept). The setup trim then ran with the routed-layout clock balance of commits 6d96dc4 and e5f8e77 (from a copy of that flow/scripts, as above)::
+
+    [INFO FLW-0214] u_port2: core_clk pin -2.0 ps before the latest with 1 delay cells ahead of its feed
+    (one cell each ahead of the feeds of u_port2, u_port3, u_port6 and u_port7; none for the north rows)
+    [INFO FLW-0215] 4 delay cells ahead of the partition feeds
+    [INFO FLW-0217] core_clk latest sink 593.9 ps at SS (partitions' 593.9 ps with 15 ps for flat timing): 116 delay cells ahead of 116 top leaves with sinks before 499.9 ps
+
+Its routing stopped twice on DRT-1231 (SE pins of ``g_direction[5].u_regs.counter[162]`` and ``g_direction[6].u_read_path.output_inverted[50]``, untouched nets) and routed in the third attempt; the stage took 27 minutes, the final stage 2.
+
+The project's reports on that final layout (``make clock-report flat-timing`` in the R37 checkout, on its 6_final netlists and SPEFs of both levels):
+
+=====================================  ==================  ==========================
+figure                                 R33 (release 1.0)   R37 final
+=====================================  ==================  ==========================
+core_clk insertion at SS (600 ps)      603.5 ps, missed    593.5 ps, met
+core_clk skew at SS (100 ps)           124.6 ps, missed    94.0 ps, met
+TX launch spread at SS (40 ps)         67.7 ps, missed     24.4 ps, met
+core_clk at FF                         -                   305.2 to 381.4 ps, skew 76.2 ps
+top registers at SS                    478.9 to 556.3 ps   499.4 to 581.5 ps
+partition rows' earliest sinks, SS     507.7 to 551.2 ps   523.8 to 529.9 ps
+clock report                           FAIL                PASS at SS and FF
+flat func setup at SS                  -5.8 ps             +4.0 ps
+flat func hold at FF                   +1.1 ps             -2.7 ps (one endpoint)
+flat shift hold at SS                  -90.8 ps            -65.3 ps
+=====================================  ==================  ==========================
+
+The func hold miss at FF is ``g_direction[2].u_buffer.input_data[5]`` into its SRAM's write data (the SRAM asks 50 ps of hold), whose clock pin the leaf padding made later. The shift misses are the rx-to-core paths inside the partitions, which scan_en deselects in shift (the flat_timing row); at TT and FF they read -50.2 and -41.1 ps, against -77.0 and -66.8 ps in R33. The top's sign-off was not run on this layout: its partition views are R37's, whose partition missed shift hold by 0.4 ps, so the layout is not a release candidate; the top at the last commit is to be built on R38's partition.
 
 R38 (commit ec30130)
 --------------------

@@ -22,7 +22,8 @@ The hand-off views were built by R34 inside `make signoff` (build/views/manifest
 Main has moved on from release 1.0 in the flow alone (the RTL, constraints and bench are unchanged). Each partition's core_clk pin now lies below the top's SRAM band, with the feed buffer on a site held beside it, which aims at the partition rows' clock spread behind the clock report's misses (design review D16); the partition's shift hold repair keeps 6 ps; and the setup trim routes its TX trim's nets with the DRT-1231 retry. Runs R37 and R38 (runs/r37_partition_clock_pin.rst, commits d7923be and ec30130):
 
 - The partition at commit ec30130 is signed off at release: `SIGNOFF PASS jam_port: 28 passed` (R38, inside `make signoff` from a clean checkout; setup met by 0.03 ps on the TX window at SS, hold +3.0 ps at FF, shift hold +4.5 ps at FF).
-- The top on the moved pins was built to detailed routing (R37, on R37's partition views, whose tree is R38's). Its clock report on that layout, before the ECO: core_clk insertion 589.8 ps (met), skew 103.9 ps and TX launch spread 41.5 ps (missed by 3.9 and 1.5 ps), against 603.5, 124.6 and 67.7 ps in R33. The top at ec30130 is not yet built to GDS, signed off or released; R38's top flow was still running at the last commit.
+- The top on the moved pins was built to GDS (R37, on R37's partition views, whose tree is R38's), with the setup trim's new clock balance on the routed layout (commits 6d96dc4 and e5f8e77: a delay cell ahead of each early partition feed, and ahead of each top leaf more than 94 ps before the latest sink). Its clock report passes at SS and FF: core_clk insertion 593.5 ps, skew 94.0 ps, TX launch spread 24.4 ps at SS (603.5, 124.6 and 67.7 ps in R33). Flat timing on it: func setup +4.0 ps at SS (met), func hold -2.7 ps at FF on one SRAM write-data pin, shift hold -65.3 ps at SS inside the partitions. Before the ECO the same layout read 589.8, 103.9 and 41.5 ps.
+- That top was not signed off: its partition views are R37's, whose partition missed shift hold by 0.4 ps. The top at the last commit, on R38's signed-off partition, is not yet built, signed off or released; R38's top flow, at ec30130 without the new clock balance, was still running at the last commit.
 
 The figures in the table below are release 1.0's (R33 and R34) unless a row names R37 or R38.
 
@@ -41,8 +42,8 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst. 
 | top utilisation | 52% | 53.2% after routing | R33 |
 | plain channels | at most 12 um | met (SRAM channel 2.16 um) | R32 |
 | outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R33 |
-| core_clk insertion and skew at SS | 600 ps, 100 ps | through the hierarchy after routing 603.5 ps, skew 124.6 ps: missed (see pending); with the moved pins, before the ECO, 589.8 ps and 103.9 ps (R37) | R33 |
-| TX launch spread at SS | 40 ps | 67.7 ps: missed; 41.5 ps before the ECO with the moved pins (R37) | R33 |
+| core_clk insertion and skew at SS | 600 ps, 100 ps | release 1.0: 603.5 ps, skew 124.6 ps, missed (see pending); with the moved pins and the routed-layout balance 593.5 ps and 94.0 ps, met on a layout not yet signed off (R37) | R33, R37 |
+| TX launch spread at SS | 40 ps | release 1.0: 67.7 ps, missed; 24.4 ps on R37's layout | R33, R37 |
 | rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 300.3 ps and 28.8 ps for every port | R33 |
 | Gray-bus delay and skew | 700 ps, 150 ps | every copy 225.5 ps, 102.3 ps at SS (102.3 and 43.5 ps at FF) | R33 |
 | static IR drop | 2.0% top, 0.5% partition | partition 0.28% (R32); top 1.65% VDD, 1.87% VSS with each SRAM at its Liberty power | R33 |
@@ -58,7 +59,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at comm
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps in release 1.0), from the partition rows receiving the clock up to 44 ps apart after routing, because the feed wires across the SRAM blocks to a pin that faced an SRAM detoured through M2 and M3 (runs R35 and R36); with the pin moved below the SRAM band (run R37) the detailed-routed top before its ECO gave 589.8 ps, 103.9 ps and 41.5 ps, the rows then 23.3 ps apart from the trunk's north half coming later after routing, for a cause not yet found, and each partition's sinks 63.5 ps wide with the pin at its corner (clock_insertion_skew); flat timing through the hierarchy (setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
+Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps in release 1.0), from the partition rows receiving the clock up to 44 ps apart after routing, because the feed wires across the SRAM blocks to a pin that faced an SRAM detoured through M2 and M3 (runs R35 and R36); with the pin moved below the SRAM band and the setup trim balancing the feeds and padding the earliest top leaves on the routed layout, R37's final top passes the clock report (593.5 ps, 94.0 ps, 24.4 ps at SS), but that layout is not signed off and the row stays open until a signed-off release carries it (clock_insertion_skew); flat timing through the hierarchy (in release 1.0 setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions; on R37's final layout setup +4.0 ps, hold -2.7 ps at FF on one SRAM write-data pin and shift -65.3 ps, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%). Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
