@@ -133,4 +133,4 @@ A new clone of commit ec30130 with an empty build folder. The partition's flow t
 
     SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
 
-with setup met by 0.03 ps at SS on the TX window (``rdi_tx_valid``, which the setup trim closes to within a TX delay cell), internal setup +88.0 ps at SS, hold +3.0 ps at FF in ``func`` and +4.5 ps at FF in ``shift``; record within its bounds (19 of 19). The top's tree stage repeated R37's within a few ps (sinks 502 to 570 ps with 1,602 delay buffers, pins at 316 to 318 ps). The top's flow was still running when this record was written; its sign-off, the clock report and flat timing on the final layout are not in it.
+with setup met by 0.03 ps at SS on the TX window (``rdi_tx_valid``, which the setup trim closes to within a TX delay cell), internal setup +88.0 ps at SS, hold +3.0 ps at FF in ``func`` and +4.5 ps at FF in ``shift``; record within its bounds (19 of 19). The top's tree stage repeated R37's within a few ps (sinks 502 to 570 ps with 1,602 delay buffers, pins at 316 to 318 ps). The top's global-route stage then stopped after 67 minutes: its first global route ended with 25 overflows after 30 extra iterations (16 on M4, 8 on M6, 1 on M5), and after the stage's repair (454 slew buffers, hold cells) the incremental route ended with GRT-0116. The congestion report names one horizontal tile at x = 116.28 um, y = 58.71 um, just inside the top's rows beside u_port3's inner edge, crossed by ``g_direction[3].u_buffer.buf_wr_data`` nets. R37's top, on the same floorplan and partition outline, had routed with no overflow after the same 30 extra iterations, so the top's global routing is at its margin beside the partitions' inner edges; this was not investigated further in this record. The transmit pins now share 25.6 um of the edge instead of 36.4 um, which is one change near that edge.

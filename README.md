@@ -23,7 +23,7 @@ Main has moved on from release 1.0 in the flow alone (the RTL, constraints and b
 
 - The partition at commit ec30130 is signed off at release: `SIGNOFF PASS jam_port: 28 passed` (R38, inside `make signoff` from a clean checkout; setup met by 0.03 ps on the TX window at SS, hold +3.0 ps at FF, shift hold +4.5 ps at FF).
 - The top on the moved pins was built to GDS (R37, on R37's partition views, whose tree is R38's), with the setup trim's new clock balance on the routed layout (commits 6d96dc4 and e5f8e77: a delay cell ahead of each early partition feed, and ahead of each top leaf more than 94 ps before the latest sink). Its clock report passes at SS and FF: core_clk insertion 593.5 ps, skew 94.0 ps, TX launch spread 24.4 ps at SS (603.5, 124.6 and 67.7 ps in R33). Flat timing on it: func setup +4.0 ps at SS (met), func hold -2.7 ps at FF on one SRAM write-data pin, shift hold -65.3 ps at SS inside the partitions. Before the ECO the same layout read 589.8, 103.9 and 41.5 ps.
-- That top was not signed off: its partition views are R37's, whose partition missed shift hold by 0.4 ps. The top at the last commit, on R38's signed-off partition, is not yet built, signed off or released; R38's top flow, at ec30130 without the new clock balance, was still running at the last commit.
+- That top was not signed off: its partition views are R37's, whose partition missed shift hold by 0.4 ps. The top at the last commit, on R38's signed-off partition, is not yet built, signed off or released; R38's top flow, at ec30130 without the new clock balance, stopped in its global-route stage on congestion (GRT-0116, one tile beside u_port3's inner edge, after 25 overflows in its first route), where R37's top on the same floorplan had routed without overflow: the top's global routing is at its margin there.
 
 The figures in the table below are release 1.0's (R33 and R34) unless a row names R37 or R38.
 
