@@ -51,5 +51,5 @@ R36  carob_jam  3bdda28      feed layers trial    -       -       -        -    
 R37  jam_port   3bdda28      signed off, FAIL     +0.2    0       -0.4     0         0    core_clk pin below the SRAM band             r37_partition_clock_pin
 R37  carob_jam  3bdda28      GDS, flat timing     +4.0    0       -2.7     0         -    not signed off; clock report PASS            r37_partition_clock_pin
 R38  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R37, shift hold repaired at 6 ps          r37_partition_clock_pin
-R38  carob_jam  3bdda28      GR stopped, GRT-0116 -       -       -        25        -    congested tile beside u_port3                r37_partition_clock_pin
+R38  carob_jam  3bdda28      GR, GRT-0116         -       -       -        25        -    congested tile beside u_port3                r37_partition_clock_pin
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================
