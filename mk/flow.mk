@@ -40,7 +40,7 @@ GLOBAL_PLACE_SETTINGS := PLACE_DENSITY GLOBAL_PLACEMENT_ARGS
 SCAN_SETTINGS := SCAN_CHAINS
 DETAIL_PLACE_SETTINGS := ROW_MIN_WIDTH IO_STRIP
 CTS_SETTINGS := ADDITIONAL_LIBS PARTITION_LIBS
-ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT
+ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTING_LAYER_OVERRIDES
 FINAL_SETTINGS := FILL_CELLS TAP_CELL_NAME
 
 # stage runs
@@ -65,8 +65,10 @@ $(FLOW_DIR)/$(1)/$(2).inputs: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# Every stage reads the level's func constraints (SDC_FILE) when it opens
+# its database, so they are among its inputs.
 define stage
-$(eval $(call input-hashes,$(1),$(2),$(3) $(FLOW_SCRIPTS)/$(4).tcl $(FLOW_SCRIPTS)/open.tcl,$(5)))
+$(eval $(call input-hashes,$(1),$(2),$(3) $(FLOW_SCRIPTS)/$(4).tcl $(FLOW_SCRIPTS)/open.tcl $(CONSTRAINTS_DIR)/$(1).func.sdc,$(5)))
 $(FLOW_DIR)/$(1)/$(2).odb: $(FLOW_DIR)/$(1)/$(2).inputs
 	$$(call elapsed,$(1),$(2)) $$(call orfs,$(1)) run RUN_SCRIPT=$(FLOW_SCRIPTS)/$(4).tcl RUN_LOG_NAME_STEM=$(2)
 endef
@@ -93,7 +95,7 @@ $(eval $(call stage,$(1),9_global_route,$(FLOW_DIR)/$(1)/8_cts.odb $(FLOW_SCRIPT
 $(eval $(call stage,$(1),10_detail_route,$(FLOW_DIR)/$(1)/9_global_route.odb $(FLOW_SCRIPTS)/corners.tcl $(5),detail_route,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),11_eco,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/post_route.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),eco,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),12_setup_trim,$(FLOW_DIR)/$(1)/11_eco.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl \
-	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/shift_hold.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),setup_trim,$(ROUTE_SETTINGS)))
+	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/hold_session.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),setup_trim,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/12_setup_trim.odb $(FLOW_SCRIPTS)/corners.tcl $(5),final,$(FINAL_SETTINGS)))
 
 # The GDS is merged by the flow's own stream-out from the final DEF.

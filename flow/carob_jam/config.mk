@@ -48,6 +48,14 @@ export CORE_MARGIN = $(TOP_MARGIN)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYERS = M4 M5
+# Over an SRAM the block's obstructions cover M2 to M4, so M6 is the only
+# horizontal layer there, and each partition's 256 buf_wr_data nets cross
+# two SRAMs (about 20 um) on M6 inside the 24.5 um of edge that their pins
+# share. With the power straps and the common 25% kept back, that band had
+# about 247 tracks for them, and run R38's global route stopped on overflow
+# beside u_port3 (GRT-0116). The crossing wires are straight and reach no
+# pin, so M6 keeps back 10% at the top (about 296 tracks).
+export ROUTING_LAYER_OVERRIDES = M6 0.10
 
 # placement
 # Placement starts every cell from the core's centre, in the central column

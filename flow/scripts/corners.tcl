@@ -1,6 +1,6 @@
 # Timing repair after the tree works on the slow and the fast corner together,
 # each with its own libraries; the partition's views come one per corner.
-proc open_corners { stage } {
+proc read_corner_libraries { } {
   source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
   define_corners slow fast
   foreach corner {slow fast} prefix {WC BC} {
@@ -11,6 +11,9 @@ proc open_corners { stage } {
       read_liberty -corner $corner [regsub {_slow\.lib$} $lib "_$corner.lib"]
     }
   }
+}
+proc open_corners { stage } {
+  read_corner_libraries
   read_db $::env(RESULTS_DIR)/$stage.odb
   set ::clock_tree_built [expr { $stage ni {7_detail_place} }]
   read_sdc $::env(SDC_FILE)
@@ -80,13 +83,25 @@ proc read_extracted { stage } {
   read_spef -corner fast $spef
 }
 
+# global-route capacity kept back for the detailed router
+# ROUTING_LAYER_ADJUSTMENT on every routing layer, then each layer and value
+# pair of ROUTING_LAYER_OVERRIDES on its own layer.
+proc routing_adjustment { } {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    $::env(ROUTING_LAYER_ADJUSTMENT)
+  foreach {layer value} [env_or_empty ROUTING_LAYER_OVERRIDES] {
+    set_global_routing_layer_adjustment $layer $value
+    utl::info FLW 218 "global-route adjustment $value on $layer"
+  }
+}
+
 # routing of the nets without wires
 # Guides are made again for every net, and the router keeps the wires that
 # are left.
 proc route_unrouted { stem } {
   set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
-  set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
+  routing_adjustment
   global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \

@@ -7,7 +7,7 @@ set_propagated_clock [all_clocks]
 # Clock nets stay on M4 and above, where their parasitics were estimated.
 set layers $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -signal $layers -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $layers $::env(ROUTING_LAYER_ADJUSTMENT)
+routing_adjustment
 
 pin_access
 global_route \

@@ -117,3 +117,41 @@ proc delay_cell_ahead { iterm name } {
   $iterm connect $output
   return $inst
 }
+
+# hold sessions, one mode and corner each (hold_session.tcl), on a database
+# and its parasitics; sessions is a list of mode and corner pairs
+proc hold_sessions { db spef sessions } {
+  foreach {mode corner} $sessions {
+    set ::env(HOLD_MODE) $mode
+    set ::env(HOLD_CORNER) $corner
+    set ::env(HOLD_DB) $db
+    set ::env(HOLD_SPEF) $spef
+    exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+      $::flow_scripts/hold_session.tcl >@ stdout 2>@ stderr
+  }
+}
+
+# The repairs above work on the parasitics of the routing before them, and
+# the nets that they change are routed again after them; in run R37 a hold
+# cell that the slew repair resized lost a 17 um detour, and the SRAM write
+# data behind it went from +13.5 ps at FF at the repair to -2.7 ps on the
+# final layout. The routed layout is extracted, and each mode and corner is
+# checked and repaired in a session of its own; the nets that a repair
+# changes are routed once more.
+proc hold_after_routing { routed } {
+  set stem [file rootname [file tail $routed]]
+  set ::env(EXTRACT_DB) $routed
+  set ::env(EXTRACT_SPEF) [file rootname $routed].spef
+  exec [info nameofexecutable] -no_init -no_splash -exit $::flow_scripts/extract.tcl >@ stdout 2>@ stderr
+  set hold_db [file rootname $routed]_hold.odb
+  file copy -force $routed $hold_db
+  set before [lindex [exec sha256sum $hold_db] 0]
+  hold_sessions $hold_db $::env(EXTRACT_SPEF) {func both shift fast shift slow}
+  if { [lindex [exec sha256sum $hold_db] 0] != $before } {
+    route_in_sessions $hold_db ${stem}_hold_routed
+    file copy -force [file dirname $routed]/${stem}_hold_routed.odb $routed
+    utl::info FLW 219 "hold repaired on the parasitics of $stem, and the changed nets routed again"
+  } else {
+    utl::info FLW 219 "no hold miss on the parasitics of $stem"
+  }
+}

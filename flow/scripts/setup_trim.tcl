@@ -340,11 +340,8 @@ repair_hold 3 0
 place_changed $placed
 set repair_db $::env(RESULTS_DIR)/12_setup_trim_repair.odb
 write_db $repair_db
-foreach corner {fast slow} {
-  set ::env(SHIFT_CORNER) $corner
-  set ::env(SHIFT_DB) $repair_db
-  set ::env(SHIFT_SPEF) $spef
-  exec [info nameofexecutable] -no_init -no_splash -exit -threads $::env(NUM_CORES) \
-    $::flow_scripts/shift_hold.tcl >@ stdout 2>@ stderr
-}
+hold_sessions $repair_db $spef {shift fast shift slow}
 route_in_sessions $repair_db 12_setup_trim
+
+# hold on the final routing's own parasitics
+hold_after_routing $::env(RESULTS_DIR)/12_setup_trim.odb

@@ -2,8 +2,14 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/post_route.tcl
 
-# Shift-mode hold after routing, one corner a session
-# The shift constraints refer the tester's timing to the mean scan_clk
+# Hold after routing, one mode and one corner a session
+# HOLD_MODE is shift or func, HOLD_CORNER slow, fast or both (func, with
+# the corners' own libraries and views as in the flow's other func repairs);
+# the session repairs
+# HOLD_DB on the parasitics in HOLD_SPEF and writes it back. With
+# HOLD_REPORT_ONLY it lists the worst misses and writes nothing.
+#
+# Shift: the shift constraints refer the tester's timing to the mean scan_clk
 # arrival at the registers, and with two corners loaded the register that
 # stands for the mean is not that of either corner alone: on the routed top
 # of run R32 a two-corner session set up as the ECO's shift step read the scan input scan_in[34]
@@ -15,19 +21,37 @@ source [file dirname [info script]]/post_route.tcl
 # -19.8 ps. The RDI inputs at the partitions' pins are handled apart
 # (below): in R32 only the two partitions of the top row missed, where
 # scan_clk reaches the rx_clk pins 30 to 35 ps after the other rows.
-set corner $::env(SHIFT_CORNER)
-set prefix [dict get {slow WC fast BC} $corner]
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(${prefix}_NLDM_LIB_FILES) [env_or_empty ADDITIONAL_LIBS]] {
-  read_liberty $lib
+#
+# Func: the setup trim's repair works on the parasitics of the ECO's routing,
+# and the nets that its slew repair changes are routed again after it. In run
+# R37 a hold cell that the slew repair resized (HB4xp67 to BUFx2) lost a
+# 17 um detour with its new wire: the SRAM write data behind it read +13.5 ps
+# at FF at the repair and -2.7 ps on the final layout. The func session runs
+# on the extraction of that final routing.
+set mode $::env(HOLD_MODE)
+set corner $::env(HOLD_CORNER)
+if { $corner == "both" } {
+  # func: both corners, as in the flow's other func repairs, so that a hold
+  # cell that would cost setup at SS is refused
+  read_corner_libraries
+  read_db $::env(HOLD_DB)
+  set ::clock_tree_built 1
+  read_spef -corner slow $::env(HOLD_SPEF)
+  read_spef -corner fast $::env(HOLD_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  set prefix [dict get {slow WC fast BC} $corner]
+  foreach lib [concat $::env(${prefix}_NLDM_LIB_FILES) [env_or_empty ADDITIONAL_LIBS]] {
+    read_liberty $lib
+  }
+  foreach lib [env_or_empty PARTITION_LIBS] {
+    read_liberty [regsub {_slow\.lib$} $lib "_$corner.lib"]
+  }
+  read_db $::env(HOLD_DB)
+  set ::clock_tree_built 1
+  read_spef $::env(HOLD_SPEF)
 }
-foreach lib [env_or_empty PARTITION_LIBS] {
-  read_liberty [regsub {_slow\.lib$} $lib "_$corner.lib"]
-}
-read_db $::env(SHIFT_DB)
-set ::clock_tree_built 1
-read_spef $::env(SHIFT_SPEF)
-read_sdc $::env(CONSTRAINTS_DIR)/$::env(DESIGN_NAME).shift.sdc
+read_sdc $::env(CONSTRAINTS_DIR)/$::env(DESIGN_NAME).$mode.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
@@ -36,17 +60,24 @@ set_propagated_clock [all_clocks]
 
 # gated registers, as in the ECO's shift session: scan_en is held at the
 # scan flops' SE pins, so that the clock gates pass scan_clk
-unset_case_analysis [get_ports scan_en]
-set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
-set_false_path -from [get_ports scan_en]
+if { $mode == "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  set_false_path -from [get_ports scan_en]
+}
+# At the top the RDI outputs' hold is left to the partitions, as in the
+# flow's other hold repairs.
+set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
+if { $mode == "func" && $top } {
+  set_false_path -hold -to [get_ports rdi_tx*]
+}
 
 proc worst_hold { } {
-  set path [lindex [find_timing_paths -path_delay min -group_path_count 1] 0]
-  return [get_property $path slack]
+  return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
 set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
-utl::info FLW 193 [format "shift hold at %s before repair: worst %.1f ps, %d endpoints" $corner [worst_hold] $misses]
-if { [info exists ::env(SHIFT_REPORT_ONLY)] } {
+utl::info FLW 193 [format "%s hold at %s before repair: worst %.1f ps, %d endpoints" $mode $corner [worst_hold] $misses]
+if { [info exists ::env(HOLD_REPORT_ONLY)] } {
   foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 10 -endpoint_path_count 1] {
     puts [format "  %.1f ps %s -> %s" [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
@@ -70,7 +101,7 @@ set block [ord::get_db_block]
 # row buffer and its rx multiplexer in SLVT, which share footprint and pins,
 # so no wire moves: 12 ps earlier at FF on R32's top row, which left 218
 # endpoints within 3 ps of a miss instead of 393 before hold repair.
-if { $corner == "fast" } {
+if { $mode == "shift" && $corner == "fast" } {
   set partitions [get_cells -quiet -filter "ref_name == jam_port" *]
   set arrivals [lsort -real [lmap cell $partitions { get_property [get_pins [get_full_name $cell]/rx_clk] arrival_max_rise }]]
   set median [expr { ([lindex $arrivals 3] + [lindex $arrivals 4]) / 2.0 }]
@@ -104,7 +135,9 @@ if { $corner == "fast" } {
 }
 
 # The swapped cells count as unchanged and keep their wires; what is added
-# below is placed with every other cell locked.
+# below is placed with every other cell locked, in place of the fillers of a
+# routed database.
+remove_fillers
 set placed [dict create]
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -129,7 +162,7 @@ foreach inst [$block getInsts] {
 # restores those with hold cells of their own. On R32's top one pair gave
 # the RDI inputs 9.6 ps and took up to 1.6 ps from other endpoints, and a
 # second pair was refused when the rule allowed no miss elsewhere.
-if { $corner == "fast" && [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 } {
+if { $mode == "shift" && $corner == "fast" && $top } {
   set rdi_pins [get_pins -quiet -filter "direction == input" */rdi_rx*]
   proc worst_to { pins } {
     set path [lindex [find_timing_paths -path_delay min -to $pins -group_path_count 1] 0]
@@ -168,13 +201,18 @@ if { $corner == "fast" && [llength [get_cells -quiet -filter "ref_name == jam_po
   set other_start [worst_other $rdi_pins]
   set floor [expr { min($other_start, 0.0) - 10.0 }]
   set added 0
+  # a later session numbers its buffers after those already there
+  set first 0
+  while { [$block findInst scan_clock_delay_core_routed_$first] != "NULL" } {
+    incr first
+  }
   while { $added < 6 && [worst_to $rdi_pins] < 5.0 } {
     set trial {}
     foreach iterm $heads {
       set mux [$iterm getInst]
       regexp {^u_(core|cfg)_} [$mux getName] -> side
       set head [$iterm getNet]
-      set inst [delay_cell_ahead $iterm scan_clock_delay_${side}_routed_$added]
+      set inst [delay_cell_ahead $iterm scan_clock_delay_${side}_routed_[expr { $first + $added }]]
       lappend trial [list $inst $iterm $head [[$inst findITerm Y] getNet]]
     }
     if { [worst_other $rdi_pins] < $floor } {
@@ -199,7 +237,11 @@ if { $corner == "fast" && [llength [get_cells -quiet -filter "ref_name == jam_po
 # hold cells for the other misses
 unset_dont_use [get_lib_cells {HB*_ASAP7_75t_*}]
 set_dont_use [get_lib_cells {*_ASAP7_75t_SL}]
-repair_timing -hold -hold_margin 3 -allow_setup_violations -max_buffer_percent 5
-utl::info FLW 194 [format "shift hold at %s after repair: worst %.1f ps" $corner [worst_hold]]
+if { $mode == "func" } {
+  repair_timing -hold -hold_margin 3 -max_buffer_percent 5
+} else {
+  repair_timing -hold -hold_margin 3 -allow_setup_violations -max_buffer_percent 5
+}
+utl::info FLW 194 [format "%s hold at %s after repair: worst %.1f ps" $mode $corner [worst_hold]]
 place_changed $placed
-write_db $::env(SHIFT_DB)
+write_db $::env(HOLD_DB)
