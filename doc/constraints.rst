@@ -92,6 +92,8 @@ The 700 ps bound is the one that the elastic buffer's margins assume. Synthesis 
 
 In ``shift`` every input keeps its hold check, the RDI receive and register-port inputs too, although scan_en deselects the data pins that they reach while the tester shifts. The partition's timing views are written from its ``func`` constraints and carry the rx capture flops' hold arcs into the top's shift analysis, where the RDI inputs read up to 79.4 ps short at FF (run R26). A hold exception from these inputs was tried (run R29's ECO), but the sign-off rules keep a clocked port's hold check (constrained, port_hold), and the locked tester timing starts the inputs at 0 ns, so the exception was withdrawn. R29's remaining misses (38.6 ps at FF) came from the ECO's rerouting of the scan branch (design review D11). The ECO now keeps the routed clock wires, and its shift session delays scan_clk ahead of the core and cfg multiplexers where the partitions' rx_clk pins take scan_clk later than their core_clk pins. After routing, R32's top still missed by 19.8 ps at FF on the inputs of ports 0 and 4, whose scan branch is the slowest (design review D15). The setup trim then swaps that branch's row buffer and rx multiplexer to SLVT and, in its FF session, adds pairs of delay buffers ahead of the core and cfg multiplexers while the RDI inputs have less than 5 ps of hold and no other endpoint misses by more than 10 ps. Its hold repair then puts hold cells on the other endpoints that miss (two delay buffers each in run R33). This moves the top's registers, and with them the tester's reference, later than the rx side. The other ports are timed from and to registers that move with the reference, except the rx chains' scan outputs, which kept over 210 ps of hold at FF in run R32. Inside the partitions, the paths from the rx side to the core side that scan_en deselects in shift lose the same delay in flat timing. The scan shift simulation, which drives every data input with new random values around each scan_clk edge and still checks every chain bit, shows that the data does not reach the chains in shift, but it is no timing check.
 
+Flat timing in ``shift`` (``carob_jam.flat_shift.sdc``, the project's own report) leaves two kinds of endpoint without a hold check; sign-off's own shift analysis at each level is unchanged. First, the D pin of every scan flop whose SE takes the constant 1 from the scan_en port through the netlist (75,295 in run R37's netlists): such a flop takes SI in shift, and its D pin is deselected, so a hold check there times no path of shift mode. The scan shift simulation above is the evidence that the chains take SI while every data input changes. Second, the first stage of each jam_sync synchroniser (84): it takes a crossing's data from another clock domain, bounded by its ``set_max_delay`` without a hold check in ``func``; in shift both sides take scan_clk from different top branches, the stage is in no chain, and shifting does not depend on its value, since each chain flop's SI comes from the chain's previous flop or its scan_in port and scan_clk passes the test multiplexers and the clock gates' test enables whatever the gates' enables are. Both kinds keep their hold checks in ``func``. They are the ends of the rx-to-core paths inside the partitions that missed by up to 65.3 ps at SS on run R37's final layout, where at the top scan_clk reaches a partition's core side well after its rx side (run R39). A capture cycle on scan_clk, which the specification does not define as a mode, would make those paths live (see the integration notes).
+
 Partition budgets
 -----------------
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D16 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36 and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
+The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D19 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -241,3 +241,21 @@ The plan was reviewed before design work by working concrete cases through it. T
      - The pin sits below the top's SRAM band, where the top's rows meet the partition; the top's floorplan holds a site beside it, and the feed buffer stands there, so only a short stub ends on the pin. The partition's shift hold repair keeps 6 ps, since its core side now takes the clock later. After routing, the setup trim puts delay cells ahead of the early feeds and the earliest top leaves, since the router gives each trunk net its own mix of layers (R37).
      - Clock report at the top; sign-off slack of the partition in ``shift``.
      - not yet in a release: partition signed off at release in R38; R37's final top, not signed off, passes the clock report (593.5 ps insertion, 94.0 ps skew, 24.4 ps TX launch spread at SS), with the setup trim's feed balance and leaf padding on the routed layout
+   * - D17
+     - medium
+     - Over an SRAM the block's obstructions cover M1 to M4, so each partition's 256 ``buf_wr_data`` nets cross two SRAMs (about 20 um) on M6 alone, inside the 24.5 um of edge that their pins share. With the power straps and the 25% that global routing keeps back, that band had about 247 tracks, and the top's global route stopped on overflow (GRT-0116) beside u_port3 (R38).
+     - At the top, global routing keeps 10% of M6 back instead of 25% (about 296 tracks there): the wires over an SRAM run straight and reach no pin. The partition's pins are unchanged.
+     - The top's global-route stage (no overflow) and detailed routing (no DRC error).
+     - on R38's tree-stage database, no overflow after 10 extra iterations (R39); not yet in a release
+   * - D18
+     - medium
+     - The setup trim's slew repair resized a hold cell on the SRAM write data (HB4xp67 to BUFx2), which cleared its net; the hold repair that followed timed the net on its old 17 um route, and the net routed again much shorter, so the path went from +13.5 ps at FF at the repair to -2.7 ps on the final layout (R37, traced in R39).
+     - After its routing, the top's setup trim extracts the layout and checks hold in ``func`` (both corners in one session) and in ``shift`` (one corner a session), repairs what misses with 3 ps of margin, and routes the changed nets again.
+     - Flat timing in ``func`` at FF; sign-off hold at the top.
+     - on R37's routed top, the miss found at -2.69 ps and repaired with 6 hold cells (R39); not yet in a release
+   * - D19
+     - medium
+     - Flat timing in ``shift`` checked hold at the D pins of scan flops, which scan_en deselects in shift, and at the synchronisers' first stages, on the rx-to-core paths inside the partitions, whose two sides take scan_clk from different top branches: -65.3 ps at SS on R37's final layout. Each partition alone is closed with one scan_clk on both pins, and sign-off at the top sees the partitions as views.
+     - Flat shift timing leaves those endpoints without a hold check, with the reasons in the specification's constraints and the scan shift simulation as the evidence. A capture cycle, which is no specified mode, would make those paths live.
+     - Flat timing in ``shift``; scan shift simulation.
+     - on R37's final layout, flat shift hold +19.1 ps at SS and +10.0 ps at TT, -9.2 ps at FF on five outputs against the flat mean (R39); not yet in a release

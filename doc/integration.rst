@@ -247,7 +247,7 @@ The chains hold 75,295 flops in all (R32). The synchroniser and core reset stage
 
 The shift simulation through every chain, with every data input driven at random around each scan_clk edge, passes on R33's netlists of both levels.
 
-Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side 186 ps after its rx side at SS (R33), part of it from the setup trim's delay ahead of the core and cfg multiplexers. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, miss hold in flat timing by up to 90.8 ps at SS (R33, see Not signed off). In a capture cycle on scan_clk those paths are live, and the misses would be real hold failures.
+Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side 186 ps after its rx side at SS (R33), part of it from the setup trim's delay ahead of the core and cfg multiplexers. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, miss hold in flat timing by up to 90.8 ps at SS (R33, see Not signed off). In a capture cycle on scan_clk those paths are live, and the misses would be real hold failures. Since release 1.0 (commit 4c61623), flat timing in shift leaves those D pins, and the synchronisers' first stages, without a hold check, since in shift they time no path (see the specification's constraints); that does not make a capture cycle safe.
 
 Power
 -----

@@ -52,4 +52,7 @@ R37  jam_port   3bdda28      signed off, FAIL     +0.2    0       -0.4     0    
 R37  carob_jam  3bdda28      GDS, flat timing     +4.0    0       -2.7     0         -    not signed off; clock report PASS            r37_partition_clock_pin
 R38  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R37, shift hold repaired at 6 ps          r37_partition_clock_pin
 R38  carob_jam  3bdda28      GR, GRT-0116         -       -       -        25        -    congested tile beside u_port3                r37_partition_clock_pin
+R39  carob_jam  3bdda28      GR trial, clean      met     0       +4.4     0         -    R38's tree stage, M6 kept back 10%           r39_route_and_hold_trials
+R39  carob_jam  3bdda28      hold trial, routed   -       -       +3.2     -         -    R37's routed top, 6 hold cells               r39_route_and_hold_trials
+R39  both       3bdda28      flat shift trial     -       -       -9.2     -         -    R37's final, D pins excepted                 r39_route_and_hold_trials
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

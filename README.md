@@ -25,7 +25,15 @@ Main has moved on from release 1.0 in the flow alone (the RTL, constraints and b
 - The top on the moved pins was built to GDS (R37, on R37's partition views, whose tree is R38's), with the setup trim's new clock balance on the routed layout (commits 6d96dc4 and e5f8e77: a delay cell ahead of each early partition feed, and ahead of each top leaf more than 94 ps before the latest sink). Its clock report passes at SS and FF: core_clk insertion 593.5 ps, skew 94.0 ps, TX launch spread 24.4 ps at SS (603.5, 124.6 and 67.7 ps in R33). Flat timing on it: func setup +4.0 ps at SS (met), func hold -2.7 ps at FF on one SRAM write-data pin, shift hold -65.3 ps at SS inside the partitions. Before the ECO the same layout read 589.8, 103.9 and 41.5 ps.
 - That top was not signed off: its partition views are R37's, whose partition missed shift hold by 0.4 ps. The top at the last commit, on R38's signed-off partition, is not yet built, signed off or released; R38's top flow, at ec30130 without the new clock balance, stopped in its global-route stage on congestion (GRT-0116, one tile beside u_port3's inner edge, after 25 overflows in its first route), where R37's top on the same floorplan had routed without overflow: the top's global routing is at its margin there.
 
-The figures in the table below are release 1.0's (R33 and R34) unless a row names R37 or R38.
+Three trials followed (run R39, runs/r39_route_and_hold_trials.rst), and their changes are on main:
+
+- R38's global-route stop came from the SRAMs: over an SRAM only M6 runs horizontally, and each partition's 256 ``buf_wr_data`` nets cross two SRAMs inside 24.5 um of edge, where the power straps and the 25% that global routing keeps back left about 247 M6 tracks. The top's global routing now keeps 10% of M6 back (commit 6eff892). On R38's tree-stage database the stage then routed with no overflow after 10 extra iterations, in 9 minutes.
+- R37's func hold miss into the SRAM write data came from a hold cell that the setup trim's slew repair resized, whose net the hold repair timed on its old route. The top's setup trim now extracts its final routing, checks and repairs hold in both modes, and routes the changed nets again (commit 6eff892); on R37's routed top this found the pin at -2.69 ps and added 6 hold cells.
+- Flat shift timing now leaves without a hold check the D pins that scan_en deselects and the synchronisers' first stages (commit 4c61623, with the reasons in the specification's constraints). On R37's final layout flat shift hold reads +19.1 ps at SS and +10.0 ps at TT; at FF five outputs of the top's register port and scan chain 34 miss by up to 9.2 ps against the tester's reference, which flat timing takes as the mean over every register, the partitions' own included.
+
+Run R40, the rebuild of both levels from a clean checkout of commit 4c61623 with `make -k -j3 signoff RUN=R40 SIGNOFF_ARGS=--release`, was started to carry these changes into a release; its result is not yet recorded.
+
+The figures in the table below are release 1.0's (R33 and R34) unless a row names R37, R38 or R39.
 
 ## Targets
 
@@ -34,7 +42,7 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst. 
 | target | limit | measured | run |
 |---|---|---|---|
 | core_clk period, setup at SS | 0.941 ns | partition met (+2.6 ps, R32); top met in sign-off (+8.6 ps); flat through the hierarchy -5.8 ps (see pending) | R33 |
-| hold at SS and FF | 0 | partition met in both modes (+2.8 ps func, +4.3 ps shift at FF, R32); top met in both modes (+2.5 ps at FF, RDI inputs +13.8 ps in shift); flat: func met, shift -90.8 ps inside the partitions (see pending) | R33 |
+| hold at SS and FF | 0 | partition met in both modes (+2.8 ps func, +4.3 ps shift at FF, R32); top met in both modes (+2.5 ps at FF, RDI inputs +13.8 ps in shift); flat: func met, shift -90.8 ps inside the partitions (see pending); on R37's final layout with the flat shift exceptions, shift +19.1 ps at SS, -9.2 ps at FF on five top outputs (R39) | R33, R39 |
 | throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R33 |
 | RX pin to partner TX pin | at most 33 core cycles | 28.02 cycles | R33 |
 | placed cells | about 201,000 | 268,273 logic cells after routing (partition 28,009, top 44,201), 189,057 of them synthesised logic; see the specification's sizes | R33 |
@@ -59,7 +67,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at comm
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps in release 1.0), from the partition rows receiving the clock up to 44 ps apart after routing, because the feed wires across the SRAM blocks to a pin that faced an SRAM detoured through M2 and M3 (runs R35 and R36); with the pin moved below the SRAM band and the setup trim balancing the feeds and padding the earliest top leaves on the routed layout, R37's final top passes the clock report (593.5 ps, 94.0 ps, 24.4 ps at SS), but that layout is not signed off and the row stays open until a signed-off release carries it (clock_insertion_skew); flat timing through the hierarchy (in release 1.0 setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions; on R37's final layout setup +4.0 ps, hold -2.7 ps at FF on one SRAM write-data pin and shift -65.3 ps, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
+Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps in release 1.0), from the partition rows receiving the clock up to 44 ps apart after routing, because the feed wires across the SRAM blocks to a pin that faced an SRAM detoured through M2 and M3 (runs R35 and R36); with the pin moved below the SRAM band and the setup trim balancing the feeds and padding the earliest top leaves on the routed layout, R37's final top passes the clock report (593.5 ps, 94.0 ps, 24.4 ps at SS), but that layout is not signed off and the row stays open until a signed-off release carries it (clock_insertion_skew); flat timing through the hierarchy (in release 1.0 setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions; on R37's final layout setup +4.0 ps, hold -2.7 ps at FF on one SRAM write-data pin, which the setup trim's new hold check on its final routing repairs (R39), and shift -65.3 ps, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top; with those D pins and the synchronisers' first stages left without a flat shift hold check, -9.2 ps at FF on five of the top's outputs against the flat mean reference (R39)) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%). Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
@@ -73,7 +81,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The specification defines the backlog as the age of the oldest unsent flit less the delay, and the BACKLOG register as the slots due but not yet sent. They differ when empty slots lie between queued flits, which only the register shows.
 - The message model's liveness with two faults per run did not finish in 25 minutes.
 - The ECO stage routes every net again except the TX and clock nets whose cells its repair left alone; the TX window is then trimmed by threshold voltage on the routed layout, which can slow a path cell by cell but can speed up an all-SLVT path only by the trim before routing, which therefore aims at 6 ps of setup (R28: at 3 ps two bits ended 1.3 and 1.55 ps short). The slew and hold that this routing takes back are repaired after it by the setup trim at the top (R33), whose routing clears a net that stops on a pin without access (DRT-1231) and routes again; no run has yet taken that retry.
-- The setup trim closes the RDI inputs' shift hold by delaying the top's registers in shift, which widens the flat shift-mode miss inside the partitions (flat_timing); the scan branch to the top row is the slowest for a cause in its routed wires that the tree stage does not see (design review D15). The chain of scan_clk delay buffers there repeats six lines of the ECO's shift session.
+- The setup trim closes the RDI inputs' shift hold by delaying the top's registers in shift, which widens the skew in shift between the partitions' rx and core sides (flat shift timing leaves the deselected D pins that it reaches without a hold check, R39); the scan branch to the top row is the slowest for a cause in its routed wires that the tree stage does not see (design review D15). The chain of scan_clk delay buffers there repeats six lines of the ECO's shift session.
 - If the ECO's func session finds nothing to repair, cells that its shift session added are neither legalised nor routed by it. This has not occurred in any run.
 - The partition's inputs that the top drives over long wires have the BUFx4 driving cell that the sign-off rules require, so the partition's input checks rest on a fast slew, and flat timing is the check of what the top's slower wires cost.
 - Some flow comments still describe earlier behaviour: the abstract's note on input slews, and the tree stage's note that the SRAM clock pins join the leaf net of a flop (they are clocked by their own buffer beside the pin).
@@ -82,6 +90,8 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The top's clock balance still puts about 1,400 BUFx2 delay cells on core_clk, most of them ahead of clock gates, because the tree builder, confined to the taps, does not balance gated against free branches; it is set at SS only, so at FF the top's chains run faster against the partitions' trees and the top carries about 3,000 hold buffers at the partitions' inputs. A chain ahead of each row's gated tap took 250 cells off but left one large gate 24 ps late, for a cause not found (R27).
 - Inside each partition the TX launch flops' clocks spread by 19.9 ps at SS, against the 15 ps that the specification gives the partition of the 40 ps TX launch spread (R26).
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
+- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's repair and sign-off, which see the partitions as views, refer it to the top's own registers; the top's register-port and scan outputs then miss hold at FF by up to 9.2 ps in flat timing (R39 on R37's layout).
+- A capture cycle on scan_clk is not a specified mode, and flat shift timing leaves the deselected D pins and the synchronisers' first stages without a hold check; in such a cycle the rx-to-core paths inside the partitions would be live (see the integration notes).
 
 ## Use
 
