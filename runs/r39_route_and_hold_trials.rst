@@ -72,3 +72,21 @@ FF       -9.2           -175.0         -41.1
 With only the scan flops' D pins left out, SS still missed by 33.5 ps on six paths from ``u_elastic_write.write_count`` to the Gray synchronisers' first stages (``u_elastic_read.g_gray_sync[4].u_sync.first_stage``), which the second exception covers.
 
 The FF misses are five outputs, ``scan_out[34]`` (-9.2 ps) and ``reg_rdata[18]``, ``[26]``, ``[29]`` and ``[31]`` (-8.0 to -8.7 ps), launched by the top's register port (``u_reg_port.reg_rdata[20]`` at 258.0 ps) and timed against the tester's reference, the mean scan_clk arrival over the registers. Flat timing takes that mean over every register of the design, the partitions' own included (329.5 ps), while the top's own repair and sign-off, which see the partitions as views, take it over the top's registers. The top's shift repair does not yet aim at the flat reference; these five outputs remain the flat_timing row's miss (commit 4c61623's message counts them as six).
+
+The tester's reference for the top's shift repair
+-------------------------------------------------
+
+With the commit that adds this section, the top's shift hold sessions take the reference that flat timing uses. The partition's views now carry, in a comment after the library's first line, the number of its registers and their mean latency from each clock pin, measured in the view's own session; the top's shift sessions add the partitions' registers at their pins' arrivals to the mean over the top's own, and the outputs that the top's registers drive to the tester (``scan_out``, ``reg_ack``, ``reg_rdata``) keep that much more hold. The RDI outputs, launched inside the partitions, are left as they are.
+
+On R37's partition (the view's session alone, at FF) and then R37's routed top (a shift session at FF, reporting only)::
+
+    [INFO FLW-0221] register clock latency in .../jam_port_fast.lib: core_clk 3595 registers, mean 138.68 ps; rx_clk 4391 registers, mean 119.84 ps
+    [INFO FLW-0223] shift at fast: mean scan_clk arrival 330.2 ps over the top's 11510 registers, 349.7 ps over all 75398; outputs to the tester keep 19.5 ps more hold
+    [INFO FLW-0193] shift hold at fast before repair: worst -7.1 ps, 33 endpoints
+      -7.1 ps u_reg_port.reg_rdata[20]$_DFFE_PP_/QN -> scan_out[34]
+      -6.6 ps u_reg_port.reg_rdata[26]$_DFFE_PP_/QN -> reg_rdata[26]
+      -6.2 ps u_reg_port.reg_rdata[31]$_DFFE_PP_/QN -> reg_rdata[31]
+      -6.1 ps u_reg_port.reg_rdata[18]$_DFFE_PP_/QN -> reg_rdata[18]
+      -5.9 ps u_reg_port.reg_rdata[29]$_DFFE_PP_/QN -> reg_rdata[29]
+
+The view was otherwise identical to R37's. The session finds flat timing's five worst outputs in flat timing's order, each 2.1 ps less short than flat timing read them (-9.2 ps on ``scan_out[34]``), since each reference is the register nearest its mean rather than the mean itself; the repair's 3 ps of margin covers that. The repair itself was not run in this trial, and flat timing was not run again.

@@ -66,10 +66,26 @@ if { $::env(DESIGN_NAME) == "jam_port" } {
   if { $limited == 0 } {
     utl::error FLW 175 "no input pin found in $view_lib"
   }
+  # register clock latency
+  # The view hides the partition's registers, which flat timing counts into
+  # the mean scan_clk arrival that the tester's timing refers to in shift.
+  # Their number and mean latency from each clock pin stand in a comment
+  # after the library's first line, which the top's shift hold repair reads.
+  set latency {}
+  foreach clock {core_clk rx_clk} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    if { [dict size $means] != 1 } {
+      utl::error FLW 220 "no register latency measured on $clock"
+    }
+    lappend latency [format "%s %d registers, mean %.2f ps" $clock [dict size $pins] \
+      [sta::time_sta_ui [lindex [dict values $means] 0]]]
+  }
+  set out [linsert $out 1 "  /* register clock latency from the pins: [join $latency {; }] */"]
   set lib_file [open $view_lib w]
   puts -nonewline $lib_file [join $out "\n"]
   close $lib_file
   utl::info FLW 176 "$limited input pins of $view_lib limited to 250 ps of slew"
+  utl::info FLW 221 "register clock latency in $view_lib: [join $latency {; }]"
 }
 
 if { $corner == "slow" } {

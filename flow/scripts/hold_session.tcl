@@ -72,6 +72,48 @@ if { $mode == "func" && $top } {
   set_false_path -hold -to [get_ports rdi_tx*]
 }
 
+# the tester's reference over every register
+# The shift constraints refer the tester's timing to the mean scan_clk
+# arrival over the registers that the session sees, which at the top leaves
+# out the partitions' own, hidden in their views. Flat timing counts them,
+# and on run R37's final layout its reference lay about 26 ps later at FF,
+# so five outputs of the top's register port and scan chain met hold here
+# and missed it in flat timing by up to 9.2 ps (run R39). Each view gives
+# the number of its registers and their mean latency from each clock pin;
+# with the pins' arrivals here they give the mean over every register, and
+# the outputs that the top's registers drive to the tester keep that much
+# more hold. The RDI outputs, launched inside the partitions, are left as
+# they are.
+if { $mode == "shift" && $top } {
+  lassign [::clock_arrival::measure scan_clk] name top_pins top_means
+  set total [dict size $top_pins]
+  set top_mean [sta::time_sta_ui [lindex [dict values $top_means] 0]]
+  set sum [expr { $total * $top_mean }]
+  set view_file [regsub {_slow\.lib$} [lindex $::env(PARTITION_LIBS) 0] "_$corner.lib"]
+  set file [open $view_file]
+  set text [read $file]
+  close $file
+  if { ![regexp {register clock latency from the pins: core_clk (\d+) registers, mean ([0-9.]+) ps; rx_clk (\d+) registers, mean ([0-9.]+) ps} \
+          $text -> core_count core_mean rx_count rx_mean] } {
+    utl::error FLW 222 "no register clock latency in $view_file"
+  }
+  foreach cell [get_cells -filter "ref_name == jam_port" *] {
+    foreach pin_name {core_clk rx_clk} count [list $core_count $rx_count] mean [list $core_mean $rx_mean] {
+      set pin [get_pins [get_full_name $cell]/$pin_name]
+      set arrival [expr { ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0 }]
+      set sum [expr { $sum + $count * ($arrival + $mean) }]
+      incr total $count
+    }
+  }
+  set offset [expr { $sum / $total - $top_mean }]
+  # a negative minimum output delay asks for that much more hold
+  if { $offset > 0 } {
+    set_output_delay {*}[at_mean_arrival scan_clk] -min [expr { -$offset }] [get_ports {scan_out[*] reg_ack reg_rdata[*]}]
+  }
+  utl::info FLW 223 [format "shift at %s: mean scan_clk arrival %.1f ps over the top's %d registers, %.1f ps over all %d; outputs to the tester keep %.1f ps more hold" \
+    $corner $top_mean [dict size $top_pins] [expr { $sum / $total }] $total [expr { max($offset, 0.0) }]]
+}
+
 proc worst_hold { } {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
