@@ -90,7 +90,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The top's clock balance still puts about 1,400 BUFx2 delay cells on core_clk, most of them ahead of clock gates, because the tree builder, confined to the taps, does not balance gated against free branches; it is set at SS only, so at FF the top's chains run faster against the partitions' trees and the top carries about 3,000 hold buffers at the partitions' inputs. A chain ahead of each row's gated tap took 250 cells off but left one large gate 24 ps late, for a cause not found (R27).
 - Inside each partition the TX launch flops' clocks spread by 19.9 ps at SS, against the 15 ps that the specification gives the partition of the 40 ps TX launch spread (R26).
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
-- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's repair and sign-off, which see the partitions as views, refer it to the top's own registers; the top's register-port and scan outputs then miss hold at FF by up to 9.2 ps in flat timing (R39 on R37's layout).
+- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers; the top's register-port and scan outputs missed hold at FF by up to 9.2 ps in flat timing (R39 on R37's layout). Since commit a221f95, the partition's views give their registers' number and mean latency, and the top's shift hold repair keeps the outputs to the tester that much later (19.5 ps at FF on R37's layout); R40 was started before it, and no layout has yet been built with it.
 - A capture cycle on scan_clk is not a specified mode, and flat shift timing leaves the deselected D pins and the synchronisers' first stages without a hold check; in such a cycle the rx-to-core paths inside the partitions would be live (see the integration notes).
 
 ## Use
