@@ -31,7 +31,7 @@ Three trials followed (run R39, runs/r39_route_and_hold_trials.rst), and their c
 - R37's func hold miss into the SRAM write data came from a hold cell that the setup trim's slew repair resized, whose net the hold repair timed on its old route. The top's setup trim now extracts its final routing, checks and repairs hold in both modes, and routes the changed nets again (commit 6eff892); on R37's routed top this found the pin at -2.69 ps and added 6 hold cells.
 - Flat shift timing now leaves without a hold check the D pins that scan_en deselects and the synchronisers' first stages (commit 4c61623, with the reasons in the specification's constraints). On R37's final layout flat shift hold reads +19.1 ps at SS and +10.0 ps at TT; at FF five outputs of the top's register port and scan chain 34 miss by up to 9.2 ps against the tester's reference, which flat timing takes as the mean over every register, the partitions' own included.
 
-Run R40, the rebuild of both levels from a clean checkout of commit 4c61623 with `make -k -j3 signoff RUN=R40 SIGNOFF_ARGS=--release`, was started to carry these changes into a release; its result is not yet recorded.
+Run R40, the rebuild of both levels from a clean checkout of commit fe234ee with `make -k -j3 signoff RUN=R40 SIGNOFF_ARGS=--release`, was started to carry these changes into a release; its result is not yet recorded.
 
 The figures in the table below are release 1.0's (R33 and R34) unless a row names R37, R38 or R39.
 
@@ -90,7 +90,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The top's clock balance still puts about 1,400 BUFx2 delay cells on core_clk, most of them ahead of clock gates, because the tree builder, confined to the taps, does not balance gated against free branches; it is set at SS only, so at FF the top's chains run faster against the partitions' trees and the top carries about 3,000 hold buffers at the partitions' inputs. A chain ahead of each row's gated tap took 250 cells off but left one large gate 24 ps late, for a cause not found (R27).
 - Inside each partition the TX launch flops' clocks spread by 19.9 ps at SS, against the 15 ps that the specification gives the partition of the 40 ps TX launch spread (R26).
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
-- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers; the top's register-port and scan outputs missed hold at FF by up to 9.2 ps in flat timing (R39 on R37's layout). Since commit a221f95, the partition's views give their registers' number and mean latency, and the top's shift hold repair keeps the outputs to the tester that much later (19.5 ps at FF on R37's layout); R40 was started before it, and no layout has yet been built with it.
+- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers; the top's register-port and scan outputs missed hold at FF by up to 9.2 ps in flat timing (R39 on R37's layout). Since commit a221f95, the partition's views give their registers' number and mean latency, and the top's shift hold repair keeps the outputs to the tester that much later (19.5 ps at FF on R37's layout); R40 is the first build with it.
 - A capture cycle on scan_clk is not a specified mode, and flat shift timing leaves the deselected D pins and the synchronisers' first stages without a hold check; in such a cycle the rx-to-core paths inside the partitions would be live (see the integration notes).
 
 ## Use
