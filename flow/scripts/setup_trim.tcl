@@ -40,10 +40,24 @@ if { [llength $partition_pins] > 0 } {
     set arrival [get_property $pin arrival_max_rise]
     set count 0
     while { $latest_pin - $arrival > max(4.0, $step / 2) && $count < 4 } {
-      delay_cell_ahead [$feed findITerm A] clock_feed_trim_${partition}_$count
+      set cell [delay_cell_ahead [$feed findITerm A] clock_feed_trim_${partition}_$count]
       incr count
       incr feed_cells
       set later [get_property $pin arrival_max_rise]
+      # A cell that takes the pin past the latest is tried in SLVT, whose
+      # delay is shorter with the same footprint, and kept so where that
+      # leaves the pin nearer the latest: in run R40 an LVT cell took u_port2
+      # 8.8 ps past it, and that partition's latest sink to 601.2 ps against
+      # the 600 ps of insertion.
+      if { $later > $latest_pin } {
+        $cell swapMaster [vt_twin $cell SL]
+        set faster [get_property $pin arrival_max_rise]
+        if { abs($latest_pin - $faster) < $later - $latest_pin } {
+          set later $faster
+        } else {
+          $cell swapMaster [vt_twin $cell L]
+        }
+      }
       set step [expr { $later - $arrival }]
       set arrival $later
     }
@@ -96,6 +110,40 @@ if { [llength $partition_pins] > 0 } {
       dict lappend leaves [$driver getInst] $pin
     }
   }
+  # late top leaves sped up on the routed layout
+  # After routing some top leaves end later than the tree stage's placed
+  # estimate (run R40: g_direction[1]'s scheduler and buffer registers at
+  # 602.8 ps at SS, against the 600 ps of insertion), behind the delay cells
+  # that the tree stage put ahead of their branch. Each leaf with a sink past
+  # 595 ps gets those cells swapped to SLVT, the nearest first, which keeps
+  # footprint and pins, so no wire moves, until its latest sink is inside.
+  set limit 595.0
+  set late_swaps 0
+  set late_leaves 0
+  dict for {leaf leaf_pins} $leaves {
+    if { [tcl::mathfunc::max {*}[lmap pin $leaf_pins { get_property $pin arrival_max_rise }]] <= $limit } {
+      continue
+    }
+    incr late_leaves
+    foreach cell [upstream_delay_cells $leaf] {
+      set twin [vt_twin $cell SL]
+      if { $twin == "NULL" || $twin == [$cell getMaster] } {
+        continue
+      }
+      $cell swapMaster $twin
+      incr late_swaps
+      if { [tcl::mathfunc::max {*}[lmap pin $leaf_pins { get_property $pin arrival_max_rise }]] <= $limit } {
+        break
+      }
+    }
+  }
+  set top_latest 0.0
+  dict for {leaf leaf_pins} $leaves {
+    set top_latest [expr { max($top_latest, [tcl::mathfunc::max {*}[lmap pin $leaf_pins { get_property $pin arrival_max_rise }]]) }]
+  }
+  utl::info FLW 224 [format "%d delay cells swapped to SLVT ahead of %d top leaves with sinks past %.1f ps; top's latest sink now %.1f ps" \
+    $late_swaps $late_leaves $limit $top_latest]
+
   set pin_latest [tcl::mathfunc::max {*}[lmap pin $partition_pins { get_property $pin arrival_max_rise }]]
   set latest [expr { max($top_latest, $pin_latest + $inside_max + 15.0) }]
   set floor [expr { $latest - 94.0 }]
