@@ -95,7 +95,7 @@ $(eval $(call stage,$(1),9_global_route,$(FLOW_DIR)/$(1)/8_cts.odb $(FLOW_SCRIPT
 $(eval $(call stage,$(1),10_detail_route,$(FLOW_DIR)/$(1)/9_global_route.odb $(FLOW_SCRIPTS)/corners.tcl $(5),detail_route,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),11_eco,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/post_route.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),eco,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),12_setup_trim,$(FLOW_DIR)/$(1)/11_eco.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl \
-	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/hold_session.tcl $(FLOW_SCRIPTS)/annotation.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),setup_trim,$(ROUTE_SETTINGS)))
+	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/hold_session.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),setup_trim,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/12_setup_trim.odb $(FLOW_SCRIPTS)/corners.tcl $(5),final,$(FINAL_SETTINGS)))
 
 # The GDS is merged by the flow's own stream-out from the final DEF.

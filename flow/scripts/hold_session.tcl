@@ -117,6 +117,52 @@ if { $mode == "shift" && $top } {
 proc worst_hold { } {
   return [sta::time_sta_ui [sta::worst_slack_cmd min]]
 }
+# nets without parasitics
+# In the func session on a routed database, each net with a load that the
+# extraction left without parasitics in whole or in part loses its wires,
+# so that it is routed again with the repairs. In run R40 the routed top's
+# leaf clock net clknet_leaf_18__21098_ came out of extraction without the
+# CLK pin of a flop that the ECO's repair had resized (SDFHx1 to SDFHx2),
+# although detailed routing reported no violation; flat timing, the clock
+# report and the Gray-bus report failed on it. Routed again alone, the net
+# extracted with all its 8 pins.
+set cleared {}
+if { $mode == "func" } {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if { ![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
+       || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial] } {
+    utl::error FLW 225 "parasitic annotation report not understood"
+  }
+  set section ""
+  foreach line [split $text "\n"] {
+    if { [regexp {Found \d+ (partially )?unannotated drivers} $line] } {
+      set section drivers
+      continue
+    }
+    # a driver stands after one space, the loads of a partial one after two
+    if { $section == "" || ![regexp {^ (\S+)$} $line -> name] } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      utl::error FLW 226 "unannotated driver $name not found"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    # the tree builder's dummy loads (clkload*) drive nets with no load
+    if { $net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0 } {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if { [$db_net getWire] != "NULL" } {
+      odb::dbWire_destroy [$db_net getWire]
+    }
+    lappend cleared [$db_net getName]
+  }
+  utl::info FLW 227 "[llength $cleared] loaded nets without parasitics in whole or in part cleared ($unannotated drivers unannotated, $partial in part): $cleared"
+}
+
 set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
 utl::info FLW 193 [format "%s hold at %s before repair: worst %.1f ps, %d endpoints" $mode $corner [worst_hold] $misses]
 if { [info exists ::env(HOLD_REPORT_ONLY)] } {
@@ -127,6 +173,9 @@ if { [info exists ::env(HOLD_REPORT_ONLY)] } {
   exit
 }
 if { $misses == 0 } {
+  if { [llength $cleared] > 0 } {
+    write_db $::env(HOLD_DB)
+  }
   exit
 }
 

@@ -118,31 +118,6 @@ proc delay_cell_ahead { iterm name } {
   return $inst
 }
 
-# The tree stage's delay cells (clock_delay_*) on the clock path above a
-# clock buffer or gate, the nearest first, up to the core_clk trunk.
-proc upstream_delay_cells { inst } {
-  set cells {}
-  set current $inst
-  for { set depth 0 } { $depth < 40 } { incr depth } {
-    set input [$current findITerm [expr { [string match ICG* [[$current getMaster] getName]] ? "CLK" : "A" }]]
-    if { $input == "NULL" || [$input getNet] == "NULL" } {
-      break
-    }
-    set driver [[$input getNet] getFirstOutput]
-    if { $driver == "NULL" } {
-      break
-    }
-    set current [$driver getInst]
-    if { [[$current getMaster] isBlock] || [string match clock_trunk_* [$current getName]] } {
-      break
-    }
-    if { [string match clock_delay_* [$current getName]] } {
-      lappend cells $current
-    }
-  }
-  return $cells
-}
-
 # hold sessions, one mode and corner each (hold_session.tcl), on a database
 # and its parasitics; sessions is a list of mode and corner pairs
 proc hold_sessions { db spef sessions } {
@@ -160,10 +135,9 @@ proc hold_sessions { db spef sessions } {
 # the nets that they change are routed again after them; in run R37 a hold
 # cell that the slew repair resized lost a 17 um detour, and the SRAM write
 # data behind it went from +13.5 ps at FF at the repair to -2.7 ps on the
-# final layout. The routed layout is extracted; each net that the extraction
-# leaves without parasitics in whole or in part is cleared (annotation.tcl),
-# and each mode and corner is checked and repaired in a session of its own;
-# the nets that are cleared or that a repair changes are routed once more.
+# final layout. The routed layout is extracted, and each mode and corner is
+# checked and repaired in a session of its own; the nets that a repair
+# changes are routed once more.
 proc hold_after_routing { routed } {
   set stem [file rootname [file tail $routed]]
   set ::env(EXTRACT_DB) $routed
@@ -172,15 +146,12 @@ proc hold_after_routing { routed } {
   set hold_db [file rootname $routed]_hold.odb
   file copy -force $routed $hold_db
   set before [lindex [exec sha256sum $hold_db] 0]
-  set ::env(ANNOTATION_DB) $hold_db
-  set ::env(ANNOTATION_SPEF) $::env(EXTRACT_SPEF)
-  exec [info nameofexecutable] -no_init -no_splash -exit $::flow_scripts/annotation.tcl >@ stdout 2>@ stderr
   hold_sessions $hold_db $::env(EXTRACT_SPEF) {func both shift fast shift slow}
   if { [lindex [exec sha256sum $hold_db] 0] != $before } {
     route_in_sessions $hold_db ${stem}_hold_routed
     file copy -force [file dirname $routed]/${stem}_hold_routed.odb $routed
-    utl::info FLW 219 "hold repaired or nets without parasitics cleared on $stem, and the changed nets routed again"
+    utl::info FLW 219 "hold repaired on the parasitics of $stem, and the changed nets routed again"
   } else {
-    utl::info FLW 219 "no hold miss and no net without parasitics on $stem"
+    utl::info FLW 219 "no hold miss on the parasitics of $stem"
   }
 }

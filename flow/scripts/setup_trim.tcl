@@ -2,6 +2,32 @@ source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/post_route.tcl
 open_corners 11_eco
+
+# The tree stage's delay cells (clock_delay_*) on the clock path above a
+# clock buffer or gate, the nearest first, up to the core_clk trunk.
+proc upstream_delay_cells { inst } {
+  set cells {}
+  set current $inst
+  for { set depth 0 } { $depth < 40 } { incr depth } {
+    set input [$current findITerm [expr { [string match ICG* [[$current getMaster] getName]] ? "CLK" : "A" }]]
+    if { $input == "NULL" || [$input getNet] == "NULL" } {
+      break
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if { $driver == "NULL" } {
+      break
+    }
+    set current [$driver getInst]
+    if { [[$current getMaster] isBlock] || [string match clock_trunk_* [$current getName]] } {
+      break
+    }
+    if { [string match clock_delay_* [$current getName]] } {
+      lappend cells $current
+    }
+  }
+  return $cells
+}
+
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
