@@ -105,13 +105,31 @@ if { $mode == "shift" && $top } {
       incr total $count
     }
   }
-  set offset [expr { $sum / $total - $top_mean }]
-  # a negative minimum output delay asks for that much more hold
+  # The tester's timing is referred to one register, the one nearest the
+  # mean; the offset is taken from that register's own arrival, so that what
+  # is left between the two references is the flat reference register's own
+  # distance from the flat mean.
+  set tester [at_mean_arrival scan_clk]
+  set reference [lindex $tester end]
+  set offset [expr { $sum / $total - ([get_property $reference arrival_max_rise] + [get_property $reference arrival_min_rise]) / 2.0 }]
+  # A negative minimum output delay asks for that much more hold. Where the
+  # mean over every register comes earlier (at SS in run R40, by 12.2 ps),
+  # the tester drives the inputs earlier, and scan_in[34] missed hold into
+  # u_reg_port.reg_ack by 0.1 ps in flat timing: the scan and register-port
+  # inputs then keep that much more hold. The RDI inputs are left to the
+  # delay ahead of the core and cfg multiplexers above.
+  # Flat timing's own reference register lies off its mean too: in run R39
+  # the session read the outputs 2.1 ps less short than flat timing did, so
+  # the side that the offset tightens takes 3 ps more.
   if { $offset > 0 } {
-    set_output_delay {*}[at_mean_arrival scan_clk] -min [expr { -$offset }] [get_ports {scan_out[*] reg_ack reg_rdata[*]}]
+    set offset [expr { $offset + 3.0 }]
+    set_output_delay {*}$tester -min [expr { -$offset }] [get_ports {scan_out[*] reg_ack reg_rdata[*]}]
+  } else {
+    set offset [expr { $offset - 3.0 }]
+    set_input_delay {*}$tester -min $offset [get_ports {scan_in[*] reg_req reg_write reg_addr[*] reg_wdata[*]}]
   }
-  utl::info FLW 223 [format "shift at %s: mean scan_clk arrival %.1f ps over the top's %d registers, %.1f ps over all %d; outputs to the tester keep %.1f ps more hold" \
-    $corner $top_mean [dict size $top_pins] [expr { $sum / $total }] $total [expr { max($offset, 0.0) }]]
+  utl::info FLW 223 [format "shift at %s: mean scan_clk arrival %.1f ps over the top's %d registers, %.1f ps over all %d; against the reference register, outputs to the tester keep %.1f ps more hold, inputs from it %.1f ps" \
+    $corner $top_mean [dict size $top_pins] [expr { $sum / $total }] $total [expr { max($offset, 0.0) }] [expr { max(-$offset, 0.0) }]]
 }
 
 proc worst_hold { } {
