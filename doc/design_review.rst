@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D19 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
+The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D22 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, D20 to D22 in runs R39 and R40, and the others in runs R26 to R29. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), and of the Murphi models at commit 0de47c6, whose models are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,21 @@ The plan was reviewed before design work by working concrete cases through it. T
      - Flat shift timing leaves those endpoints without a hold check, with the reasons in the specification's constraints and the scan shift simulation as the evidence. A capture cycle, which is no specified mode, would make those paths live.
      - Flat timing in ``shift``; scan shift simulation.
      - on R37's final layout, flat shift hold +19.1 ps at SS and +10.0 ps at TT, -9.2 ps at FF on five outputs against the flat mean (R39); not yet in a release
+   * - D20
+     - medium
+     - The extraction of R40's routed top left out the CLK pin of one flop on a leaf clock net (the ECO had resized the flop, so the net was routed again), although detailed routing reported no violation; the Gray-bus report, flat timing and the clock report failed on it, and ``make signoff`` stopped before the top's sign-off (R40).
+     - After its routing, the setup trim's func hold session clears every loaded net that the extraction leaves without parasitics in whole or in part, and the net is routed again with the hold repairs.
+     - The project's reports (each fails on a net without parasitics).
+     - in R41 the net was cleared and routed again, and no report found a net without parasitics; not yet in a release
+   * - D21
+     - medium
+     - After routing, core_clk insertion through the hierarchy reached 602.8 ps at SS against 600: ``g_direction[1]``'s top leaf ended 30 ps after the tree stage's placed estimate, behind five LVT delay cells of the tree stage, and an LVT delay cell ahead of u_port2's feed took that partition's pin 8.8 ps past the latest (R40).
+     - The setup trim puts the tree stage's delay cells ahead of each top leaf with a sink past 595 ps in SLVT, nearest first, and keeps a feed delay cell in SLVT where that leaves the pin nearer the latest.
+     - Clock report at the top.
+     - R41's final layout passes the clock report (596.7 ps, 93.0 ps, TX launch spread 28.2 ps at SS); not yet in a release
+   * - D22
+     - medium
+     - Flat timing refers the tester's shift timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's repair saw only the top's registers: the flat mean lay about 20 ps later at FF, where five top outputs missed by up to 9.2 ps (R39 on R37's layout), and 12.2 ps earlier at SS, where scan_in[34] missed by 0.1 ps (R40).
+     - Each partition view gives its registers' number and mean latency from each clock pin; the top's shift hold sessions take the mean over every register from them and give the outputs or the inputs to and from the tester that much more hold, and 3 ps more for the flat reference register's own distance from its mean.
+     - Flat timing in ``shift``.
+     - R41's final layout passes flat shift timing (+3.4 ps at SS, +3.0 ps at FF); not yet in a release

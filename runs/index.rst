@@ -55,4 +55,8 @@ R38  carob_jam  3bdda28      GR, GRT-0116         -       -       -        25   
 R39  carob_jam  3bdda28      GR trial, clean      met     0       +4.4     0         -    R38's tree stage, M6 kept back 10%           r39_route_and_hold_trials
 R39  carob_jam  3bdda28      hold trial, routed   -       -       +3.2     -         -    R37's routed top, 6 hold cells               r39_route_and_hold_trials
 R39  both       3bdda28      flat shift trial     -       -       -9.2     -         -    R37's final, D pins excepted                 r39_route_and_hold_trials
+R40  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R38, byte for byte                        r40_rebuild
+R40  carob_jam  3bdda28      GDS, views stopped   -       -       -        0         0    one pin without parasitics, 602.8 ps         r40_rebuild
+R41  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R40                                       r40_rebuild
+R41  carob_jam  3bdda28      GDS, sign-off run    +18.7   0       +3.0     0         -    flat figures; clock report PASS              r40_rebuild
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

@@ -2,9 +2,9 @@
 
 carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASAP7. It sits in the package between two dies: ports 0-3 face die A and ports 4-7 face die B, each an x16 standard-package link at 16 GT/s, and a flit received on port p leaves on port p xor 4. On the way each flit's CRC is checked, its streaming-protocol messages can be rewritten or dropped by match rules, it can be held for a programmed delay, and it is replayed toward the receiving die when that die sends a Nak that the jammer can serve. Eight recovered 1.0 GHz receive clocks close into one 1.0625 GHz core clock. The partition `jam_port` holds one port and is hardened once and placed eight times under the top `carob_jam`, which holds the 32 two-port SRAMs of the flit buffers.
 
-![carob_jam after routing, run R33](runs/images/carob_jam_final_r33.png)
+![carob_jam after routing, run R41](runs/images/carob_jam_final_r41.png)
 
-The picture is the routed top (run R33, cell outlines): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
+The picture is the routed top (run R41, cell outlines): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
 ## Release 1.0
 
@@ -31,9 +31,13 @@ Three trials followed (run R39, runs/r39_route_and_hold_trials.rst), and their c
 - R37's func hold miss into the SRAM write data came from a hold cell that the setup trim's slew repair resized, whose net the hold repair timed on its old route. The top's setup trim now extracts its final routing, checks and repairs hold in both modes, and routes the changed nets again (commit 6eff892); on R37's routed top this found the pin at -2.69 ps and added 6 hold cells.
 - Flat shift timing now leaves without a hold check the D pins that scan_en deselects and the synchronisers' first stages (commit 4c61623, with the reasons in the specification's constraints). On R37's final layout flat shift hold reads +19.1 ps at SS and +10.0 ps at TT; at FF five outputs of the top's register port and scan chain 34 miss by up to 9.2 ps against the tester's reference, which flat timing takes as the mean over every register, the partitions' own included.
 
-Run R40, the rebuild of both levels from a clean checkout of commit fe234ee with `make -k -j3 signoff RUN=R40 SIGNOFF_ARGS=--release`, was started to carry these changes into a release; its result is not yet recorded.
+Runs R40 and R41 (runs/r40_rebuild.rst) rebuilt both levels from a clean checkout of commit fe234ee with `make -k -j3 signoff RUN=... SIGNOFF_ARGS=--release`, R41 in the same checkout brought to commit 4c97eea, whose changes lie in the setup trim alone:
 
-The figures in the table below are release 1.0's (R33 and R34) unless a row names R37, R38 or R39.
+- R40: the partition reproduced R38 byte for byte and is signed off at release (`SIGNOFF PASS jam_port: 28 passed`). The top routed with no overflow and no detailed-routing violation, but `make signoff` stopped before the top's sign-off: the Gray-bus report, part of the hand-off views, failed because the extraction left one pin of a leaf clock net out (a flop that the ECO had resized). On R40's final layout the clock report read core_clk insertion 602.8 ps at SS (over 600), skew 91.4 ps, TX launch spread 32.8 ps; flat timing met func setup (+14.2 ps) and missed shift hold at SS by 0.1 ps.
+- The setup trim now clears and routes again every net that the extraction leaves without parasitics, speeds up top leaves past 595 ps by putting the tree stage's delay cells ahead of them in SLVT, keeps a feed delay cell from overshooting, and gives the tester's inputs more hold where the mean over every register comes earlier (commits 1e81520, a38e376, 4c97eea).
+- R41: the partition's release run again gives `SIGNOFF PASS jam_port: 28 passed`. On the top's final layout the project's reports, run on its final netlists and SPEFs, pass: the clock report (core_clk insertion 596.7 ps, skew 93.0 ps, TX launch spread 28.2 ps at SS; 385.2, 69.9 and 24.0 ps at FF) and flat timing (func setup +18.7 ps at SS, func hold +3.0 ps at FF; shift hold +3.4 ps at SS and +3.0 ps at FF). The top's release sign-off inside `make signoff` was still running when this was written, so the top at commit 4c97eea is not yet signed off, and no release 1.1 is made.
+
+The figures in the table below are release 1.0's (R33 and R34) unless a row names a later run.
 
 ## Targets
 
@@ -41,8 +45,8 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst. 
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk period, setup at SS | 0.941 ns | partition met (+2.6 ps, R32); top met in sign-off (+8.6 ps); flat through the hierarchy -5.8 ps (see pending) | R33 |
-| hold at SS and FF | 0 | partition met in both modes (+2.8 ps func, +4.3 ps shift at FF, R32); top met in both modes (+2.5 ps at FF, RDI inputs +13.8 ps in shift); flat: func met, shift -90.8 ps inside the partitions (see pending); on R37's final layout with the flat shift exceptions, shift +19.1 ps at SS, -9.2 ps at FF on five top outputs (R39) | R33, R39 |
+| core_clk period, setup at SS | 0.941 ns | partition met (+2.6 ps, R32; +0.03 ps in R40 and R41, signed off); top met in sign-off (+8.6 ps); flat through the hierarchy -5.8 ps (see pending), +18.7 ps on R41's layout | R33, R41 |
+| hold at SS and FF | 0 | partition met in both modes (+2.8 ps func, +4.3 ps shift at FF, R32); top met in both modes (+2.5 ps at FF, RDI inputs +13.8 ps in shift); flat: func met, shift -90.8 ps inside the partitions (see pending); flat on R41's layout: func +3.0 ps at FF, shift +3.4 ps at SS and +3.0 ps at FF | R33, R41 |
 | throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R33 |
 | RX pin to partner TX pin | at most 33 core cycles | 28.02 cycles | R33 |
 | placed cells | about 201,000 | 268,273 logic cells after routing (partition 28,009, top 44,201), 189,057 of them synthesised logic; see the specification's sizes | R33 |
@@ -50,8 +54,8 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst. 
 | top utilisation | 52% | 53.2% after routing | R33 |
 | plain channels | at most 12 um | met (SRAM channel 2.16 um) | R32 |
 | outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R33 |
-| core_clk insertion and skew at SS | 600 ps, 100 ps | release 1.0: 603.5 ps, skew 124.6 ps, missed (see pending); with the moved pins and the routed-layout balance 593.5 ps and 94.0 ps, met on a layout not yet signed off (R37) | R33, R37 |
-| TX launch spread at SS | 40 ps | release 1.0: 67.7 ps, missed; 24.4 ps on R37's layout | R33, R37 |
+| core_clk insertion and skew at SS | 600 ps, 100 ps | release 1.0: 603.5 ps, skew 124.6 ps, missed (see pending); 596.7 ps and 93.0 ps (385.2 and 69.9 ps at FF) on R41's layout, whose top's sign-off is not yet recorded | R33, R41 |
+| TX launch spread at SS | 40 ps | release 1.0: 67.7 ps, missed; 28.2 ps on R41's layout (24.0 ps at FF) | R33, R41 |
 | rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 300.3 ps and 28.8 ps for every port | R33 |
 | Gray-bus delay and skew | 700 ps, 150 ps | every copy 225.5 ps, 102.3 ps at SS (102.3 and 43.5 ps at FF) | R33 |
 | static IR drop | 2.0% top, 0.5% partition | partition 0.28% (R32); top 1.65% VDD, 1.87% VSS with each SRAM at its Liberty power | R33 |
@@ -67,7 +71,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0. It changed once since, at comm
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps in release 1.0), from the partition rows receiving the clock up to 44 ps apart after routing, because the feed wires across the SRAM blocks to a pin that faced an SRAM detoured through M2 and M3 (runs R35 and R36); with the pin moved below the SRAM band and the setup trim balancing the feeds and padding the earliest top leaves on the routed layout, R37's final top passes the clock report (593.5 ps, 94.0 ps, 24.4 ps at SS), but that layout is not signed off and the row stays open until a signed-off release carries it (clock_insertion_skew); flat timing through the hierarchy (in release 1.0 setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions; on R37's final layout setup +4.0 ps, hold -2.7 ps at FF on one SRAM write-data pin, which the setup trim's new hold check on its final routing repairs (R39), and shift -65.3 ps, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top; with those D pins and the synchronisers' first stages left without a flat shift hold check, -9.2 ps at FF on five of the top's outputs against the flat mean reference (R39)) (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
+Open, each a row in signoff/pending with its figure and cause: core_clk insertion, skew and the TX launch spread through the hierarchy (603.5 ps, 124.6 ps, 67.7 ps in release 1.0), from the partition rows receiving the clock up to 44 ps apart after routing, because the feed wires across the SRAM blocks to a pin that faced an SRAM detoured through M2 and M3 (runs R35 and R36); with the pin moved below the SRAM band and the setup trim balancing the feeds and padding the earliest top leaves on the routed layout, R37's final top passes the clock report (593.5 ps, 94.0 ps, 24.4 ps at SS), but that layout is not signed off and the row stays open until a signed-off release carries it (clock_insertion_skew); flat timing through the hierarchy (in release 1.0 setup -5.8 ps at SS into the release logic from port 0, and in shift -90.8 ps at SS inside the partitions; on R37's final layout setup +4.0 ps, hold -2.7 ps at FF on one SRAM write-data pin, which the setup trim's new hold check on its final routing repairs (R39), and shift -65.3 ps, on paths from the rx side to the core side that scan_en deselects, whose scan_clk arrives 186 ps apart at the top; with those D pins and the synchronisers' first stages left without a flat shift hold check, -9.2 ps at FF on five of the top's outputs against the flat mean reference (R39)) ; R41's final layout, at commit 4c97eea, passes both the clock report (596.7 ps, 93.0 ps, 28.2 ps at SS) and flat timing, and the rows close when a signed-off release carries that layout (flat_timing); and the cell count, 268,273 against about 201,000, for the causes that the specification's sizes give (cell_count).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%). Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
@@ -90,7 +94,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The top's clock balance still puts about 1,400 BUFx2 delay cells on core_clk, most of them ahead of clock gates, because the tree builder, confined to the taps, does not balance gated against free branches; it is set at SS only, so at FF the top's chains run faster against the partitions' trees and the top carries about 3,000 hold buffers at the partitions' inputs. A chain ahead of each row's gated tap took 250 cells off but left one large gate 24 ps late, for a cause not found (R27).
 - Inside each partition the TX launch flops' clocks spread by 19.9 ps at SS, against the 15 ps that the specification gives the partition of the 40 ps TX launch spread (R26).
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
-- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers; the top's register-port and scan outputs missed hold at FF by up to 9.2 ps in flat timing (R39 on R37's layout). Since commit a221f95, the partition's views give their registers' number and mean latency, and the top's shift hold repair keeps the outputs to the tester that much later (19.5 ps at FF on R37's layout); R40 is the first build with it.
+- In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers. The top's shift hold repair takes the flat mean from the views' register counts and mean latencies, an estimate that left 2.1 ps between the two on R37's layout and is given 3 ps; R41's layout passes flat shift timing with 3.4 ps at SS and 3.0 ps at FF.
 - A capture cycle on scan_clk is not a specified mode, and flat shift timing leaves the deselected D pins and the synchronisers' first stages without a hold check; in such a cycle the rx-to-core paths inside the partitions would be live (see the integration notes).
 
 ## Use
