@@ -58,5 +58,5 @@ R39  both       3bdda28      flat shift trial     -       -       -9.2     -    
 R40  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R38, byte for byte                        r40_rebuild
 R40  carob_jam  3bdda28      GDS, views stopped   -       -       -        0         0    one pin without parasitics, 602.8 ps         r40_rebuild
 R41  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0         0    as R40                                       r40_rebuild
-R41  carob_jam  3bdda28      GDS, sign-off run    +18.7   0       +3.0     0         -    flat figures; clock report PASS              r40_rebuild
+R41  carob_jam  3bdda28      sign-off, IR FAIL    +21.0   0       +3.0     0         -    VSS drop 2.02%; clock report PASS            r40_rebuild
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

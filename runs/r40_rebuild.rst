@@ -88,4 +88,31 @@ flat timing, func          setup +18.7 ps at SS; hold +19.0 ps at SS, +3.0 ps at
 flat timing, shift         hold +3.4 ps at SS, +3.0 ps at FF, +10.2 ps at TT      PASS
 =========================  =====================================================  ======
 
-No net lacked parasitics in these runs. The top's release sign-off inside ``make signoff`` (``signoff run signoff/carob_jam.toml --release``) started at 04:38 and had not ended when this record was written; its verdict is not recorded here.
+No net lacked parasitics in these runs. Inside ``make signoff`` the Gray-bus and idle-ratio reports passed this time, and the top's release sign-off (``signoff run signoff/carob_jam.toml --release``) started at 04:38. When this record was written it had not ended; these groups had reported::
+
+    PASS  placement    4 of 4 items passed, 25 s
+    PASS  size         2 of 2 items passed, 35 s
+    PASS  structure    6 of 6 items passed, 60 s
+    PASS  grid         7 of 7 items passed, 64 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  crossings    7 of 7 items passed, 159 s
+    PASS  macros       11 of 11 items passed, 168 s
+    PASS  equiv        6 of 6 items passed, 284 s
+    PASS  parasitics   3 of 3 items passed, 288 s
+    PASS  electrical   13 of 13 items passed, 295 s
+    PASS  bench        22 of 22 items passed, 295 s
+    PASS  corners      11 of 11 items passed, 297 s
+    PASS  slack        39 of 39 items passed, 297 s
+    PASS  coverage     5 of 5 items passed, 412 s
+    PASS  rtl          6 of 6 items passed, 444 s
+    PASS  lvs          7 of 7 items passed, 494 s
+    PASS  power        12 of 12 items passed, 747 s
+    PASS  routing      6 of 6 items passed, 788 s
+    PASS  gatesim      18 of 18 items passed, 916 s
+    FAIL  ir           1 of 2 items passed, 1058 s
+            fail drop/VSS: 2.0206 % (at most 2), 12.7 mV at clock_g_direction_4_u_buffer_g_bank_3_u_sram_u_macro_rclk (163.458, 312.66)
+
+Its timing reports give setup +21.0 ps at SS and hold +3.0 ps at FF in both modes (hold at SS +22.4 ps in func and +19.6 ps in shift). The IR drop is 1.75% on VDD and 2.02% on VSS (R33: 1.65% and 1.87%), so the top at commit 4c97eea cannot pass sign-off as built.
+
+The drop's worst points lie at the east end of the top's rows beside the west edge of each east SRAM block (x = 163.5 um): at the top row (y = 312.66 um) the read-clock buffers of ``g_direction[4]``'s banks 1 and 3 (12.7 mV), the row's end cap, and the delay cells ``clock_delay_1411`` and ``clock_delay_1593`` that the tree stage chains ahead of those buffers, placed where the buffer stands; the same spot two block rows down (``g_direction[6]``'s write-clock buffers, 11.5 mV) and at the bottom row (``g_direction[7]``, 11.3 mV) come next. The power grid script keeps the SRAM grid's straps a halo away from a block's side edges, and the core's M5 straps stand 5.4 um apart; where the nearest strap stands to these row ends was not measured. The tree stage's clock delay cells, more of them than in R33 (1,602 against 1,287), stand on the same stretch of rail as the SRAM clock buffers. Not yet tried: holding those row ends for the clock buffers alone, or a strap of the SRAM grid on the column side of each block.
+

@@ -35,7 +35,7 @@ Runs R40 and R41 (runs/r40_rebuild.rst) rebuilt both levels from a clean checkou
 
 - R40: the partition reproduced R38 byte for byte and is signed off at release (`SIGNOFF PASS jam_port: 28 passed`). The top routed with no overflow and no detailed-routing violation, but `make signoff` stopped before the top's sign-off: the Gray-bus report, part of the hand-off views, failed because the extraction left one pin of a leaf clock net out (a flop that the ECO had resized). On R40's final layout the clock report read core_clk insertion 602.8 ps at SS (over 600), skew 91.4 ps, TX launch spread 32.8 ps; flat timing met func setup (+14.2 ps) and missed shift hold at SS by 0.1 ps.
 - The setup trim now clears and routes again every net that the extraction leaves without parasitics, speeds up top leaves past 595 ps by putting the tree stage's delay cells ahead of them in SLVT, keeps a feed delay cell from overshooting, and gives the tester's inputs more hold where the mean over every register comes earlier (commits 1e81520, a38e376, 4c97eea).
-- R41: the partition's release run again gives `SIGNOFF PASS jam_port: 28 passed`. On the top's final layout the project's reports, run on its final netlists and SPEFs, pass: the clock report (core_clk insertion 596.7 ps, skew 93.0 ps, TX launch spread 28.2 ps at SS; 385.2, 69.9 and 24.0 ps at FF) and flat timing (func setup +18.7 ps at SS, func hold +3.0 ps at FF; shift hold +3.4 ps at SS and +3.0 ps at FF). The top's release sign-off inside `make signoff` was still running when this was written, so the top at commit 4c97eea is not yet signed off, and no release 1.1 is made.
+- R41: the partition's release run again gives `SIGNOFF PASS jam_port: 28 passed`. On the top's final layout the project's reports, run on its final netlists and SPEFs, pass: the clock report (core_clk insertion 596.7 ps, skew 93.0 ps, TX launch spread 28.2 ps at SS; 385.2, 69.9 and 24.0 ps at FF) and flat timing (func setup +18.7 ps at SS, func hold +3.0 ps at FF; shift hold +3.4 ps at SS and +3.0 ps at FF). The top's release sign-off inside `make signoff` was still running when this was written; by then its slack (setup +21.0 ps at SS, hold +3.0 ps at FF in both modes), electrical, parasitics, LVS, routing, equivalence, power, bench, coverage and gate-level simulation groups had passed, and its IR drop group had failed: VSS drop 2.02% against 2.0% (VDD 1.75%), worst at the row end beside the top row's east SRAM block, where the SRAM read-clock buffers and the tree stage's delay cells ahead of them stand together on the rail between straps. The top at commit 4c97eea is therefore not signed off, and no release 1.1 is made.
 
 The figures in the table below are release 1.0's (R33 and R34) unless a row names a later run.
 
@@ -54,11 +54,11 @@ Figures name the run in runs/ that made them, at the commits in runs/index.rst. 
 | top utilisation | 52% | 53.2% after routing | R33 |
 | plain channels | at most 12 um | met (SRAM channel 2.16 um) | R32 |
 | outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R33 |
-| core_clk insertion and skew at SS | 600 ps, 100 ps | release 1.0: 603.5 ps, skew 124.6 ps, missed (see pending); 596.7 ps and 93.0 ps (385.2 and 69.9 ps at FF) on R41's layout, whose top's sign-off is not yet recorded | R33, R41 |
+| core_clk insertion and skew at SS | 600 ps, 100 ps | release 1.0: 603.5 ps, skew 124.6 ps, missed (see pending); 596.7 ps and 93.0 ps (385.2 and 69.9 ps at FF) on R41's layout, whose top failed sign-off on IR drop | R33, R41 |
 | TX launch spread at SS | 40 ps | release 1.0: 67.7 ps, missed; 28.2 ps on R41's layout (24.0 ps at FF) | R33, R41 |
 | rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 300.3 ps and 28.8 ps for every port | R33 |
 | Gray-bus delay and skew | 700 ps, 150 ps | every copy 225.5 ps, 102.3 ps at SS (102.3 and 43.5 ps at FF) | R33 |
-| static IR drop | 2.0% top, 0.5% partition | partition 0.28% (R32); top 1.65% VDD, 1.87% VSS with each SRAM at its Liberty power | R33 |
+| static IR drop | 2.0% top, 0.5% partition | partition 0.28% (R32); top 1.65% VDD, 1.87% VSS with each SRAM at its Liberty power; R41's top: 1.75% VDD, 2.02% VSS, over the limit (sign-off FAIL) | R33, R41 |
 | idle power over full load | at most 15% | 12.0% at SS on the final netlists (partitions 10.8%, the top's own cells 18.3%) | R33 |
 | SLVT share | at most 28% of cells | 15.6% through the hierarchy after routing | R33 |
 | DRC, LVS, routing | clean | clean at both levels (partition R32, top R33) | R33 |
