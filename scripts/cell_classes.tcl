@@ -167,7 +167,9 @@ proc kinds_of { name master } {
            && [dict exists $::synthesised $prefix$gate]) } {
     lappend found "clock tree cells"
   }
-  if { [regexp {^(clock_delay_\d+|cfg_clock_delay_\d+|scan_clock_delay_(core|cfg)_(routed_)?\d+|delaybuf_\d+_.+)$} $local] } {
+  # clock_feed_trim_* and clock_leaf_trim_* are the setup trim's delay cells
+  # on the routed layout, ahead of a partition feed and of an early top leaf
+  if { [regexp {^(clock_delay_\d+|cfg_clock_delay_\d+|scan_clock_delay_(core|cfg)_(routed_)?\d+|delaybuf_\d+_.+|clock_feed_trim_.+_\d+|clock_leaf_trim_\d+)$} $local] } {
     lappend found "clock delay cells"
   }
   if { [regexp {^hold\d+$} $local] } {
