@@ -112,6 +112,12 @@ No net lacked parasitics in these runs. Inside ``make signoff`` the Gray-bus and
     FAIL  ir           1 of 2 items passed, 1058 s
             fail drop/VSS: 2.0206 % (at most 2), 12.7 mV at clock_g_direction_4_u_buffer_g_bank_3_u_sram_u_macro_rclk (163.458, 312.66)
 
+Inside the same ``make signoff`` the project's reports on R41's layouts gave: flat timing, clock report, Gray-bus report, idle ratio, SLVT share, the partition's scan shift simulation, the four-state simulation and the final floorplan check PASS, and the cell-class report FAIL::
+
+    FAIL 4 cells of carob_jam of no class: clock_feed_trim_u_port2_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port3_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port6_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port7_0 (BUFx2_ASAP7_75t_SL)
+
+The report named no class for the setup trim's delay cells ahead of the partition feeds (nor for those ahead of early top leaves), which came in with commit 6d96dc4 after release 1.0. Commit 26952c4 counts both as clock delay cells; run again with it on R41's layouts (``make cell-classes`` in a folder of its own), the report passes with 270,443 logic cells through the hierarchy (R33: 268,273), 1,842 of them clock delay cells.
+
 Its timing reports give setup +21.0 ps at SS and hold +3.0 ps at FF in both modes (hold at SS +22.4 ps in func and +19.6 ps in shift). The IR drop is 1.75% on VDD and 2.02% on VSS (R33: 1.65% and 1.87%), so the top at commit 4c97eea cannot pass sign-off as built.
 
 The drop's worst points lie at the east end of the top's rows beside the west edge of each east SRAM block (x = 163.5 um): at the top row (y = 312.66 um) the read-clock buffers of ``g_direction[4]``'s banks 1 and 3 (12.7 mV), the row's end cap, and the delay cells ``clock_delay_1411`` and ``clock_delay_1593`` that the tree stage chains ahead of those buffers, placed where the buffer stands; the same spot two block rows down (``g_direction[6]``'s write-clock buffers, 11.5 mV) and at the bottom row (``g_direction[7]``, 11.3 mV) come next. The power grid script keeps the SRAM grid's straps a halo away from a block's side edges, and the core's M5 straps stand 5.4 um apart; where the nearest strap stands to these row ends was not measured. The tree stage's clock delay cells, more of them than in R33 (1,602 against 1,287), stand on the same stretch of rail as the SRAM clock buffers. Not yet tried: holding those row ends for the clock buffers alone, or a strap of the SRAM grid on the column side of each block.
