@@ -112,7 +112,7 @@ No net lacked parasitics in these runs. Inside ``make signoff`` the Gray-bus and
     FAIL  ir           1 of 2 items passed, 1058 s
             fail drop/VSS: 2.0206 % (at most 2), 12.7 mV at clock_g_direction_4_u_buffer_g_bank_3_u_sram_u_macro_rclk (163.458, 312.66)
 
-Inside the same ``make signoff`` the project's reports on R41's layouts gave: flat timing, clock report, Gray-bus report, idle ratio, SLVT share, the partition's scan shift simulation, the four-state simulation and the final floorplan check PASS, and the cell-class report FAIL::
+Inside the same ``make signoff`` the project's reports on R41's layouts gave: flat timing, clock report, Gray-bus report, idle ratio, SLVT share, the scan shift and four-state simulations of both levels and the final floorplan checks PASS, and the cell-class report FAIL::
 
     FAIL 4 cells of carob_jam of no class: clock_feed_trim_u_port2_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port3_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port6_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port7_0 (BUFx2_ASAP7_75t_SL)
 
