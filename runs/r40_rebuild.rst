@@ -88,8 +88,9 @@ flat timing, func          setup +18.7 ps at SS; hold +19.0 ps at SS, +3.0 ps at
 flat timing, shift         hold +3.4 ps at SS, +3.0 ps at FF, +10.2 ps at TT      PASS
 =========================  =====================================================  ======
 
-No net lacked parasitics in these runs. Inside ``make signoff`` the Gray-bus and idle-ratio reports passed this time, and the top's release sign-off (``signoff run signoff/carob_jam.toml --release``) started at 04:38. When this record was written it had not ended; these groups had reported::
+No net lacked parasitics in these runs. Inside ``make signoff`` the Gray-bus and idle-ratio reports passed this time, and the top's release sign-off (``signoff run signoff/carob_jam.toml --release``, 39 minutes) ended::
 
+    PASS  lock         2 of 2 items passed, 0 s
     PASS  placement    4 of 4 items passed, 25 s
     PASS  size         2 of 2 items passed, 35 s
     PASS  structure    6 of 6 items passed, 60 s
@@ -111,12 +112,19 @@ No net lacked parasitics in these runs. Inside ``make signoff`` the Gray-bus and
     PASS  gatesim      18 of 18 items passed, 916 s
     FAIL  ir           1 of 2 items passed, 1058 s
             fail drop/VSS: 2.0206 % (at most 2), 12.7 mV at clock_g_direction_4_u_buffer_g_bank_3_u_sram_u_macro_rclk (163.458, 312.66)
+    PASS  exceptions   3 of 3 items passed, 1996 s
+    PASS  clocks       10 of 10 items passed, 1997 s
+    PASS  constrained  19 of 19 items passed, 1998 s
+    PASS  sdc          32 of 32 items passed, 2001 s
+    PASS  mutants      2 of 2 items passed, 2257 s
+    PASS  drc          3 of 3 items passed, 2364 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail wire_length_um: 6.2162e+05, recorded as 6.5437e+05 (within 1.31e+04)
+    SIGNOFF FAIL carob_jam (not signed off): 28 passed; failed: ir, record; not applicable: frozen, antenna, rebuilt, faults
 
-Inside the same ``make signoff`` the project's reports on R41's layouts gave: flat timing, clock report, Gray-bus report, idle ratio, SLVT share, the scan shift and four-state simulations of both levels and the final floorplan checks PASS, and the cell-class report FAIL::
-
-    FAIL 4 cells of carob_jam of no class: clock_feed_trim_u_port2_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port3_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port6_0 (BUFx2_ASAP7_75t_SL); clock_feed_trim_u_port7_0 (BUFx2_ASAP7_75t_SL)
-
-The report named no class for the setup trim's delay cells ahead of the partition feeds (nor for those ahead of early top leaves), which came in with commit 6d96dc4 after release 1.0. Commit 26952c4 counts both as clock delay cells; run again with it on R41's layouts (``make cell-classes`` in a folder of its own), the report passes with 270,443 logic cells through the hierarchy (R33: 268,273), 1,842 of them clock delay cells.
+Its figures: cell area 7,699.4 um2, wire length 621,620 um (R33: 654,371, 5.0% less, with M6 kept back 10% instead of 25%), power 240.93 mW, setup +21.0 ps at SS, hold +3.0 ps at FF, 64,831 timed endpoints. The wire length was recorded again (``signoff run signoff/carob_jam.toml --only routing --record`` on R41's layout, in a folder of its own), so that runs/signoff.csv follows the layout that the next release is built from; the other figures lie within their bounds. The mutants group's survivors are the four of release 1.0 (two in the design's own bench, two among the control mutants).
 
 Its timing reports give setup +21.0 ps at SS and hold +3.0 ps at FF in both modes (hold at SS +22.4 ps in func and +19.6 ps in shift). The IR drop is 1.75% on VDD and 2.02% on VSS (R33: 1.65% and 1.87%), so the top at commit 4c97eea cannot pass sign-off as built.
 

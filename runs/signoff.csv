@@ -15,7 +15,7 @@ carob_jam,power_mw,240.61
 carob_jam,setup_slack_ns,0.008579
 carob_jam,synth_cells,30422
 carob_jam,timed_endpoints,64833
-carob_jam,wire_length_um,654371
+carob_jam,wire_length_um,621618
 jam_port,bench_idle_from_ns,2223.8
 jam_port,bench_idle_to_ns,5046.8
 jam_port,bench_latency_cycles,28.02

@@ -35,7 +35,7 @@ Runs R40 and R41 (runs/r40_rebuild.rst) rebuilt both levels from a clean checkou
 
 - R40: the partition reproduced R38 byte for byte and is signed off at release (`SIGNOFF PASS jam_port: 28 passed`). The top routed with no overflow and no detailed-routing violation, but `make signoff` stopped before the top's sign-off: the Gray-bus report, part of the hand-off views, failed because the extraction left one pin of a leaf clock net out (a flop that the ECO had resized). On R40's final layout the clock report read core_clk insertion 602.8 ps at SS (over 600), skew 91.4 ps, TX launch spread 32.8 ps; flat timing met func setup (+14.2 ps) and missed shift hold at SS by 0.1 ps.
 - The setup trim now clears and routes again every net that the extraction leaves without parasitics, speeds up top leaves past 595 ps by putting the tree stage's delay cells ahead of them in SLVT, keeps a feed delay cell from overshooting, and gives the tester's inputs more hold where the mean over every register comes earlier (commits 1e81520, a38e376, 4c97eea).
-- R41: the partition's release run again gives `SIGNOFF PASS jam_port: 28 passed`. On the top's final layout the project's reports, run on its final netlists and SPEFs, pass: the clock report (core_clk insertion 596.7 ps, skew 93.0 ps, TX launch spread 28.2 ps at SS; 385.2, 69.9 and 24.0 ps at FF) and flat timing (func setup +18.7 ps at SS, func hold +3.0 ps at FF; shift hold +3.4 ps at SS and +3.0 ps at FF). The top's release sign-off inside `make signoff` was still running when this was written; by then its slack (setup +21.0 ps at SS, hold +3.0 ps at FF in both modes), electrical, parasitics, LVS, routing, equivalence, power, bench, coverage and gate-level simulation groups had passed, and its IR drop group had failed: VSS drop 2.02% against 2.0% (VDD 1.75%), worst at the row end beside the top row's east SRAM block, where the SRAM read-clock buffers and the tree stage's delay cells ahead of them stand together on the rail between straps. The project's reports inside the same run passed, but for the cell-class report, which named no class for the setup trim's four feed delay cells; with commit 26952c4 it passes on R41's layouts (270,443 logic cells through the hierarchy). The top at commit 4c97eea is therefore not signed off, and no release 1.1 is made.
+- R41: the partition's release run again gives `SIGNOFF PASS jam_port: 28 passed`. On the top's final layout the project's reports, run on its final netlists and SPEFs, pass: the clock report (core_clk insertion 596.7 ps, skew 93.0 ps, TX launch spread 28.2 ps at SS; 385.2, 69.9 and 24.0 ps at FF) and flat timing (func setup +18.7 ps at SS, func hold +3.0 ps at FF; shift hold +3.4 ps at SS and +3.0 ps at FF). The top's release sign-off inside `make signoff` ended `SIGNOFF FAIL carob_jam (not signed off): 28 passed; failed: ir, record`. Slack (setup +21.0 ps at SS, hold +3.0 ps at FF in both modes), electrical, parasitics, LVS, DRC, routing, equivalence, power, bench, coverage, mutants and gate-level simulation passed. The IR drop group failed: VSS drop 2.02% against 2.0% (VDD 1.75%), worst at the row end beside the top row's east SRAM block, where the SRAM read-clock buffers and the tree stage's delay cells ahead of them stand together. The record group failed on the wire length, 621,620 um against the recorded 654,371 um (M6 is kept back 10% now), which runs/signoff.csv now holds. The project's reports inside the same run passed, but for the cell-class report, which named no class for the setup trim's four feed delay cells; with commit 26952c4 it passes on R41's layouts (270,443 logic cells through the hierarchy). The top at commit 4c97eea is therefore not signed off, and no release 1.1 is made.
 
 The figures in the table below are release 1.0's (R33 and R34) unless a row names a later run.
 
