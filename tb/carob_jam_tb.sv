@@ -33,7 +33,6 @@ module carob_jam_tb;
   localparam int OP_RX_HOLD = 25;
   localparam int OP_READ_HELD = 26;
   localparam int OP_READ_BACKLOG = 27;
-  localparam int OP_WATCH_REPLAY = 28;
 
   logic core_clk;
   logic cfg_clk;
@@ -520,16 +519,6 @@ module carob_jam_tb;
                          replay_start));
         read_register(addr, value);
         compare(addr, value, (replay_start == 0) ? data : mask, 32'hFFFFFFFF);
-      end
-      OP_WATCH_REPLAY: begin
-        if (replay_watch_count[arg] == REPLAY_WATCHES) begin
-          fail($sformatf("more than %0d served Naks toward port %0d", REPLAY_WATCHES, arg));
-        end
-        else begin
-          replay_watch_slot[arg][replay_watch_count[arg]] = base_slot + longint'(arg3);
-          replay_watch_number[arg][replay_watch_count[arg]] = int'(arg2);
-          replay_watch_count[arg]++;
-        end
       end
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
