@@ -12,7 +12,7 @@ partition  func    constraints/jam_port.func.sdc
 partition  shift   constraints/jam_port.shift.sdc
 =========  ======  =================================
 
-The sign-off configurations signoff/carob_jam.toml and signoff/jam_port.toml name these files as their modes, and each design's JSON names its ``func`` file as the flow's constraints.
+The sign-off configurations of both levels name these files as their modes (the top's in signoff/carob_jam.common.toml), and each design's JSON names its ``func`` file as the flow's constraints.
 
 Clocks
 ------
@@ -149,6 +149,6 @@ The top's own sign-off, with the partition's views, is what binds the real paths
 Sign-off configuration
 ----------------------
 
-signoff/jam_port.toml and signoff/carob_jam.toml include the locked limits and add the modes, the partition's budgets, the crossing schemes and the macros. The SRAM is given its kit LEF and typical Liberty view, and its behavioural model rtl/macro/fakeregfile_128x64.sv. The partition is given its LEF, GDS and Liberty views from its own flow, found under the variable ``port_views`` (default build/flow/jam_port). Each view must be written in a session with one corner, from the partition's ``func`` constraints without the driving cell and with scan_en and scan_in left free, so that it neither mixes corners, counts the clock driver twice nor loses the shift arcs. Scan ports and the test inputs are listed under ``[[inserted]]``: the flow stitches the chains, and equivalence and gate simulation hold scan_en and test_mode at 0.
+signoff/jam_port.toml and signoff/carob_jam.toml include the locked limits and add the modes, the partition's budgets, the crossing schemes and the macros. The top's settings other than its design and built files stand in signoff/carob_jam.common.toml, which signoff/carob_jam.toml includes after the limits. The SRAM is given its kit LEF and typical Liberty view, and its behavioural model rtl/macro/fakeregfile_128x64.sv. The partition is given its LEF, GDS and Liberty views from its own flow, found under the variable ``port_views`` (default build/flow/jam_port). Each view must be written in a session with one corner, from the partition's ``func`` constraints without the driving cell and with scan_en and scan_in left free, so that it neither mixes corners, counts the clock driver twice nor loses the shift arcs. Scan ports and the test inputs are listed under ``[[inserted]]``: the flow stitches the chains, and equivalence and gate simulation hold scan_en and test_mode at 0.
 
 ``signoff run --early`` holds the constraints to the limits at both levels. CI runs it on every landing, on the placed partition with its chains stitched and on the top's synthesised netlist. It was also run on the partition's synthesised netlist and at the top with timing views written from a partition netlist, and the crossings check was run on the same netlists. The early run times no parasitics.

@@ -91,7 +91,7 @@ M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um,
 M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R32
 =====  ==========  ========  ================================  ================================  ======
 
-The static drop was analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout (560 for VDD and 490 for VSS in R32), and the top's sign-off configuration (signoff/carob_jam.toml) holds them as its [power] sources.
+The static drop was analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout (560 for VDD and 490 for VSS in R32), and the top's sign-off configurations hold them as their [power] sources in signoff/carob_jam.common.toml.
 
 ====  =====  ================================  ======================================  ======
 rail  bumps  x (um)                            y (um)                                  run

@@ -66,7 +66,7 @@ views-manifest-negative:
 	grep -q "^FAIL jam_port/jam_port.gds is missing" $(REPORT_DIR)/views_manifest_negative.txt
 
 # bump feed points
-# The [power] sources of signoff/carob_jam.toml are this file's lines,
+# The [power] sources of signoff/carob_jam.common.toml are this file's lines,
 # written from the top's final layout, since each point must lie on an M9
 # strap of its own rail.
 BUMP_FILE := $(abspath $(BUILD))/reports/bump_sources.toml
