@@ -151,4 +151,6 @@ Sign-off configuration
 
 signoff/jam_port.toml and signoff/carob_jam.toml include the locked limits and add the modes, the partition's budgets, the crossing schemes and the macros. The top's settings other than its design and built files stand in signoff/carob_jam.common.toml, which signoff/carob_jam.toml includes after the limits. The SRAM is given its kit LEF and typical Liberty view, and its behavioural model rtl/macro/fakeregfile_128x64.sv. The partition is given its LEF, GDS and Liberty views from its own flow, found under the variable ``port_views`` (default build/flow/jam_port). Each view must be written in a session with one corner, from the partition's ``func`` constraints without the driving cell and with scan_en and scan_in left free, so that it neither mixes corners, counts the clock driver twice nor loses the shift arcs. Scan ports and the test inputs are listed under ``[[inserted]]``: the flow stitches the chains, and equivalence and gate simulation hold scan_en and test_mode at 0.
 
+signoff/carob_jam_eco.toml judges the top after the ECO of review item D24, with the same limits and the same shared settings. Its design (designs/carob_jam_eco.json) is the patched copy of the RTL, testbench, model and cases that ``make eco-src`` writes under build/eco/src, and each testbench run reads its cases from there through ``+cases``. Its ``[frozen]`` table compares the ECO's final layout with release 1.1's: the ports, pin shapes and order, outline, clock tree, the place of every released cell and the M8 and M9 wiring must be unchanged. Its goals bound the cells added, removed, resized and moved and the nets routed again, each from the ECO's estimate.
+
 ``signoff run --early`` holds the constraints to the limits at both levels. CI runs it on every landing, on the placed partition with its chains stitched and on the top's synthesised netlist. It was also run on the partition's synthesised netlist and at the top with timing views written from a partition netlist, and the crossings check was run on the same netlists. The early run times no parasitics.
