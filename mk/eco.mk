@@ -16,3 +16,6 @@ $(ECO_SRC)/applied: $(ECO_PATCH) $(ECO_SOURCES)
 	cp -r tests/cases $(ECO_SRC)/tests/
 	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
 	sha256sum $(ECO_PATCH) > $@
+
+# The patched top's function checks in CI (mk/ci.mk) read the copy.
+ci-function-carob_jam_eco: eco-src

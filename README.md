@@ -84,7 +84,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels, the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, the Gray-bus and idle-ratio reports, and a generated list of every file with its size, sha256, commit and the run named by `RUN=`) under build/views, and `make signoff` rebuilds everything from the committed files, runs the sign-off command on both levels (with `SIGNOFF_ARGS=--release`, its release runs) and then the project's own reports (`make flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim check-final-floorplan cell-classes` and their negative cases). `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.common.toml holds as the top's [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI).
+The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels and on the top after the D24 ECO (`make ci-function-carob_jam_eco`, on the patched copy that `make eco-src` writes), the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, the Gray-bus and idle-ratio reports, and a generated list of every file with its size, sha256, commit and the run named by `RUN=`) under build/views, and `make signoff` rebuilds everything from the committed files, runs the sign-off command on both levels (with `SIGNOFF_ARGS=--release`, its release runs) and then the project's own reports (`make flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim check-final-floorplan cell-classes` and their negative cases). `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.common.toml holds as the top's [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI).
 
 The project needs the machine's `signoff` command (its sign-off tool: only SIGNOFF PASS from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
