@@ -3,10 +3,13 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload idle errors delay replay skew resets registers
 BENCH_SHIFT_TESTS := shift
 BENCH_PERIOD_NS := 0.941
-BENCH_TB := tb/jam_tb_pkg.sv tb/jam_clock.sv tb/jam_die.sv tb/jam_scoreboard.sv \
+BENCH_TB ?= tb/jam_tb_pkg.sv tb/jam_clock.sv tb/jam_die.sv tb/jam_scoreboard.sv \
 	tb/jam_reg_driver.sv tb/carob_jam_tb.sv
-BENCH_RTL = $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-	rtl/macro/fakeregfile_128x64.sv
+
+# packages first; $(call bench_rtl,FOLDER/) lists the sources of a copy
+bench_rtl = $(sort $(wildcard $(1)rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(1)rtl/*.sv))) \
+	$(1)rtl/macro/fakeregfile_128x64.sv
+BENCH_RTL ?= $(call bench_rtl,)
 BENCH_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v))
 BENCH_BINARY := $(BENCH_DIR)/obj/Vcarob_jam_tb
 PYTHON ?= python3

@@ -13,11 +13,15 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # Yosys's abc can hang on a long TMPDIR.
 export TMPDIR := /tmp
 
+# Reports on another layout of a level give a folder of their own here, so
+# that their sessions leave the level's logs alone.
+FLOW_LOG_DIR ?= $(FLOW_DIR)
+
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(FLOW_DIR)/$(1) \
 	RESULTS_DIR=$(FLOW_DIR)/$(1) \
-	LOG_DIR=$(FLOW_DIR)/$(1)/logs \
+	LOG_DIR=$(FLOW_LOG_DIR)/$(1)/logs \
 	REPORTS_DIR=$(FLOW_DIR)/$(1)/reports \
 	OBJECTS_DIR=$(FLOW_DIR)/$(1)/objects \
 	NUM_CORES=$(FLOW_THREADS) \
@@ -172,10 +176,12 @@ check-floorplan-jam_port check-floorplan-carob_jam: check-floorplan-%: $(FLOW_DI
 		RUN_LOG_NAME_STEM=check_floorplan CHECK_DB=$< CHECK_GROWTH=$(GROWTH_$*)
 
 # the same targets on the routed layout, with no growth left to come
+# FINAL_DB is the routed database, with % for the level.
+FINAL_DB ?= $(FLOW_DIR)/%/6_final.odb
 .PHONY: check-final-floorplan check-final-floorplan-jam_port check-final-floorplan-carob_jam
 check-final-floorplan: check-final-floorplan-jam_port check-final-floorplan-carob_jam
 
-check-final-floorplan-jam_port check-final-floorplan-carob_jam: check-final-floorplan-%: $(FLOW_DIR)/%/6_final.odb
+check-final-floorplan-jam_port check-final-floorplan-carob_jam: check-final-floorplan-%: $(FINAL_DB)
 	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 		RUN_LOG_NAME_STEM=check_final_floorplan CHECK_DB=$< CHECK_GROWTH=1.0
 

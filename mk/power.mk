@@ -1,6 +1,6 @@
 # idle ratio and SLVT share reports
-POWER_DIR := $(abspath $(BUILD))/power
-REPORT_DIR := $(abspath $(BUILD))/reports
+POWER_DIR ?= $(abspath $(BUILD))/power
+REPORT_DIR ?= $(abspath $(BUILD))/reports
 POWER_THREADS := 3
 POWER_BINARY := $(POWER_DIR)/obj/Vcarob_jam_power
 POWER_RUNS := idle workload
@@ -20,16 +20,20 @@ SLVT_TOP_DB ?= $(FLOW_DIR)/carob_jam/6_final.odb
 # The bench writes no files, so a wrapper top dumps the design's activity in
 # a window of each run. The bench's dies, scoreboards and drivers are left out
 # of the trace.
-$(POWER_BINARY): $(BENCH_TB) $(BENCH_RTL) tb/power/carob_jam_power.sv tb/power/trace.vlt
+POWER_TB_DIR ?= tb/power
+POWER_CASES ?= tests/cases
+POWER_BENCH_ARGS ?= +period_ns=$(BENCH_PERIOD_NS)
+
+$(POWER_BINARY): $(BENCH_TB) $(BENCH_RTL) $(POWER_TB_DIR)/carob_jam_power.sv $(POWER_TB_DIR)/trace.vlt
 	@mkdir -p $(@D)
 	verilator --binary --timing --trace --trace-max-width 4096 -Wno-fatal --timescale 1ns/1ps \
-		-j $(POWER_THREADS) --top-module carob_jam_power -Mdir $(@D) tb/power/trace.vlt \
-		$(BENCH_TB) $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) tb/power/carob_jam_power.sv \
+		-j $(POWER_THREADS) --top-module carob_jam_power -Mdir $(@D) $(POWER_TB_DIR)/trace.vlt \
+		$(BENCH_TB) $(BENCH_RTL) $(addprefix -v ,$(BENCH_CELLS)) $(POWER_TB_DIR)/carob_jam_power.sv \
 		> $(@D).log 2>&1 || { tail -30 $(@D).log; exit 1; }
 
-$(addprefix $(POWER_DIR)/,$(addsuffix .vcd,$(POWER_RUNS))): $(POWER_DIR)/%.vcd: $(POWER_BINARY) tests/cases/%.rx.hex tests/cases/%.tx.hex
+$(addprefix $(POWER_DIR)/,$(addsuffix .vcd,$(POWER_RUNS))): $(POWER_DIR)/%.vcd: $(POWER_BINARY) $(POWER_CASES)/%.rx.hex $(POWER_CASES)/%.tx.hex
 	rm -f $@
-	$(POWER_BINARY) +test=$* +period_ns=$(BENCH_PERIOD_NS) +vcd=$@ > $(POWER_DIR)/$*.log 2>&1
+	$(POWER_BINARY) +test=$* $(POWER_BENCH_ARGS) +vcd=$@ > $(POWER_DIR)/$*.log 2>&1
 	@grep -q "^POWER WINDOW $* " $(POWER_DIR)/$*.log || { echo "FAIL the $* run opened no activity window"; exit 1; }
 	@! grep "POWER FAIL" $(POWER_DIR)/$*.log
 	@test "$$(grep -v '^- ' $(POWER_DIR)/$*.log | tail -1)" = "BENCH PASS" || { echo "FAIL the $* run did not pass"; exit 1; }

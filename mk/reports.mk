@@ -1,7 +1,7 @@
 # the project's own timing reports
 # sta runs REPORT_THREADS workers beside its main thread. Sessions run one
 # after another, and with make -j each should get fewer.
-REPORT_DIR := $(abspath $(BUILD))/reports
+REPORT_DIR ?= $(abspath $(BUILD))/reports
 REPORT_THREADS ?= 2
 TOP_NETLIST ?= $(FLOW_DIR)/carob_jam/6_final.v
 TOP_SPEF ?= $(FLOW_DIR)/carob_jam/6_final.spef

@@ -1,7 +1,7 @@
 # gate-level simulations: scan shift through every chain, and no unknown
 # control output after reset
 
-SIM_DIR := $(abspath $(BUILD))/sim
+SIM_DIR ?= $(abspath $(BUILD))/sim
 SIM_FLOW_DIR ?= $(FLOW_DIR)
 SIM_THREADS ?= 3
 SIM_SEED ?= 1
