@@ -182,8 +182,18 @@ proc kinds_of { name master } {
 # Physical cells and macros are listed apart, so the logic cells are the
 # placed cells of the runs. A cell missing from the routed layout before the
 # ECO stage is an ECO cell, whatever its kind.
+set eco_classes {"ECO cells"}
+
+# A functional ECO on the final layout copies its cells in as eco_cell_N.
+# They form a class only where CELL_CLASSES_FUNCTIONAL_ECO is set, because
+# no stage of the flow gives that name.
+set functional_eco [expr { [info exists ::env(CELL_CLASSES_FUNCTIONAL_ECO)] && $::env(CELL_CLASSES_FUNCTIONAL_ECO) }]
+if { $functional_eco } {
+  lappend eco_classes "functional ECO cells"
+}
+
 set counts [dict create]
-foreach class [concat $kinds {"ECO cells" "taps and end caps" "fillers and decaps" SRAMs partitions}] {
+foreach class [concat $kinds $eco_classes {"taps and end caps" "fillers and decaps" SRAMs partitions}] {
   dict set counts $class 0
 }
 set eco_kinds [dict create]
@@ -204,6 +214,10 @@ foreach inst [$block getInsts] {
   }
   if { $type in {CORE_SPACER CORE_ANTENNACELL} || [$master isFiller] } {
     dict incr counts "fillers and decaps"
+    continue
+  }
+  if { $functional_eco && [regexp {^eco_cell_\d+$} $name] } {
+    dict incr counts "functional ECO cells"
     continue
   }
   set found [kinds_of $name $master_name]
@@ -231,7 +245,7 @@ foreach {list reason} [list $unclassified "of no class" $ambiguous "in more than
   }
 }
 set logic 0
-foreach class [concat $kinds {"ECO cells"}] {
+foreach class [concat $kinds $eco_classes] {
   incr logic [dict get $counts $class]
 }
 dict set counts "logic cells" $logic
@@ -241,7 +255,7 @@ dict for {kind count} $eco_kinds {
 }
 
 # results
-set rows [concat $kinds {"ECO cells" "logic cells" "taps and end caps" "fillers and decaps" SRAMs partitions}]
+set rows [concat $kinds $eco_classes {"logic cells" "taps and end caps" "fillers and decaps" SRAMs partitions}]
 puts $result "level\t$level"
 foreach class $rows {
   puts $result "$class\t[dict get $counts $class]"
