@@ -92,11 +92,12 @@ signoff-carob_jam: views signoff-jam_port
 	signoff run signoff/carob_jam.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/carob_jam.failed
 
-OWN_REPORTS := flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim \
+OWN_REPORTS ?= flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim \
 	check-final-floorplan cell-classes reports-negative idle-ratio-negative slvt-share-negative views-manifest-negative \
 	cell-classes-negative
 
-own-reports: views
+OWN_REPORTS_INPUTS ?= views
+own-reports: $(OWN_REPORTS_INPUTS)
 	failed=""; \
 	for report in $(OWN_REPORTS); do \
 		$(MAKE) --no-print-directory $$report || failed="$$failed $$report"; \
