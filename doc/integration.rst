@@ -280,7 +280,9 @@ R33's report on its final netlists gives the same ratios (10.8%, 18.3% and 12.0%
 Views
 -----
 
-``make views`` collects the hand-off views of both levels under build/views/jam_port and build/views/carob_jam. It needs both levels built to GDS (``make final``), and it writes each level's LEF and Liberty views in sessions of one corner each before it copies them.
+``make views`` collects the hand-off views of both levels under build/views/jam_port and build/views/carob_jam. It needs the partition built to GDS, and it writes the partition's LEF and Liberty views in sessions of one corner each before it copies them.
+
+Since the functional ECO of design review D24, the top in the views is the ECO'd layout, which the ECO writes to build/flow/carob_jam_eco from the frozen top's final database together with its LEF and Liberty views. The Gray-bus and idle-ratio reports in the views are run on that layout (``make gray-report-carob_jam_eco idle-ratio-carob_jam_eco``, under build/reports/carob_jam_eco). The ECO leaves the partition unchanged, so its views are those of its own flow.
 
 ====================  ======================================  ==============================================================
 view                  jam_port                                carob_jam
@@ -306,10 +308,11 @@ The views are rebuilt from a clean checkout with the commands below. The build f
 command                             result
 ==================================  ========================================================================
 ``make final``                      both levels to GDS, the partition first
-``make views``                      the partition's and the top's views under build/views
-``make gray-report idle-ratio``     the Gray-bus and idle-ratio reports under build/reports
+``make views``                      the partition's views and the ECO'd top's under build/views
+``make gray-report idle-ratio``     the Gray-bus and idle-ratio reports of the frozen top under build/reports
 ``make bump-sources``               the bump feed points from the top's layout, for its [power] sources
 ``make signoff``                    all of the above, the sign-off command on both levels (with ``SIGNOFF_ARGS=--release``, its release runs) and every report
+``make own-reports-carob_jam_eco``  the project's reports on the ECO'd top, under build/reports/carob_jam_eco, build/power/carob_jam_eco and build/sim/carob_jam_eco
 ==================================  ========================================================================
 
 Estimates
