@@ -44,5 +44,7 @@ $(addsuffix -carob_jam_eco,$(ECO_LEVEL_REPORTS)): %-carob_jam_eco: eco-src
 
 # A report that fails does not stop the others, and the target fails at the
 # end if one did, as own-reports does.
-own-reports-carob_jam_eco: eco-src $(ECO_TOP_FILES)
+# The views run the Gray-bus and idle-ratio reports into the same folders, so
+# the whole set waits for them.
+own-reports-carob_jam_eco: eco-src $(ECO_TOP_FILES) | views
 	$(eco_report_env) $(MAKE) --no-print-directory own-reports

@@ -98,3 +98,13 @@ eco-views: $(ECO_VIEWS)
 image-carob_jam_eco: $(abspath $(BUILD))/carob_jam_eco_final.png
 $(abspath $(BUILD))/carob_jam_eco_final.png: $(ECO_FLOW)/6_final.odb $(FLOW_SCRIPTS)/image.tcl $(FLOW_SCRIPTS)/image.py
 	IMAGE_STAGE=6_final IMAGE_FILE=$@ $(orfs_eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/image.tcl RUN_LOG_NAME_STEM=image_final
+
+# sign-off of the ECO'd top
+# The first whole run of a new layout records its figures (runs/signoff.csv)
+# with SIGNOFF_ECO_ARGS=--record; later runs are held to them.
+SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
+.PHONY: signoff-carob_jam_eco
+signoff-carob_jam_eco: $(ECO_FLOW)/6_final.gds $(ECO_SRC)/applied signoff-jam_port signoff-carob_jam
+	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/carob_jam_eco.failed
+	signoff run signoff/carob_jam_eco.toml $(SIGNOFF_ECO_ARGS) --out $(SIGNOFF_DIR)/carob_jam_eco -j $(SIGNOFF_THREADS) \
+		|| touch $(SIGNOFF_DIR)/carob_jam_eco.failed

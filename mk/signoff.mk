@@ -95,9 +95,9 @@ signoff-jam_port: $(PARTITION_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds
 	signoff run signoff/jam_port.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/jam_port.failed
 
-# The top's sign-off reads the frozen layout, which the views no longer carry,
-# so its GDS is asked for here.
-signoff-carob_jam: views signoff-jam_port $(FLOW_DIR)/carob_jam/6_final.gds
+# The frozen top's sign-off reads its own layout and the partition's views;
+# the hand-off views carry the ECO'd top.
+signoff-carob_jam: signoff-jam_port $(PARTITION_VIEWS) $(FLOW_DIR)/carob_jam/6_final.gds
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/carob_jam.failed
 	signoff run signoff/carob_jam.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/carob_jam.failed
@@ -114,6 +114,7 @@ own-reports: $(OWN_REPORTS_INPUTS)
 	done; \
 	if [ -n "$$failed" ]; then echo "own reports failed:$$failed"; exit 1; fi
 
-signoff: signoff-carob_jam own-reports
+# The project's reports run on the ECO'd top, which is the one handed over.
+signoff: signoff-carob_jam signoff-carob_jam_eco views own-reports-carob_jam_eco
 	@failed=$$(cd $(SIGNOFF_DIR) && ls *.failed 2>/dev/null); \
 		if [ -n "$$failed" ]; then echo "not signed off: $${failed//.failed/}"; exit 1; fi
