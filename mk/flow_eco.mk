@@ -72,7 +72,7 @@ $(ECO_FLOW)/14_eco_repair.odb: $(ECO_FLOW)/14_eco_repair.inputs
 $(eval $(call eco-hashes,6_final,$(ECO_FLOW)/14_eco_repair.odb $(FLOW_SCRIPTS)/eco_final.tcl \
 	$(FLOW_SCRIPTS)/final.tcl $(FLOW_SCRIPTS)/open.tcl $(FLOW_SCRIPTS)/corners.tcl \
 	$(CONSTRAINTS_DIR)/carob_jam.func.sdc $(PARTITION_VIEWS),$(FINAL_SETTINGS)))
-$(ECO_FLOW)/6_final.odb: $(ECO_FLOW)/6_final.inputs
+$(addprefix $(ECO_FLOW)/6_final.,odb v spef def) &: $(ECO_FLOW)/6_final.inputs
 	$(orfs_eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/eco_final.tcl RUN_LOG_NAME_STEM=eco_final
 	$(call elapsed,carob_jam_eco,6_final) $(orfs_eco) run RUN_SCRIPT=$(FLOW_SCRIPTS)/final.tcl RUN_LOG_NAME_STEM=6_final
 
