@@ -277,6 +277,31 @@ whole design      24.921 mW   208.012 mW  12.0%   R32
 
 R33's report on its final netlists gives the same ratios (10.8%, 18.3% and 12.0%). The limit is 15% for the whole design. The SRAMs are left out of these figures. The sign-off run's power analysis gives 240.6 mW at SS, averaged over the whole workload run (R32, and the same in R33). Of that, the 32 SRAMs count with 187.3 mW, the top's own cells with 11.6 mW and each partition with the 5.21 mW of its own sign-off over the workload run. That partition figure is about a quarter of the full load that the idle-ratio report gives a partition (R32), and the cause of that difference has not been looked into. Supply planning should therefore take the idle-ratio figures for the standard cells and add the SRAMs.
 
+Functional ECO
+--------------
+
+The top that is handed over is release 1.1's routed top with the TX slot fix of design review D24 put in by a functional ECO. Release 1.1's RTL, bench, constraints and flow stay as they are, so ``make`` rebuilds its databases. The change to the RTL, the reference model, the replay cases and the bench stands as eco/tx_slot_hold.patch, which ``make eco-src`` applies to a copy under build/eco/src. The partition is not touched.
+
+The ECO stages run under build/flow/carob_jam_eco, each again only when the content of one of its inputs changes:
+
+=====================  ==================================================================================
+stage                  work
+=====================  ==================================================================================
+``eco-synth``          the patched top, synthesised with release 1.1's synthesis script and settings
+``eco-patch``          scripts/eco_patch.py: the endpoints whose function changed, the cones copied in,
+                       the gates left dead swept, with the proofs in build/flow/carob_jam_eco/proof
+``eco-route``          13_eco_patch: the edits on the frozen final database, the new cells legalised with
+                       every other cell locked, and the nets whose pins changed routed again
+``eco-repair``         14_eco_repair: slew, setup sizing of the new cells, hold in func and in shift at
+                       both corners, routing of the changed nets, and hold on the new routing's parasitics
+``eco-final``          the hand-off netlist, DEF, SPEF and GDS
+``eco-views``          the top's LEF and Liberty views, one corner a session
+=====================  ==================================================================================
+
+Registers, clock gates, macros and ports keep their names from the synthesised netlist to the layout, so they cut the logic into cones that can be compared. An endpoint whose cone differs in structure between the frozen layout and the patched netlist is compared over 4,096 random patterns, and every one that agrees is settled by a Yosys proof, since a difference that needs many inputs at once escapes the patterns. The cones of the changed endpoints are copied from the patched netlist into the layout. A net of a cone is taken from the layout wherever the layout has a net of the same structure, or of the same function proved by Yosys (through a new inverter for its complement), and the copied cones are proved equal to the patched netlist at every changed endpoint before any edit is made. The copied cells are named eco_cell_N and their nets eco_net_N.
+
+No register is added, so the clock tree stays as released. The slew repair and the setup sizing may change only the new cells. Where new loads slow a frozen path, they are put behind a buffer of their own, also named eco_cell_N. Hold cells may go ahead of any pin. The sign-off configuration signoff/carob_jam_eco.toml includes the locked limits unchanged, keeps the frozen top's ports, pins, pin order, outline, clock tree, placement and M8 and M9 grid (``[frozen]``), and bounds the ECO's size by goals set from the estimate before routing.
+
 Views
 -----
 

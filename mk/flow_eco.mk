@@ -108,3 +108,9 @@ signoff-carob_jam_eco: $(ECO_FLOW)/6_final.gds $(ECO_SRC)/applied signoff-jam_po
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/carob_jam_eco.failed
 	signoff run signoff/carob_jam_eco.toml $(SIGNOFF_ECO_ARGS) --out $(SIGNOFF_DIR)/carob_jam_eco -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/carob_jam_eco.failed
+
+# The [frozen] except list of the ECO's sign-off names the swept gates; it
+# is written from the edits and committed with the configuration.
+.PHONY: eco-except
+eco-except: $(ECO_EDITS) scripts/eco_except.py
+	$(PYTHON) scripts/eco_except.py $(ECO_EDITS) signoff/carob_jam_eco.toml
