@@ -288,4 +288,4 @@ The plan was reviewed before design work by working concrete cases through it. T
      - The scheduler decides the TX slot that starts at phase 7 of a Nak's slot in the cycle in which the tracker sees the Nak's beat 0, and the serve decision follows three cycles later, so a served replay starts one TX slot later. A flit due in the Nak's slot was sent there, ahead of the replay and off its list (after Nak(20), flit 24 left ahead of the replayed 21 to 23), and the receiving die drops it as a gap. The bench never met the case, since its case generator refused a flit due in a Nak's slot. Found by reading the scheduler and tracker and by a traced bench run.
      - The TX slot of every Nak that the tracker judges carries no new flit of the direction; a replay in progress still takes it, and the due flit leaves in a later slot in the normal order. The specification states the later start, which the retry models checked with that slot left empty.
      - Bench run ``replay``, whose second phase puts a flit due in a served Nak's slot on every direction and checks that the flits toward the Nak's sender are n+1, n+2 and so on with none newer ahead.
-     - bench, coverage and mutants pass at commit d876384 (the replay run fails on the earlier RTL); not yet in a release
+     - bench, coverage and mutants pass on the ECO's patched copy (the replay run fails on release 1.1's RTL); put into release 1.1's top by the functional ECO (runs R44 and R45, equivalence with the patched netlist passed); not yet in a release

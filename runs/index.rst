@@ -63,4 +63,7 @@ R42  jam_port   3bdda28      released, PASS       +0.0    0       +3.0     0    
 R42  carob_jam  3bdda28      released, PASS       +26.6   0       +3.0     0         0    release 1.1; IR 1.54% VDD, 1.71% VSS          r42_release
 R43  jam_port   b0c2cc7      released, PASS       +0.0    0       +3.0     0         0    as R42                                       r43_rtl_fix_build
 R43  carob_jam  b0c2cc7      sign-off FAIL        +6.8    0       +2.9     0         0    core_clk 628.6 ps, 1 slew pin, cell area     r43_rtl_fix_build
+R44  jam_port   3bdda28      signed off, PASS     +0.0    0       +3.0     0         0    as R42, byte for byte                        r44_rebuild_and_eco
+R44  carob_jam  3bdda28      signed off, PASS     +26.6   0       +3.0     0         0    as R42: netlist and DEF byte for byte        r44_rebuild_and_eco
+R45  carob_jam  3bdda28 ECO  ECO, sign-off FAIL   +11.0   0       +3.0     0         0    1,743 added, 1,232 swept; frozen, goals      r45_eco_on_release
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

@@ -6,7 +6,7 @@ carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASA
 
 The picture is the routed top of release 1.1 (run R42, cell outlines, drawn by `make image-carob_jam` from the final database): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
-## Release 1.1
+## Release 1.1, the frozen design
 
 Release 1.1 is commit b81c95d, built by run R42 (runs/r42_release.rst): `make -k -j3 signoff RUN=R42 SIGNOFF_ARGS=--release FLOW_THREADS=8` in a new clone of that commit with an empty build folder, in 3 h 10 min, so that the sign-off runs inside `make signoff` were the release runs. `make signoff` ended with status 0.
 
@@ -17,11 +17,16 @@ Release 1.1 is commit b81c95d, built by run R42 (runs/r42_release.rst): `make -k
 
 Release 1.0 (commit 8417693, run R34, runs/r34_release.rst) was signed off at both levels, but its clock report (core_clk insertion 603.5 ps, skew 124.6 ps, TX launch spread 67.7 ps) and flat timing (func setup -5.8 ps at SS, shift hold -90.8 ps inside the partitions) failed. Release 1.1 changes the flow alone. The partition's core_clk pin lies below the top's SRAM band with its feed buffer beside it (design review D16, runs R35 to R38). The top's global routing keeps 10% of M6 back (D17). The setup trim balances the partition feeds and the top's leaves on the routed layout, and checks and repairs hold in both modes on its final routing (D18 to D22, runs R37, R39 to R41). Flat shift timing leaves the D pins that scan_en deselects and the synchronisers' first stages without a hold check, with the reasons in the specification's constraints. The top's grid has a strap pair just inside the central column's east row ends, which took the VSS drop from R41's 2.02% to 1.71% (D23, run R42).
 
-Release 1.1 carries the RTL of commit 3bdda28 and so the TX slot fault of design review D24, which main has fixed since (see below).
+Release 1.1 carries the RTL of commit 3bdda28 and so the TX slot fault of design review D24. Its RTL, bench, model, cases, constraints and flow are now frozen (rtl/ equals the locked RTL), so that `make` rebuilds its databases, and the fix goes into its routed top as a functional ECO.
 
-## Since release 1.1
+## Functional ECO of design review D24 (release 1.2, not yet released)
 
-Main has moved on in the RTL, the bench and the documents; the constraints and the flow are release 1.1's. Commit b0c2cc7 fixes the fault of design review D24: a flit due in a served Nak's slot left ahead of the replay and off its list, and the receiving die drops it as a gap. The replay run now checks the order of the flits after every served Nak, with a flit due in the Nak's slot on every direction, and fails on release 1.1's RTL (commit 39029d2). On main the bench passes from every start, and coverage and mutants pass (28 of 30 caught at the top). No layout of the new RTL is signed off yet. Run R43 (runs/r43_rtl_fix_build.rst) built it from a clean checkout of commit d876384: the partition is signed off again (unchanged), but the top's sign-off failed on one slew pin (u_port4/buf_rd_data[249], 0.327 ns) and the recorded cell area, and its clock report on core_clk insertion (628.6 ps at SS), after top leaves came out of routing past 640 ps and the setup trim balanced the rest of the tree to them; the cause is not yet found.
+The fault: in the TX slot decided as a Nak arrives, a flit due there left ahead of a served replay and off its list, and the receiving die drops it as a gap. The fix sends no new flit in the slot of a Nak that the tracker judges. It stands as eco/tx_slot_hold.patch (RTL, reference model, replay cases, and a bench check of the replay order that fails on release 1.1's RTL), which `make eco-src` applies to a copy under build/eco/src. The ECO stages (doc/integration.rst, Functional ECO) synthesise the patched top with release 1.1's script, find the endpoints whose function changed and prove the rest equal, copy the changed cones into release 1.1's final database and sweep the gates left dead, then place and route the new cells alone and repair slew, setup and hold. The partition is unchanged. signoff/carob_jam_eco.toml signs off the result with the locked limits, a `[frozen]` table and goals on the ECO's size.
+
+- The patch: 416 endpoint pins in all eight directions (the TX scheduler's send decisions and the state that follows them, the flit buffer's sent marks, the tracker's `nak_first` and `ready_second`), 1,743 cells added (1,734 copied gates and inverters, 7 buffers that keep new loads off frozen paths, 2 hold cells), 1,232 gates swept, no frozen cell resized or moved, no register added, and the clock tree as released (run R45).
+- Run R44 (runs/r44_rebuild_and_eco.rst) rebuilt release 1.1 from a new clone with an empty build folder: SIGNOFF PASS at both levels, and the top's netlist, DEF and every sign-off and report figure equal R42's. It then ran the ECO stages through `make` in the same build at a later commit, which gave R45's edits byte for byte.
+- Run R45 (runs/r45_eco_on_release.rst) developed the stages on R42's database: `SIGNOFF FAIL carob_jam_eco: 28 passed; failed: frozen, goals`. frozen failed on exactly the 1,232 swept gates, which are now listed under its except; goals failed on nets_rerouted, 5,603 against the estimate of 3,000 made before routing, which stays open in signoff/pending with its cause. Setup +11.0 ps at SS, hold +3.0 ps at FF, IR drop 1.54% VDD and 1.71% VSS, equivalence with the patched netlist and the bench on both netlists passed, and the clock report gave core_clk 595.1 ps and 92.0 ps at SS with a TX launch spread of 24.9 ps.
+- Not yet done: the release run of the ECO (`make signoff` from a clean checkout and `--release` on the ECO configuration). There is no release 1.2, and the D24 fix is in no signed-off layout.
 
 ## Targets
 
@@ -51,15 +56,22 @@ Figures are release 1.1's (run R42, at the commits in runs/index.rst) unless a r
 
 Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout); every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
-RTL freeze: the RTL was frozen at commit a6cd6c0. It changed at commit 3bdda28 for a reason from a report: the clock report's core_clk skew (276.9 ps in R26) came from the core reset synchroniser's second stage, clocked early on purpose because its fanout over the whole die missed the clock gates' enables. A reset stage for each region (the central logic, and each direction with its partition) now takes the synchroniser's output, so the whole design leaves reset one core_clk cycle later (review case D2). The bench from every start, coverage and mutants pass on that RTL. At commit b0c2cc7 it changed again, for a fault found by reading the scheduler and the tracker and by a traced bench run: the scheduler decided the TX slot that starts at phase 7 of a Nak's slot three cycles before the tracker's serve decision, so a flit due there left ahead of the replay and off its list, which the receiving die drops as a gap. That slot now carries no new flit for any Nak that the tracker judges. The replay run now puts a flit due in a served Nak's slot on every direction and checks that the flits toward the Nak's sender are n+1, n+2 and so on with no newer flit ahead (commit 39029d2); on the earlier RTL it fails with eight 'replay order' lines. The bench passes from every start on this RTL, and coverage and mutants pass on it (28 of 30 mutants caught at the top). No signed-off layout carries it yet.
+RTL freeze: the RTL was frozen at commit a6cd6c0. It changed at commit 3bdda28 for a reason from a report: the clock report's core_clk skew (276.9 ps in R26) came from the core reset synchroniser's second stage, clocked early on purpose because its fanout over the whole die missed the clock gates' enables. A reset stage for each region (the central logic, and each direction with its partition) now takes the synchroniser's output, so the whole design leaves reset one core_clk cycle later (review case D2). The bench from every start, coverage and mutants pass on that RTL. The fix of design review D24 (commit b0c2cc7, with the bench's replay order check of 39029d2) is not in rtl/: it stands as eco/tx_slot_hold.patch for the functional ECO, and rtl/ stays release 1.1's. On the patched copy the bench passes, coverage reaches 100% of lines and branches, and 28 of 30 mutants are caught at the top (`make ci-function-carob_jam_eco`).
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, a row in signoff/pending with its figure and cause: the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (cell_count). The RTL fix of design review D24 is on main but in no signed-off layout yet (R43's top failed sign-off and the clock report).
+Open, each a row in signoff/pending with its figure and cause: the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (cell_count), and the ECO's nets_rerouted goal, 5,603 against its estimate of 3,000 (run R45). The release run of the ECO is not yet made.
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
 Known weaknesses, found by the mutants, the models, the project's reports or review of the code, and not yet fixed:
+
+- The ECO copies the changed endpoints' cones as the patched synthesis built them, so 1,734 cells go in for a change of one term, because synthesis restructured the changed modules as a whole; nets are reused only where a proof shows the same function.
+- The ECO's setup repair only sizes the new cells and buffers new loads away from frozen paths, since repair_timing crashed on the patched layout; a miss that needs a frozen cell changed cannot be repaired by it.
+- The ECO's first routing attempt stops on an untouched pin without access (DRT-1231) and the retry costs about 20 minutes (R44, R45).
+- The levels check matches the partition's RTL by path, and the ECO's copy lies under build/eco/src, so a later patch that touched the partition's RTL would not be seen there; this patch touches top modules alone.
+- The ECO's `[frozen]` table keeps the M8 and M9 layers but not the via layer between them.
+- The idle ratio maps activity by RTL names, so the ECO's copied cells and nets get none of their own.
 
 - The elastic buffer's lap marker finds a stale entry only one lap deep. Two flushes 16 beats apart followed by an early release could pass a stale beat, which only the CRC check would then catch.
 - No test carries a counter past its low 16 bits, because that takes 65,536 events.
