@@ -96,19 +96,20 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels and on the top after the D24 ECO (`make ci-function-carob_jam_eco`, on the patched copy that `make eco-src` writes), the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, the Gray-bus and idle-ratio reports, and a generated list of every file with its size, sha256, commit and the run named by `RUN=`) under build/views, and `make signoff` rebuilds everything from the committed files, runs the sign-off command on both levels (with `SIGNOFF_ARGS=--release`, its release runs) and then the project's own reports (`make flat-timing clock-report gray-report idle-ratio slvt-share scan-sim xsim check-final-floorplan cell-classes` and their negative cases). The views carry the top as the ECO'd layout, which the ECO writes to build/flow/carob_jam_eco from the frozen top's final database, with the Gray-bus and idle-ratio reports of that layout and the partition as its own flow left it. `make own-reports-carob_jam_eco` runs the project's reports on the ECO'd top beside the frozen top's: the clock report, flat timing, the Gray-bus report, the idle ratio, the SLVT share, cell classes, the top's scan shift and four-state simulations and the final floorplan check. Each is also a target of its own with the suffix `-carob_jam_eco`, and the results go to build/reports/carob_jam_eco, build/power/carob_jam_eco and build/sim/carob_jam_eco. The idle-ratio runs there take the patched bench, RTL and cases from build/eco/src (`make eco-src`), and cell classes count the cells that the ECO copies in (eco_cell_N) as a class of their own. `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.common.toml holds as the top's [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI).
+The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels and on the top after the D24 ECO (`make ci-function-carob_jam_eco`, on the patched copy that `make eco-src` writes), the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, the Gray-bus and idle-ratio reports, and a generated list of every file with its size, sha256, commit and the run named by `RUN=`) under build/views, and `make signoff` rebuilds everything from the committed files, including the ECO (`make eco-final eco-views`), runs the sign-off command on the partition, the frozen top and the ECO'd top (with `SIGNOFF_ARGS=--release`, their release runs; `SIGNOFF_ECO_ARGS` for the ECO'd top alone, such as `--record` for a new layout's first run), and then the project's own reports on the ECO'd top (`make own-reports-carob_jam_eco`). The views carry the top as the ECO'd layout, which the ECO writes to build/flow/carob_jam_eco from the frozen top's final database, with the Gray-bus and idle-ratio reports of that layout and the partition as its own flow left it. `make own-reports-carob_jam_eco` runs the project's reports on the ECO'd top, beside the frozen top's (`make own-reports`): the clock report, flat timing, the Gray-bus report, the idle ratio, the SLVT share, cell classes, the top's scan shift and four-state simulations and the final floorplan check. Each is also a target of its own with the suffix `-carob_jam_eco`, and the results go to build/reports/carob_jam_eco, build/power/carob_jam_eco and build/sim/carob_jam_eco. The idle-ratio runs there take the patched bench, RTL and cases from build/eco/src (`make eco-src`), and cell classes count the cells that the ECO copies in (eco_cell_N) as a class of their own. `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.common.toml holds as the top's [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI).
 
 The project needs the machine's `signoff` command (its sign-off tool: only SIGNOFF PASS from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog RTL, one module per file; rtl/macro/ holds the SRAM's simulation model |
+| rtl/ | SystemVerilog RTL of release 1.1 (locked), one module per file; rtl/macro/ holds the SRAM's simulation model |
 | tb/ | top-level testbench |
 | model/ | Python reference model, case generator and Murphi models |
 | tests/cases/ | generated test inputs, with their generator in model/ |
+| eco/ | the functional ECO's patch to rtl/, tb/, model/ and tests/cases/ |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis settings and the project's Tcl stages |
-| scripts/ | floorplan check and the project's own reports and simulations |
+| scripts/ | floorplan check, the project's own reports and simulations, and the ECO's patch finder |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | doc/ | specification, interface, constraints, review table and retry models |
 | runs/ | run table and run records |
