@@ -66,4 +66,5 @@ R43  carob_jam  b0c2cc7      sign-off FAIL        +6.8    0       +2.9     0    
 R44  jam_port   3bdda28      signed off, PASS     +0.0    0       +3.0     0         0    as R42, byte for byte                        r44_rebuild_and_eco
 R44  carob_jam  3bdda28      signed off, PASS     +26.6   0       +3.0     0         0    as R42: netlist and DEF byte for byte        r44_rebuild_and_eco
 R45  carob_jam  3bdda28 ECO  ECO, sign-off FAIL   +11.0   0       +3.0     0         0    1,743 added, 1,232 swept; frozen, goals      r45_eco_on_release
+R44  carob_jam  3bdda28 ECO  ECO, sign-off OPEN   +11.0   0       +3.0     0         0    as R45; open: nets_rerouted goal             r44_rebuild_and_eco
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

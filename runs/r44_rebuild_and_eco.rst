@@ -16,4 +16,34 @@ The top's figures are R42's: setup +26.6 ps at SS, hold +3.0 ps at FF, cell area
 ECO
 ---
 
-The ECO's synthesis, patch and edits equal R45's byte for byte (416 endpoint pins, 1,734 cells added, 1,232 swept), and the patch stage's routing again stopped once on ``g_direction\[6\].u_buffer.held_payload\[11\]$_DFFE_PP_/D`` without an access point and routed in its second attempt (13_eco_patch: 42 min).
+The ECO's synthesis, patch and edits equal R45's byte for byte (416 endpoint pins, 1,734 cells added, 1,232 swept). The patch stage's routing again stopped once on ``g_direction\[6\].u_buffer.held_payload\[11\]$_DFFE_PP_/D`` without an access point and routed in its second attempt. The stages took 1 min (synthesis), 6.6 min (patch finder and proofs), 42 min (13_eco_patch), 19 min (14_eco_repair) and 2 min (final and GDS), and the final netlist and DEF equal R45's byte for byte, although R45 ran with six threads and R44 with eight. The ECO's sign-off, with the swept gates under except and its figures recorded (``--record``)::
+
+    SIGNOFF OPEN carob_jam_eco (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, faults, record
+
+The open item is the nets_rerouted goal (5,603 against 3,000, see R45). The frozen check passed: ports, pins, pin order, outline, clock tree, placement with the 1,232 swept gates excepted, and the M8 and M9 layers.
+
+The views and the project's reports on the ECO'd top ran in a third ``make`` (``make -k -j2 views own-reports-carob_jam_eco image-carob_jam_eco``), started once the ECO's GDS was written, because the second make found no rule for the ECO's netlist and SPEF that the views list (fixed in commit 7401156). That second make also ran the Gray-bus report as a prerequisite of the views at the same time as the third, and its FF session of the top stopped on files that the other session had removed (``FAIL carob_jam_FF stopped: Warning 101: report_design.tcl line 145, object 'NULL' not found``); the third make's session passed, and the second make ended with status 2.
+
+=====================  ====================  ====================================================
+figure                 R42 (release 1.1)     R44 (ECO'd top)
+=====================  ====================  ====================================================
+setup at SS            +26.6 ps              +11.0 ps
+hold at FF             +3.0 ps               +3.0 ps
+slew and capacitance   met                   met
+IR drop                1.54% VDD, 1.71% VSS  1.54% VDD, 1.71% VSS
+cell area              7,699.6 um2           7,741.0 um2
+power                  240.9 mW              241.0 mW
+wire length            616,881 um            629,306 um
+ECO size               -                     1,743 added, 1,232 removed, 0 resized, 0 moved,
+                                             5,603 nets rerouted
+core_clk at SS         593.3 ps, 91.6 ps     595.1 ps, 92.0 ps (FF 381.1 ps, 66.7 ps)
+TX launch spread       25.4 ps at SS         24.9 ps at SS, 20.3 ps at FF
+flat timing            func +24.4 ps SS,     func +11.0 ps SS, +3.0 ps FF; shift hold
+                       +3.0 ps FF            +11.7 ps SS, +3.0 ps FF
+Gray bus at SS         256.4 ps, 90.4 ps     256.4 ps, 90.4 ps
+idle ratio             12.2%                 12.2%
+SLVT share             15.5%                 15.5%
+logic cells            270,430               270,941 (1,741 functional ECO cells)
+=====================  ====================  ====================================================
+
+Every project report passed on the ECO'd top, the scan shift simulation through all 75,295 scan flops, the four-state simulation and the final floorplan check (utilisation 53.9%) among them. ``make views`` wrote the views from the ECO'd top (manifest: commit d0c1918, run R44), and runs/images/carob_jam_eco_final_r44.png is its picture (``make image-carob_jam_eco``). The ECO's recorded figures are those in runs/signoff.csv. The clock tree's cells, places and sinks are the released ones (the frozen check), and its latest sink at SS moved by 1.8 ps; the wires of the clock nets were not compared, so the cause of that change was not traced.

@@ -16,6 +16,23 @@ carob_jam,setup_slack_ns,0.008579
 carob_jam,synth_cells,30422
 carob_jam,timed_endpoints,64833
 carob_jam,wire_length_um,621618
+carob_jam_eco,bench_idle_from_ns,2223.8
+carob_jam_eco,bench_idle_to_ns,5046.8
+carob_jam_eco,bench_latency_cycles,28.02
+carob_jam_eco,bench_throughput_gbps,2045.5
+carob_jam_eco,cell_area_um2,7740.99
+carob_jam_eco,core_area_um2,102121
+carob_jam_eco,die_area_um2,104909
+carob_jam_eco,excepted_endpoints,265
+carob_jam_eco,exceptions,17
+carob_jam_eco,hold_slack_ns,0.003045
+carob_jam_eco,max_delays_ns,0.7
+carob_jam_eco,period_ns,0.941
+carob_jam_eco,power_mw,240.955
+carob_jam_eco,setup_slack_ns,0.011028
+carob_jam_eco,synth_cells,30384
+carob_jam_eco,timed_endpoints,64831
+carob_jam_eco,wire_length_um,629306
 jam_port,bench_idle_from_ns,2223.8
 jam_port,bench_idle_to_ns,5046.8
 jam_port,bench_latency_cycles,28.02

@@ -2,9 +2,9 @@
 
 carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASAP7. It sits in the package between two dies: ports 0-3 face die A and ports 4-7 face die B, each an x16 standard-package link at 16 GT/s, and a flit received on port p leaves on port p xor 4. On the way each flit's CRC is checked, its streaming-protocol messages can be rewritten or dropped by match rules, it can be held for a programmed delay, and it is replayed toward the receiving die when that die sends a Nak that the jammer can serve. Eight recovered 1.0 GHz receive clocks close into one 1.0625 GHz core clock. The partition `jam_port` holds one port and is hardened once and placed eight times under the top `carob_jam`, which holds the 32 two-port SRAMs of the flit buffers.
 
-![carob_jam after routing, run R42](runs/images/carob_jam_final_r42.png)
+![carob_jam after the D24 ECO, run R44](runs/images/carob_jam_eco_final_r44.png)
 
-The picture is the routed top of release 1.1 (run R42, cell outlines, drawn by `make image-carob_jam` from the final database): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
+The picture is the routed top after the functional ECO of design review D24 (run R44, cell outlines, drawn by `make image-carob_jam_eco` from the ECO's final database; release 1.1's is runs/images/carob_jam_final_r42.png): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
 ## Release 1.1, the frozen design
 
@@ -24,8 +24,8 @@ Release 1.1 carries the RTL of commit 3bdda28 and so the TX slot fault of design
 The fault: in the TX slot decided as a Nak arrives, a flit due there left ahead of a served replay and off its list, and the receiving die drops it as a gap. The fix sends no new flit in the slot of a Nak that the tracker judges. It stands as eco/tx_slot_hold.patch (RTL, reference model, replay cases, and a bench check of the replay order that fails on release 1.1's RTL), which `make eco-src` applies to a copy under build/eco/src. The ECO stages (doc/integration.rst, Functional ECO) synthesise the patched top with release 1.1's script, find the endpoints whose function changed and prove the rest equal, copy the changed cones into release 1.1's final database and sweep the gates left dead, then place and route the new cells alone and repair slew, setup and hold. The partition is unchanged. signoff/carob_jam_eco.toml signs off the result with the locked limits, a `[frozen]` table and goals on the ECO's size.
 
 - The patch: 416 endpoint pins in all eight directions (the TX scheduler's send decisions and the state that follows them, the flit buffer's sent marks, the tracker's `nak_first` and `ready_second`), 1,743 cells added (1,734 copied gates and inverters, 7 buffers that keep new loads off frozen paths, 2 hold cells), 1,232 gates swept, no frozen cell resized or moved, no register added, and the clock tree as released (run R45).
-- Run R44 (runs/r44_rebuild_and_eco.rst) rebuilt release 1.1 from a new clone with an empty build folder: SIGNOFF PASS at both levels, and the top's netlist, DEF and every sign-off and report figure equal R42's. It then ran the ECO stages through `make` in the same build at a later commit, which gave R45's edits byte for byte.
-- Run R45 (runs/r45_eco_on_release.rst) developed the stages on R42's database: `SIGNOFF FAIL carob_jam_eco: 28 passed; failed: frozen, goals`. frozen failed on exactly the 1,232 swept gates, which are now listed under its except; goals failed on nets_rerouted, 5,603 against the estimate of 3,000 made before routing, which stays open in signoff/pending with its cause. Setup +11.0 ps at SS, hold +3.0 ps at FF, IR drop 1.54% VDD and 1.71% VSS, equivalence with the patched netlist and the bench on both netlists passed, and the clock report gave core_clk 595.1 ps and 92.0 ps at SS with a TX launch spread of 24.9 ps.
+- Run R44 (runs/r44_rebuild_and_eco.rst) rebuilt release 1.1 from a new clone with an empty build folder: SIGNOFF PASS at both levels, and the top's netlist, DEF and every sign-off and report figure equal R42's. It then ran the ECO stages through `make` in the same build at commit 7224145, with the configuration of d0c1918: `SIGNOFF OPEN carob_jam_eco: 29 passed; open: goals`. The one open item is the nets_rerouted goal, 5,603 against the estimate of 3,000 made before routing, which counted the nets that lose their wires but not those removed with the swept gates nor the router's reroutes of neighbours; it stays in signoff/pending with that cause. The frozen check passed (ports, pins, pin order, outline, clock tree, placement with the swept gates excepted, M8 and M9). Setup +11.0 ps at SS, hold +3.0 ps at FF, IR drop 1.54% VDD and 1.71% VSS, equivalence with the patched netlist, the bench on both netlists, coverage and mutants passed. Every project report passed on the ECO'd top: core_clk 595.1 ps and 92.0 ps at SS, TX launch spread 24.9 ps, flat func setup +11.0 ps at SS and hold +3.0 ps at FF, Gray bus 256.4 and 90.4 ps, idle ratio 12.2%, SLVT share 15.5%, 270,941 logic cells (1,741 functional ECO cells), scan and four-state simulations, floorplan check at 53.9%. The views carry the ECO'd top (manifest: run R44).
+- Run R45 (runs/r45_eco_on_release.rst) developed the stages on R42's database and gave the same edits and the same final netlist and DEF byte for byte; its sign-off found the swept gates, now listed under the frozen check's except.
 - Not yet done: the release run of the ECO (`make signoff` from a clean checkout and `--release` on the ECO configuration). There is no release 1.2, and the D24 fix is in no signed-off layout.
 
 ## Targets
@@ -60,7 +60,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0. It changed at commit 3bdda28 f
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (cell_count), and the ECO's nets_rerouted goal, 5,603 against its estimate of 3,000 (run R45). The release run of the ECO is not yet made.
+Open, each a row in signoff/pending with its figure and cause: the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42; 270,941 after the ECO in R44), for the causes that the specification's sizes give (cell_count), and the ECO's nets_rerouted goal, 5,603 against its estimate of 3,000 (runs R44 and R45). The release run of the ECO is not yet made.
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
