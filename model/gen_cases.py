@@ -52,6 +52,7 @@ OP_SKEW_RANGE = 24
 OP_RX_HOLD = 25
 OP_READ_HELD = 26
 OP_READ_BACKLOG = 27
+OP_WATCH_REPLAY = 28
 
 MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
@@ -450,6 +451,7 @@ class SlotRun:
         while nothing is held; returns per TX port a list of (slot, held, kind)."""
         out = {port: [] for port in range(8)}
         pending = {}
+        holds = set()
         settings = settings or {}
         for now in range(min(arrivals) if arrivals else 0, last_slot):
             if now in settings:
@@ -461,6 +463,7 @@ class SlotRun:
                 if replay[0] <= now:
                     self.directions[port].replay = replay[1]
                     del pending[port]
+            holds.clear()
             for flit in arrivals.get(now, []):
                 port = flit.port
                 held = self.case.receive[port].receive(flit, self.case.rules[port])
@@ -472,6 +475,10 @@ class SlotRun:
                     known_bad = held.flags & jm.EXPECT_MUST_BAD != 0
                     served, reason = source.nak(now, held.data[1], known_bad)
                     self.verdicts.append((now, port ^ 4, held.data[1], served, reason))
+                    # A replay that starts a slot later leaves the Nak's own slot without a new
+                    # flit whenever the Nak is judged, since the serve is not yet known there.
+                    if self.replay_late and not known_bad and source.serve_naks:
+                        holds.add(port ^ 4)
                     if served:
                         held = jm.nak_to_ack(held)
                         if self.replay_late:
@@ -479,7 +486,7 @@ class SlotRun:
                             source.replay = []
                 self.directions[port].write(now, held)
             for port in range(8):
-                held = self.directions[port].schedule(now)
+                held = self.directions[port].schedule(now, port in holds)
                 if held is not None:
                     out[port ^ 4].append((now, held, self.directions[port].sent[-1][2]))
                 self.backlogs[port][now] = self.directions[port].backlog(now)
@@ -548,8 +555,8 @@ def check_dense(port, starts):
 
 
 def check_quiet(verdicts, outputs):
-    """Nothing of the Nak's direction may fall due in the Nak's slot or the one before,
-    since the cycle in which a flit counts as sent is not fixed."""
+    """No flit of the Nak's direction may be sent from its due point in the Nak's slot or the
+    one before, since the cycle in which a flit counts as sent is not fixed."""
     for now, port, number, served, reason in verdicts:
         for slot, held, kind in outputs[port ^ 4]:
             if kind == "due" and slot in (now - 1, now) and held.source[0] == port:
@@ -738,6 +745,15 @@ class ReplayPlan:
                     self.resend(port, (now + 3 + back, now + 4 + back, now + 6 + back),
                                 (slot + 1, slot + 3, slot + 4))
                 slot = now + 10 + back
+            elif part == "due":
+                # the served case with one more flit due in the Nak's slot, which must
+                # leave after the replay; at a nonzero delay it is already held then
+                self.new(port, slot, slot + 3, slot + 4)
+                self.new(port, slot + 1, cmd=jm.ACK)
+                now = slot + 6 + delay
+                self.nak(partner, now, slot + 1, serve)
+                self.new(port, now - delay)
+                slot = now + 10 + back
             elif part in ("bad0", "bad1"):
                 flags = jm.FLAG_BAD_CRC0 if part == "bad0" else jm.FLAG_BAD_CRC1
                 self.new(port, slot, slot + 3)
@@ -807,7 +823,7 @@ def replay_slots(case, late):
                 implied = "implied1" if port % 2 == 0 else "implied0"
                 parts = ("served", "bad0", "bad1", implied, "edge", "past")
             elif phase == 1:
-                parts = ("overlap", "edge")
+                parts = ("overlap", "edge", "due")
             else:
                 parts = ("disabled",)
             if phase < 2 and delays[port] == 0:
@@ -832,6 +848,13 @@ def replay_slots(case, late):
             case.barrier_all(3)
         case.op(OP_GO_SLOTS, arg=3 + phase, arg2=start)
 
+        # served Naks for the TX replay order checks, numbered once the Naks are made
+        watches = []
+        for now, port, served in sorted(plan.wanted):
+            if served and start <= now < end:
+                watches.append((len(case.control), port ^ 4, now))
+                case.op(OP_WATCH_REPLAY)
+
         # each read waits for its die's marked beat; the values are set after the model runs
         for port, now, first in sorted(plan.backlog_reads, key=lambda item: item[1]):
             if start <= now < end:
@@ -855,6 +878,9 @@ def replay_slots(case, late):
             sent[(port, when)] = flit
             case.send(flit, mode, when)
             arrivals.setdefault(when, []).append(flit)
+        for index, port, now in watches:
+            case.op(OP_WATCH_REPLAY, arg=port, arg2=sent[(port, now)].number, arg3=now)
+            case.control[index] = case.control.pop()
     for port in range(8):
         check_dense(port, [(when, what[0] == "new" and what[4])
                            for when, owner, what in plan.entries if owner == port])
@@ -889,6 +915,14 @@ def replay_slots(case, late):
             if kind == "replay" and held.data[1] != held.data[63]:
                 raise SystemExit("replay plan: TX %d replays flit %d as SEQ %d in slot %d" %
                                  (port, held.data[63], held.data[1], now))
+
+    # a served replay leads every new flit of its direction
+    for now, port, number, served, reason in run.verdicts:
+        later = [held for slot, held, kind in outputs[port ^ 4] if slot >= now]
+        if served and (not later or later[0].data[63] != (number + 1) & 0xFF):
+            raise SystemExit("replay plan: after Nak(%d) in slot %d, TX %d sends flit %s ahead "
+                             "of the replay" % (number, now, port ^ 4,
+                                                later[0].data[63] if later else "none"))
 
     def finish(case):
         case.barrier_all(3 + len(REPLAY_PHASES))

@@ -440,8 +440,9 @@ class Direction:
                    if e["sent_slot"] is None and e["slot"] + self.delay < now
                    and now - e["slot"] < BUFFER_SLOTS)
 
-    def schedule(self, now):
-        """The flit sent in slot now, or None; IDLE flits due in a backlog are dropped."""
+    def schedule(self, now, hold=False):
+        """The flit sent in slot now, or None; IDLE flits due in a backlog are dropped. A held
+        slot sends only a replay, and a due flit waits in it as in a pacing stall."""
         self.debt = max(0, self.debt - PACE_SUB)
         if self.replay:
             if self.debt > PACE_LIMIT:
@@ -463,6 +464,8 @@ class Direction:
             return None
         if self.debt > PACE_LIMIT:
             self.counters.pace_stalls += 1
+            return None
+        if hold:
             return None
         entry = due[0]
         entry["sent_slot"] = now

@@ -33,6 +33,7 @@ module carob_jam_tb;
   localparam int OP_RX_HOLD = 25;
   localparam int OP_READ_HELD = 26;
   localparam int OP_READ_BACKLOG = 27;
+  localparam int OP_WATCH_REPLAY = 28;
 
   logic core_clk;
   logic cfg_clk;
@@ -520,6 +521,16 @@ module carob_jam_tb;
         read_register(addr, value);
         compare(addr, value, (replay_start == 0) ? data : mask, 32'hFFFFFFFF);
       end
+      OP_WATCH_REPLAY: begin
+        if (replay_watch_count[arg] == REPLAY_WATCHES) begin
+          fail($sformatf("more than %0d served Naks toward port %0d", REPLAY_WATCHES, arg));
+        end
+        else begin
+          replay_watch_slot[arg][replay_watch_count[arg]] = base_slot + longint'(arg3);
+          replay_watch_number[arg][replay_watch_count[arg]] = int'(arg2);
+          replay_watch_count[arg]++;
+        end
+      end
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase
@@ -527,6 +538,7 @@ module carob_jam_tb;
 
   initial begin
     int send_count;
+    string cases_dir;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -569,8 +581,11 @@ module carob_jam_tb;
       for (int i = 0; i < FLITS_PER_PORT; i++)
         tx_slot_of[p][i] = -1;
 
-    $readmemh({"tests/cases/", test_name, ".rx.hex"}, send_records);
-    $readmemh({"tests/cases/", test_name, ".tx.hex"}, expect_records);
+    // The ECO's copy keeps its regenerated cases apart from the frozen ones.
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    $readmemh({cases_dir, "/", test_name, ".rx.hex"}, send_records);
+    $readmemh({cases_dir, "/", test_name, ".tx.hex"}, expect_records);
     send_count = 0;
     while (send_count < SEND_RECORDS && kind_of(send_records[send_count]) != KIND_END)
       send_count++;

@@ -25,6 +25,14 @@ module jam_scoreboard #(
   longint reset_cycle;
   bit cut_by_reset;
 
+  int watch_next = 0;
+  bit replay_open = 1'b0;
+  longint replay_nak_slot;
+  int replay_nak;
+  int replay_next;
+  int replay_newest;
+  int last_payload = -1;
+
   logic [15:0] syndrome [2];
   logic [31:0] hash [8];
 
@@ -147,6 +155,43 @@ module jam_scoreboard #(
                        (last + 1) & 255, true_number));
       last_received[PORT] = (last + 1) & 255;
     end
+  endtask
+
+  // A served Nak(n) is answered on this port with n+1, n+2, ... through the newest payload flit
+  // that left before the Nak's slot, and no newer flit may go ahead of them, because the die
+  // drops a flit above the one it expects as a gap. IDLE flits carry no number and are skipped.
+  task automatic check_replay_order(longint slot);
+    int number;
+    int count;
+    if (flit[8 * 62 + 4 +: 4] != 4'hC || flit[1:0] == 2'd3)
+      return;
+    number = int'(flit[8 * 63 +: 8]);
+
+    if (!replay_open && watch_next < replay_watch_count[PORT]
+        && slot >= replay_watch_slot[PORT][watch_next]) begin
+      replay_nak_slot = replay_watch_slot[PORT][watch_next] - base_slot;
+      replay_nak = replay_watch_number[PORT][watch_next];
+      replay_next = (replay_nak + 1) & 255;
+      replay_newest = last_payload;
+      count = (last_payload - replay_nak) & 255;
+      watch_next++;
+      if (last_payload < 0 || count == 0 || count > 15)
+        fail($sformatf("TX%0d: replay order: no flit above %0d left before the served Nak(%0d) of slot %0d",
+                       PORT, replay_nak, replay_nak, replay_nak_slot));
+      else
+        replay_open = 1'b1;
+    end
+
+    if (replay_open) begin
+      if (number != replay_next)
+        fail($sformatf("TX%0d: replay order: flit %0d left in slot %0d ahead of flit %0d, which the served Nak(%0d) of slot %0d replays",
+                       PORT, number, slot - base_slot, replay_next, replay_nak, replay_nak_slot));
+      else if (replay_next == replay_newest)
+        replay_open = 1'b0;
+      else
+        replay_next = (replay_next + 1) & 255;
+    end
+    last_payload = number;
   endtask
 
   task automatic check_pacing(longint slot);
@@ -289,6 +334,8 @@ module jam_scoreboard #(
       end
     end
     check_numbering();
+    if (slot >= 0)
+      check_replay_order(slot);
   endtask
 
   // end of run: every flit that had to leave has left
@@ -303,6 +350,12 @@ module jam_scoreboard #(
                      describe(entry(next_expected))));
     if (beat != 0)
       fail($sformatf("TX%0d: the run ended inside a flit", PORT));
+    if (replay_open)
+      fail($sformatf("TX%0d: replay order: the run ended before flit %0d, which the served Nak(%0d) of slot %0d replays",
+                     PORT, replay_next, replay_nak, replay_nak_slot));
+    if (watch_next < replay_watch_count[PORT])
+      fail($sformatf("TX%0d: replay order: no flit left after %0d of %0d served Naks", PORT,
+                     replay_watch_count[PORT] - watch_next, replay_watch_count[PORT]));
     $display("TX%0d: %0d of %0d expected flits seen, %0d damaged flits", PORT, matched_count,
              expected_count, damaged_seen);
   endtask
@@ -314,6 +367,9 @@ module jam_scoreboard #(
     pace_started = 1'b0;
     reset_cycle = 0;
     cut_by_reset = 1'b0;
+    watch_next = 0;
+    replay_open = 1'b0;
+    last_payload = -1;
     wait (loaded);
     for (int i = 0; i < EXPECT_RECORDS; i++) begin
       if (expect_records[i][383:380] == 4'h0)

@@ -6,6 +6,7 @@ package jam_tb_pkg;
   localparam int FLITS_PER_PORT = 1024;
   localparam int PER_PORT_EXPECTED = 1024;
   localparam int LATENCY_LIMIT = 33;
+  localparam int REPLAY_WATCHES = 64;
 
   // Records of tests/cases, as model/gen_cases.py writes them.
   // send record (NAME.rx.hex, 192 bits), a flit of a die:
@@ -108,6 +109,11 @@ package jam_tb_pkg;
   int latency_samples = 0;
   int tx_beat [PORTS] = '{default: 0};
   int tx_cut_flits = 0;
+
+  // served Naks by TX port toward their sender: TX slot and n
+  longint replay_watch_slot [PORTS][REPLAY_WATCHES];
+  int replay_watch_number [PORTS][REPLAY_WATCHES];
+  int replay_watch_count [PORTS] = '{default: 0};
 
   bit run_finished = 1'b0;
   int error_count = 0;
