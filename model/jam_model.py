@@ -442,7 +442,8 @@ class Direction:
 
     def schedule(self, now, hold=False):
         """The flit sent in slot now, or None; IDLE flits due in a backlog are dropped. A held
-        slot sends only a replay, and a due flit waits in it as in a pacing stall."""
+        slot sends only a replay or a flit at the end of the buffer, whose entry the next slot
+        writes again; another due flit waits in it as in a pacing stall."""
         self.debt = max(0, self.debt - PACE_SUB)
         if self.replay:
             if self.debt > PACE_LIMIT:
@@ -465,7 +466,7 @@ class Direction:
         if self.debt > PACE_LIMIT:
             self.counters.pace_stalls += 1
             return None
-        if hold:
+        if hold and now - due[0]["slot"] < BUFFER_SLOTS - 1:
             return None
         entry = due[0]
         entry["sent_slot"] = now
