@@ -1,17 +1,16 @@
 # continuous integration: function checks with coverage and mutants at both
-# levels and on the ECO's patched top, the partition through placement with
-# the flow's own checks, the floorplan check, the negative cases of the
-# project's own checks that run on a placed partition, and early constraint
-# checks on both levels
+# levels, the partition through placement with the flow's own checks, the
+# floorplan check, the negative cases of the project's own checks that run on
+# a placed partition, and early constraint checks on both levels
 
 CI_DIR := $(BUILD)/ci
 CI_THREADS ?= 5
 
-.PHONY: ci ci-function-carob_jam ci-function-jam_port ci-function-carob_jam_eco ci-flow ci-early
-ci: ci-function-carob_jam ci-function-jam_port ci-flow ci-function-carob_jam_eco
+.PHONY: ci ci-function-carob_jam ci-function-jam_port ci-flow ci-early
+ci: ci-function-carob_jam ci-function-jam_port ci-flow
 	$(MAKE) --no-print-directory ci-early
 
-ci-function-carob_jam ci-function-jam_port ci-function-carob_jam_eco: ci-function-%:
+ci-function-carob_jam ci-function-jam_port: ci-function-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/$* -j $(CI_THREADS)
 
 ci-flow: bench-starts check-placed-jam_port check-floorplan-jam_port check-floorplan-negative \

@@ -35,31 +35,23 @@ VIEWS_FILES := $(foreach level,$(VIEWS_LEVELS),$(addprefix $(level)/$(level), \
 	reports/gray_report.txt $(patsubst %,reports/gray_report/%.table,$(GRAY_SESSIONS)) \
 	reports/idle_ratio.txt
 
-# The top is handed over as the ECO'd layout, with the Gray-bus and idle-ratio
-# reports run on it, and the partition as its own flow left it.
-VIEWS_SOURCES := jam_port:$(FLOW_DIR)/jam_port carob_jam:$(ECO_TOP_DIR)
-VIEWS_REPORT_DIR := $(ECO_REPORT_DIR)
-ECO_TOP_VIEWS := $(addprefix $(ECO_TOP_DIR)/,6_final.gds 6_final.v 6_final.spef \
-	carob_jam.lef carob_jam_slow.lib carob_jam_typical.lib carob_jam_fast.lib)
-
 # the reports read the final netlists, which are not their prerequisites, so
 # .WAIT holds them back until both layouts are done under make -j
 .PHONY: views views-manifest-negative
-views: $(PARTITION_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds $(ECO_TOP_VIEWS) \
-		.WAIT gray-report-carob_jam_eco idle-ratio-carob_jam_eco
+views: $(PARTITION_VIEWS) $(TOP_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds $(FLOW_DIR)/carob_jam/6_final.gds \
+		.WAIT gray-report idle-ratio
 	rm -rf $(VIEWS_DIR)
-	for source in $(VIEWS_SOURCES); do \
-		level=$${source%%:*}; folder=$${source#*:}; \
+	for level in $(VIEWS_LEVELS); do \
 		mkdir -p $(VIEWS_DIR)/$$level && \
-		cp $$folder/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds && \
-		cp $$folder/6_final.v $(VIEWS_DIR)/$$level/$$level.v && \
-		cp $$folder/6_final.spef $(VIEWS_DIR)/$$level/$$level.spef && \
-		cp $$folder/$$level.lef $$folder/$${level}_*.lib $(VIEWS_DIR)/$$level/ && \
+		cp $(FLOW_DIR)/$$level/6_final.gds $(VIEWS_DIR)/$$level/$$level.gds && \
+		cp $(FLOW_DIR)/$$level/6_final.v $(VIEWS_DIR)/$$level/$$level.v && \
+		cp $(FLOW_DIR)/$$level/6_final.spef $(VIEWS_DIR)/$$level/$$level.spef && \
+		cp $(FLOW_DIR)/$$level/$$level.lef $(FLOW_DIR)/$$level/$${level}_*.lib $(VIEWS_DIR)/$$level/ && \
 		cp $(CONSTRAINTS_DIR)/$$level.func.sdc $(CONSTRAINTS_DIR)/$$level.shift.sdc $(VIEWS_DIR)/$$level/ || exit 1; \
 	done
 	mkdir -p $(VIEWS_DIR)/reports/gray_report
-	cp $(VIEWS_REPORT_DIR)/gray_report.txt $(VIEWS_REPORT_DIR)/idle_ratio.txt $(VIEWS_DIR)/reports/
-	cp $(patsubst %,$(VIEWS_REPORT_DIR)/gray_report/%.table,$(GRAY_SESSIONS)) $(VIEWS_DIR)/reports/gray_report/
+	cp $(REPORT_DIR)/gray_report.txt $(REPORT_DIR)/idle_ratio.txt $(VIEWS_DIR)/reports/
+	cp $(patsubst %,$(REPORT_DIR)/gray_report/%.table,$(GRAY_SESSIONS)) $(VIEWS_DIR)/reports/gray_report/
 	$(PYTHON) scripts/views_manifest.py --run '$(RUN)' --out $(VIEWS_MANIFEST) $(VIEWS_DIR) $(VIEWS_FILES)
 	cat $(VIEWS_MANIFEST)
 
@@ -95,9 +87,7 @@ signoff-jam_port: $(PARTITION_VIEWS) $(FLOW_DIR)/jam_port/6_final.gds
 	signoff run signoff/jam_port.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/jam_port -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/jam_port.failed
 
-# The frozen top's sign-off reads its own layout and the partition's views;
-# the hand-off views carry the ECO'd top.
-signoff-carob_jam: signoff-jam_port $(PARTITION_VIEWS) $(FLOW_DIR)/carob_jam/6_final.gds
+signoff-carob_jam: views signoff-jam_port
 	mkdir -p $(SIGNOFF_DIR) && rm -f $(SIGNOFF_DIR)/carob_jam.failed
 	signoff run signoff/carob_jam.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)/carob_jam -j $(SIGNOFF_THREADS) \
 		|| touch $(SIGNOFF_DIR)/carob_jam.failed
@@ -114,7 +104,6 @@ own-reports: $(OWN_REPORTS_INPUTS)
 	done; \
 	if [ -n "$$failed" ]; then echo "own reports failed:$$failed"; exit 1; fi
 
-# The project's reports run on the ECO'd top, which is the one handed over.
-signoff: signoff-carob_jam signoff-carob_jam_eco views own-reports-carob_jam_eco
+signoff: signoff-carob_jam own-reports
 	@failed=$$(cd $(SIGNOFF_DIR) && ls *.failed 2>/dev/null); \
 		if [ -n "$$failed" ]; then echo "not signed off: $${failed//.failed/}"; exit 1; fi
