@@ -39,12 +39,12 @@ Scan chain c of port p is on ``scan_in[4p+c]`` and ``scan_out[4p+c]`` (chains 0 
 Receive
 ~~~~~~~
 
-A flit is eight beats with ``rdi_rx{p}_valid`` high on consecutive rx_clk cycles, beat 0 first. Valid may drop only between flits. After rx_rst_n{p} ends, and after a core reset, the port ignores beats until it has seen valid low, so the link must leave at least one idle cycle before its first flit. A gap inside a flit is counted, and that flit leaves bad.
+A flit is eight beats with ``rdi_rx{p}_valid`` high on consecutive rx_clk cycles, beat 0 first. Valid may drop only between flits. After rx_rst_n{p} ends, and after a core reset, the port ignores beats until its flush has completed and it has then sampled valid low. The flush completes at most 27 rx_clk cycles after rx_rst_n{p} falls or core_rst_n rises, so the link must leave its idle cycle after that, and after rx_rst_n{p} has been high for two rx_clk edges. A gap inside a flit is counted, and that flit leaves bad.
 
 Transmit
 ~~~~~~~~
 
-A flit leaves as eight beats with ``rdi_tx{p}_valid`` high on consecutive core_clk cycles, beat 0 first. Flits start on a common flit phase, so every TX port starts its flits in the same core cycle modulo 8. No more than 16 flits leave in 17 slots on average, with bursts of two more.
+A flit leaves as eight beats with ``rdi_tx{p}_valid`` high on consecutive core_clk cycles, beat 0 first. Flits start on a common flit phase, so every TX port starts its flits in the same core cycle modulo 8. No more than 16 flits leave in 17 slots on average, with bursts of two more. In the first 10 core_clk cycles of the power-up reset ``rdi_tx{p}_valid`` may be high, with any data, so the PHY must not pass rdi_tx on before.
 
 Register port
 ~~~~~~~~~~~~~
@@ -74,10 +74,10 @@ Partition registers (per port, offsets below 0x800)
 ==============  ===============  ======  =====  ========================================================
 offset          name             access  reset  contents
 ==============  ===============  ======  =====  ========================================================
-0x000           CONTROL          RW      0x3    bit 0 port enable (releases flits), bit 1 matcher enable
-0x004           STATUS           RO      0x2    bit 0 flush in progress, bit 1 numbers unknown
+0x000           CONTROL          RW      0x3    bit 0 port enable: while 0, the port releases no flit and drops each flit it receives; bit 1 matcher enable
+0x004           STATUS           RO      0x3    bit 0 flush in progress, bit 1 numbers unknown
 0x010           FLITS_IN         RC      0      flits released from the elastic buffer
-0x014           CRC_ERRORS       RC      0      halves received bad
+0x014           CRC_ERRORS       RC      0      halves whose CRC, over the bytes as read, does not match; a half forced bad is not counted as such
 0x018           FRAMING_ERRORS   RC      0      gaps inside a flit
 0x01C           UNDERRUNS        RC      0      beats read from a stale entry
 0x020           REWRITES         RC      0      message headers rewritten
@@ -106,7 +106,7 @@ offset  name            access  reset  contents
 ======  ==============  ======  =====  ============================================
 0x800   DELAY           RW      0      3:0 programmed delay in slots
 0x804   REPLAY_CONTROL  RW      0x1    bit 0 serve Naks
-0x808   BACKLOG         RO      0      4:0 slots due but not yet sent
+0x808   BACKLOG         RO      0      4:0 slots due but not yet sent, counted after each slot's decision
 0x80C   LAST_SEQ        RO      0      7:0 last good sequence number, bit 8 known
 0x810   NAKS_SEEN       RC      0      Naks arriving on port q
 0x814   NAKS_SERVED     RC      0      Naks served by a replay
@@ -124,7 +124,7 @@ case                                                      outcome
 ========================================================  ===================================================================================================================================================================================
 counter read in a cycle in which it counts                the read returns the value before that count, and the count is kept
 counter written in a cycle in which it counts             the write wins: the counter reads 0 afterwards
-rule written while traffic flows                          each word takes effect from the next beat. Set ACTION to 0 before changing a rule's other words and set it last, so no beat meets a half-written rule
+rule written while traffic flows                          each word takes effect from the next beat. Set ACTION to 0 before changing a rule's other words and set it last, so no beat meets a half-written rule. A header takes a rule's match, mask and action from one cycle, so a header that the rules before and after an ACTION write both act on gets one of the two outcomes
 DELAY written while traffic flows                         takes effect at the next slot. A lower delay makes more flits due at once, and they leave paced. A higher delay leaves slots empty on the TX port. No flit is sent twice or skipped
 REPLAY_CONTROL written during a replay                    the replay in progress completes, and the new value applies to the next Nak
 access while the core domain is in reset                  not acknowledged until the reset ends, then served
@@ -132,8 +132,9 @@ access in the first cfg_clk cycle after cfg_rst_n ends    waits for the cfg rese
 access in the first cycle after core_rst_n ends           served, with every register at its reset value
 access in the first cycle after rx_rst_n p ends           served, STATUS of port p shows the flush until it completes
 Nak arriving while a replay runs in its direction         passes unchanged, counted in NAKS_SEEN
-Nak arriving while a flit of its direction is due         with REPLAY_CONTROL bit 0 set and the Nak's flit not known bad at beat 0, the TX slot that starts at phase 7 of the Nak's slot sends no new flit, whether the Nak is served or not. The due flit leaves in a later slot, after the replay when the Nak is served. The held slot alone is not counted in PACE_STALLS
+Nak arriving while a flit of its direction is due         with REPLAY_CONTROL bit 0 set and the Nak's flit not known bad at beat 0, the TX slot that starts at phase 7 of the Nak's slot sends no new flit, whether the Nak is served or not, except the flit whose buffer slot the next slot writes again, which is sent there, and the Nak is then not served. Any other due flit leaves in a later slot, after the replay when the Nak is served. The held slot still drops due IDLE flits, and alone it is not counted in PACE_STALLS. No flit is overwritten before it is sent
 ports ready within 4 cycles of their group's first ready  released in the same slot as the first ready port
+CONTROL bit 0 cleared while the port shows a flit ready    rx_flit_ready falls one cycle later. A flit shown ready until then may still be released, and is read in full. Every later flit is dropped once it has fully arrived
 ========================================================  ===================================================================================================================================================================================
 
 Partition ports
@@ -153,7 +154,7 @@ rdi_tx_data      out  256    core_clk  RDI transmit beat
 rdi_tx_valid     out  1      core_clk  RDI transmit beat valid
 buf_wr_valid     out  1      core_clk  beat toward the flit buffer
 buf_wr_data      out  256    core_clk  beat data, CRC fields holding syndromes
-buf_wr_bad       out  1      core_clk  the flit is known bad by this beat
+buf_wr_bad       out  1      core_clk  asserted with beat 3 or 7 of a bad half, whatever made it bad (CRC, stale entry, flush), and with every beat of an ACK or NAK flit forced bad while numbers are unknown
 buf_rd_valid     in   1      core_clk  beat from the partner's flit buffer
 buf_rd_data      in   256    core_clk  beat data, CRC fields holding syndromes
 csr_valid        in   1      core_clk  register access, one-cycle pulse

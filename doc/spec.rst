@@ -71,14 +71,14 @@ Partition jam_port
 RX capture and framing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The 257 capture flops (``rdi_rx_data`` and ``rdi_rx_valid``) sit at the RDI pins on rx_clk and are never gated. The beat after a captured valid beat is written into the elastic buffer. Framing counts valid beats. After rx_rst_n and after every flush, beats are ignored until ``rdi_rx_valid`` has been sampled low at least once, and the next valid beat is beat 0 of a flit. The link must therefore leave at least one idle cycle after a reset before its first flit. Valid may drop only between flits. A gap inside a flit is a framing error: it is counted, and the beat written after the gap is marked stale (see below), so that the half that contains it leaves bad.
+The 257 capture flops (``rdi_rx_data`` and ``rdi_rx_valid``) sit at the RDI pins on rx_clk and are never gated. The beat after a captured valid beat is written into the elastic buffer. Framing counts valid beats. After rx_rst_n and after every flush, beats are ignored until the flush has completed and ``rdi_rx_valid`` has then been sampled low at least once, and the next valid beat is beat 0 of a flit. The link must therefore leave an idle cycle after the flush has completed (see Flush for its bound) and after rx_rst_n has been high for two rx_clk edges, before its first flit. Valid may drop only between flits. A gap inside a flit is a framing error: it is counted, and the beat written after the gap is marked stale (see below), so that the half that contains it leaves bad.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
 
-The store holds 16 entries of 257 bits in flops: 256 data bits and a lap marker. Entry w mod 16 receives beat k of a flit where w is the write count, so beat k of a flit always lands in entry 8s+k for some s, and a flit starts at entry 0 or 8. The write pointer is a 5-bit count, sent to the core domain in Gray code through a two-flop synchroniser. The lap marker of an entry is bit 4 of the write count that wrote it. The read side expects bit 4 of its own count, so an entry that was not written in the current lap (a stale entry) is detected on read, and its half is forced bad. The rx side never reads the core side's pointer.
+The store holds 16 entries of 257 bits in flops: 256 data bits and a lap marker. Entry w mod 16 receives beat k of a flit where w is the write count, so beat k of a flit always lands in entry 8s+k for some s, and a flit starts at entry 0 or 8. The write pointer is a 5-bit count, sent to the core domain in Gray code through a two-flop synchroniser. The lap marker of an entry is bit 4 of the write count that wrote it. The read side expects bit 4 of its own count, so an entry last written one lap before (a stale entry) is detected on read, and its half is forced bad. A one-bit marker cannot tell an entry written two laps before, or one written after a gap in the lap before (whose marker is inverted), from a fresh one. Such entries are left to the CRC check. The rx side never reads the core side's pointer.
 
-The core side holds the base of the next flit (a multiple of 8). ``rx_flit_ready`` is asserted while the synchronised write count is between 1 and 16 entries past the base, the port is enabled and no flush is in progress. It is driven from the synchroniser and base registers through the compare alone, so the top sees it in the cycle after the pointer settles.
+The core side holds the base of the next flit (a multiple of 8). ``rx_flit_ready`` is asserted while the synchronised write count is between 1 and 16 entries past the base, the port is enabled and no flush is in progress. It is driven from the synchroniser and base registers through the compare alone, so the top sees it in the cycle after the pointer settles. The enable reaches it through a register, so it falls one cycle after CONTROL bit 0 is cleared. While the port is disabled it releases no flit and drops each flit once all eight of its beats have been written and ``rx_flit_ready`` has fallen. A flit shown ready in the cycle in which the enable falls can therefore still be released, and is then read in full.
 
 Release. ``rx_flit_release`` is a one-cycle pulse from the top in a cycle in which ``flit_phase`` is 0. The partition reads beat 0 of the flit at its base in that cycle and beat k in the k-th cycle after it, and always reads all eight beats. The base then moves on by 8.
 
@@ -92,28 +92,45 @@ A flit that is released always produces eight beats. A beat whose entry is stale
 
 Flush. A reset of the rx domain or of the core domain stops the buffer through a flush handshake, and no Gray pointer is ever reset.
 
-1. The rx side stops writing when its reset is asserted or when it sees the core domain in reset (through a synchroniser). It then pads its write count to the next multiple of 8, one step per rx cycle without writing, and raises ``flush_req``.
-2. The core side sees ``flush_req`` through a synchroniser. It finishes any flit that it is reading, forcing its remaining halves bad, waits two more cycles so that the synchronised write count has settled, sets its base to that count and raises ``flush_ack``. A flit that was written but not released is dropped.
-3. The rx side sees ``flush_ack``. Once its own reset has ended it waits for ``rdi_rx_valid`` low, lowers ``flush_req`` and starts framing afresh. The core side lowers ``flush_ack`` when ``flush_req`` falls.
+1. The rx side stops writing when its reset is asserted or when it sees the core domain in reset (through a synchroniser). It then pads its write count to the next multiple of 8, one step per rx cycle without writing, and raises ``flush_req`` once it has seen the last flush's ``flush_ack`` low.
+2. The core side sees ``flush_req`` through a synchroniser. It finishes any flit that it is reading, forcing bad every half with a beat read in or after the cycle in which it sees ``flush_req``, waits two more cycles so that the synchronised write count has settled, sets its base to that count and raises ``flush_ack``. A flit that was written but not released is dropped.
+3. The rx side sees ``flush_ack``, and the flush has completed. Once its own reset has ended it waits for ``rdi_rx_valid`` low, lowers ``flush_req`` and starts framing afresh. The core side lowers ``flush_ack`` when ``flush_req`` falls.
 
-Numbers unknown. Flits can be lost in a flush, and a later flit with an implied number would then be numbered wrongly by the receiving die. After every flush, partition p therefore forces bad every ACK or NAK flit until a good SEQ flit has passed its CRC check. The receiving die then asks for a replay, and its sender replays with explicit numbers.
+The flush completes at most 27 rx_clk cycles after rx_rst_n falls or core_rst_n rises, with the last flush's ``flush_ack`` low. A crossing is counted as up to four cycles of the receiving clock, from the source register's edge to the edge at which the receiving logic acts (two synchroniser stages, one cycle of arrival and one of use). With T = 0.941 ns and the fastest rx period of 0.9997 ns:
+
+===============================================  ===================  ===================
+step                                             rx reset             core reset
+===============================================  ===================  ===================
+reset release at the partition's read side       -                    5 T (two-stage synchroniser, region stage, boundary register)
+core_flush held after the reset                  -                    8 T
+rx side stops and pads to a multiple of 8        9 rx (1 + 7 + 1)     -
+core_flush seen, ``flush_req`` raised            -                    4 rx
+``flush_req`` seen by the core side              4 T                  4 T
+flit in progress finished                        8 T                  -
+settling, ``flush_ack`` raised                   2 T                  2 T
+``flush_ack`` seen by the rx side                4 rx                 4 rx
+total                                            13 rx + 14 T         8 rx + 19 T
+in rx cycles                                     26.2, so 27          25.9, so 26
+===============================================  ===================  ===================
+
+Numbers unknown. Flits can be lost in a flush, and a later flit with an implied number would then be numbered wrongly by the receiving die. After every flush, partition p therefore forces bad every ACK or NAK flit until a good SEQ flit has passed its CRC check. Numbers become unknown (STATUS bit 1) in the cycle in which the core side sees ``flush_req``, and a SEQ flit read before that cycle does not end the state, even where its CRC result comes later. The receiving die then asks for a replay, and its sender replays with explicit numbers.
 
 CRC check
 ~~~~~~~~~
 
-The CRC of each half is computed over the beats as they are read, and the received CRC field is replaced by the syndrome. Halves found bad are counted. Half 0's result is known with beat 3 and half 1's with beat 7. ``buf_wr_bad`` is asserted with beat 3 if half 0 is bad, with beat 7 if half 1 is bad, and with every beat of a flit forced bad.
+The CRC of each half is computed over the beats as they are read, and the received CRC field is replaced by the syndrome. CRC_ERRORS counts the halves whose CRC over the bytes as read does not match. A half forced bad (stale entry, flush, numbers unknown) is not counted as such. Half 0's result is known with beat 3 and half 1's with beat 7. ``buf_wr_bad`` is asserted with beat 3 if half 0 is bad and with beat 7 if half 1 is bad, whatever made it bad (CRC, stale entry, flush), and with every beat of an ACK or NAK flit forced bad while numbers are unknown.
 
 Matcher
 ~~~~~~~
 
-The matcher has ``MATCH_RULES`` rules (accepted 4 to 12, set to 4 by the default ``MATCH_RULES_DEFAULT`` in the package ``jam_pkg``). Rule i holds a 64-bit match value, a 64-bit match mask, a 64-bit rewrite value, a 64-bit rewrite mask and an action (0 off, 1 rewrite, 2 drop). A header h matches rule i when it is not empty, the action is not off and (h xor match) and mask is zero. The lowest matching rule wins. Rewrite replaces h with (h and not rewrite mask) or (rewrite value and rewrite mask). Drop clears the slot's 20 bytes to zero, in both beats where the slot spans two. The flit header and the CRC fields are never changed by the matcher. Rewrites and drops are counted.
+The matcher has ``MATCH_RULES`` rules (accepted 4 to 12, set to 4 by the default ``MATCH_RULES_DEFAULT`` in the package ``jam_pkg``). Rule i holds a 64-bit match value, a 64-bit match mask, a 64-bit rewrite value, a 64-bit rewrite mask and an action (0 off, 1 rewrite, 2 drop). A header h matches rule i when it is not empty, the action is not off and (h xor match) and mask is zero. The lowest matching rule wins. Each header's match, mask and action are taken in one cycle, the compare cycle, so a rule written while the header passes acts on it wholly as before the write or wholly as after it. Rewrite replaces h with (h and not rewrite mask) or (rewrite value and rewrite mask). Drop clears the slot's 20 bytes to zero, in both beats where the slot spans two. The flit header and the CRC fields are never changed by the matcher. Rewrites and drops are counted.
 
 CRC regeneration and TX
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The TX side receives the partner's flits from the top on ``buf_rd_valid`` and ``buf_rd_data``, computes each half's CRC over the outgoing bytes and xors it with the carried syndrome, and registers each beat in the 257 TX flops at the RDI pins. A flit leaves as eight consecutive beats with ``rdi_tx_valid`` high.
 
-The TX stage takes the core reset only at a flit boundary. When core_rst_n is asserted in the middle of a flit, the stage keeps ``rdi_tx_valid`` high through beat 7, sends zero data in the remaining beats and forces every half that was not sent in full bad. The receiving die's framing is kept. A core reset that has lasted eight cycles has seen any flit to its end, so from then on it clears ``rdi_tx_valid`` without waiting for beat 7. The beat count has no reset of its own, and this also gives ``rdi_tx_valid`` a known value after power-up.
+The TX stage takes the core reset only at a flit boundary. When core_rst_n is asserted in the middle of a flit, the stage keeps ``rdi_tx_valid`` high through beat 7, sends zero data in the remaining beats and forces every half that was not sent in full bad. The receiving die's framing is kept. A core reset that has lasted eight cycles has seen any flit to its end, so from then on it clears ``rdi_tx_valid`` without waiting for beat 7. The beat count has no reset of its own, and this also gives ``rdi_tx_valid`` a known value after power-up. At power-up the stage's state is random, so the first cycles of the power-up reset can carry valid beats of no flit, with any data. The partition's reset register takes the reset at the first core_clk edge, and the next eight edges fill the stage's reset history, so ``rdi_tx_valid`` is low from the tenth edge on: in the first 10 core_clk cycles of the power-up reset it may be high.
 
 Top carob_jam
 -------------
@@ -121,7 +138,7 @@ Top carob_jam
 Flit phase and joint release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A three-bit core_clk counter (``flit_phase``) runs through 0 to 7 and is shared by every partition and flit buffer. Ports 0-3 and ports 4-7 each form a release group. When a port of an idle group turns ready, the group arms. The group releases at the first cycle with ``flit_phase`` equal to 0 whose decision cycle (the cycle before) lies at least 4 cycles after the arming cycle. Every port of the group that is ready in the decision cycle gets ``rx_flit_release``. The group then disarms, and arms again on the next ready port. A port that is idle, disabled or later than the margin never holds up the others. The guarantee therefore holds for ports whose flits arrive within two rx cycles of the first ready port. With three ports spread over more than two rx cycles, a flit of a late port can arm the group for the next flit of an early port, and a third port then misses that release and leaves one slot later.
+A three-bit core_clk counter (``flit_phase``) runs through 0 to 7 and is shared by every partition and flit buffer. Ports 0-3 and ports 4-7 each form a release group. When a port of an idle group turns ready, the group arms. The group releases at the first cycle with ``flit_phase`` equal to 0 whose decision cycle (the cycle before) lies at least 4 cycles after the arming cycle. Every port of the group that is ready in the decision cycle gets ``rx_flit_release``. The group then disarms, and arms again on the next ready port. In its release cycle the group is not armed by the ports that it has just released, which still show ready for the flit being released. A port that is idle, disabled or later than the margin never holds up the others. The guarantee therefore holds for ports whose flits arrive within two rx cycles of the first ready port. With three ports spread over more than two rx cycles, a flit of a late port can arm the group for the next flit of an early port, and a third port then misses that release and leaves one slot later.
 
 Flit buffer
 ~~~~~~~~~~~
@@ -140,19 +157,24 @@ The PHY's TX FIFO drains at the link rate, and RDI transmit has no stall. Each T
 Retry tracker
 ~~~~~~~~~~~~~
 
-The tracker for direction p to q reads the headers of flits arriving on port q. An Ack or Nak is taken as beat 0 of its flit passes into the top (phase 5). A flit's age is the number of slots since it was written, counted at that moment, and the backlog is the age of the oldest unsent flit less d. A Nak(n) is served when all of the following hold at that moment:
+The tracker for direction p to q reads the headers of flits arriving on port q. An Ack or Nak is taken as beat 0 of its flit passes into the top (phase 5). A flit's age is the number of slots since it was written, counted at that moment. The backlog is the number of slots due but not yet sent, counted after each slot's decision, and the BACKLOG register reads the same count. A Nak(n) is served when all of the following hold at that moment:
 
-1. The flit numbered n+1 is held in buffer p and has been sent.
+1. The newest flit numbered n+1 held in buffer p has been sent.
 2. Every payload flit from n+1 through the newest payload flit sent to port q has a known number and is not known to have arrived bad. A flit whose eight beats have not all arrived counts as not known bad.
 3. The oldest flit to replay is read before its slot is written again: its age in slots plus r + 2 is at most 15, where r is the number of flits to replay and the 2 covers the slot in progress and one pacing stall.
 4. The replay leaves room for every queued flit: d plus the current backlog plus r + 2 is at most 15.
-5. Replay is enabled for the direction, and no replay is in progress.
+5. Replay is enabled for the direction, and no replay is in progress. A replay is in progress until its last flit has been decided.
 
 At the specified phases every flit sent to port q has its CRC result known when a Nak's beat 0 passes, so condition 2 judges every flit in the range. Condition 4 follows from condition 3, because every sent flit is older than every unsent one, and it is kept as a cross-check.
 
 A served Nak starts a replay of flits n+1 through the newest payload flit sent, in slot order and one per slot, each with the SEQ command and its own sequence number in the header. The replay's first flit is read in the TX slot after the one that starts at phase 7 of the Nak's slot, because the tracker decides three cycles after the scheduler has decided that slot. Where two flits numbered n+1 are held, the replay starts at the newer one. The Nak's header is rewritten to Ack(n) before it leaves the top toward die p. Any other Nak passes unchanged, and the sending die replays. A replayed flit that arrived bad leaves bad again, so the Nak that follows it cannot be served and passes to die p. An Ack or Nak in a flit that later proves bad has already been acted on, but that flit leaves bad and the receiving die discards it. An Ack or Nak in a flit already known bad at its beat 0 (forced bad after a flush) is passed on without being acted on.
 
-A Nak is judged when replay is enabled for the direction and its flit is not known bad at beat 0. The TX slot that starts at phase 7 of a judged Nak's slot carries no new flit of the direction, whether the Nak is served or not, because a new flit sent there would reach die q ahead of the replay and be dropped as a gap. A replay in progress still takes that slot. A flit due in it leaves in a later slot in the normal order, after the replay when the Nak is served. Each judged Nak thus costs the direction one TX slot when a flit is due. The backlog and the pacing debt treat it as a slot in which no flit was sent, and PACE_STALLS counts it only when pacing holds a due flit there as well.
+A Nak is judged when replay is enabled for the direction and its flit is not known bad at beat 0. The TX slot that starts at phase 7 of a judged Nak's slot (the held slot) carries no new flit of the direction, whether the Nak is served or not, because a new flit sent there would reach die q ahead of the replay and be dropped as a gap. Two flits may still be sent there:
+
+* the next flit of a replay in progress,
+* the flit at the end of the buffer, which the scheduler would send in that slot and whose buffer slot the next slot writes again (written 15 slots before the Nak's slot), so that no flit is overwritten before it is sent.
+
+Any other due flit leaves in a later slot in the normal order, after the replay when the Nak is served. A Nak whose held slot sends the flit at the end of the buffer is never served. Flits leave in slot order, so every flit already sent is older than that one and has left the buffer, and condition 1 fails. The held slot still drops due IDLE flits. Each judged Nak thus costs the direction at most one TX slot when a flit is due. The backlog and the pacing debt treat a held slot that sends nothing as a slot in which no flit was sent, and PACE_STALLS counts it only when pacing holds a due flit there as well.
 
 Register port
 ~~~~~~~~~~~~~
