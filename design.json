@@ -163,6 +163,7 @@
       "+test=skew",
       "+test=resets",
       "+test=registers",
+      "+test=held_slot",
       "+test=shift"
     ]
   },

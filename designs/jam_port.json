@@ -76,7 +76,8 @@
       "+test=replay",
       "+test=skew",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=held_slot"
     ],
     "instance": "dut.u_port0"
   },

@@ -1340,6 +1340,89 @@ def registers(case):
         case.read_counters(port, ("rewrites", "drops"))
 
 
+# held TX slot
+
+def stream_slots(count):
+    """Arrival slots of flits sent back to back at the fastest rx clock: 16 in 17 slots."""
+    return [number + number // 16 for number in range(count)]
+
+
+def check_no_loss(name, port, delay, commands, numbers, naks):
+    """Flit buffer port fed back to back, with a Nak of the partner die in the given slots:
+    the model must judge each Nak without serving it and still send every flit."""
+    direction = jm.Direction(port, delay, True, jm.PortCounters())
+    slots = stream_slots(len(commands))
+    arrivals = dict(zip(slots, range(len(commands))))
+    sent = 0
+    for now in range(slots[-1] + delay + 32):
+        if now in arrivals:
+            index = arrivals[now]
+            data = [0] * jm.FLIT_BYTES
+            data[0] = commands[index]
+            data[1] = numbers[index]
+            direction.write(now, jm.Held((port, index), data, (0, 0),
+                                         (jm.MODE_EXACT, jm.MODE_EXACT)))
+        hold = now in naks
+        if hold:
+            served, reason = direction.nak(now, naks[now])
+            if served:
+                raise SystemExit("%s: the model serves the Nak in slot %d (%s)" %
+                                 (name, now, reason))
+        if direction.schedule(now, hold) is not None:
+            sent += 1
+    if sent != len(commands):
+        raise SystemExit("%s: the model sends %d of %d flits" % (name, sent, len(commands)))
+
+
+def nak_stream(case, port, count, nak_number, nak_every=0, nak_at=None):
+    """SEQ flits back to back, with a Nak in every nak_every-th flit or in flit nak_at;
+    nak_number(k) gives the number that the Nak in flit k names as n."""
+    die = case.dies[port]
+    naks = {}
+    for number in range(count):
+        if number == nak_at or (nak_every and number % nak_every == nak_every - 1):
+            flit = die.flit(jm.NAK, nak_number(number) & 0xFF)
+            naks[stream_slots(number + 1)[-1]] = flit.number
+        else:
+            flit = die.flit(jm.SEQ)
+        case.send(flit, MODE_STREAM, 2 if number == 0 else 0)
+        case.pass_through(flit)
+    return naks
+
+
+def held_direction(case, phase, port, delay, count, nak_number, ack_every=0, **naks):
+    """Port streams count flits while its partner die streams Naks for flits that the port's
+    buffer does not hold. nak_number(first, k) gives n for the Nak in the partner's flit k,
+    where first is the number of the port's first flit."""
+    if delay:
+        case.write(address(port, DELAY), delay)
+    case.op(OP_GO, arg=phase)
+    first = case.dies[port].next_seq
+    flits = stream(case, port, count, ack_every=ack_every)
+    for flit in flits:
+        case.pass_through(flit)
+    slots = nak_stream(case, port ^ 4, count, lambda number: nak_number(first, number), **naks)
+    check_no_loss("held_slot", port, delay, [f.cmd for f in flits], [f.number for f in flits],
+                  slots)
+    case.barrier_all(phase + 1)
+    drain(case)
+    case.read_counters(port, ("flits_sent", "naks_seen", "naks_served", "flits_replayed"))
+    case.read_counters(port ^ 4, ("flits_out",))
+    case.read(address(port, BACKLOG), 0)
+
+
+def held_slot(case):
+    # Direction 1 to 5 at a delay of 15, so that the flit due in every slot is at the end of
+    # the buffer. Die B's 61st flit is a Nak for a flit that buffer 1 never held.
+    held_direction(case, 1, 1, 15, 120, lambda first, number: first - 100, nak_at=60)
+
+    # Direction 0 to 4 at zero delay, both rx clocks at the fastest rate. Every eighth flit of
+    # die B is a Nak for a flit sent 64 flits before, which buffer 0 no longer holds, and each
+    # judged Nak takes a TX slot of the direction until the backlog reaches the buffer's end.
+    held_direction(case, 2, 0, 0, 700, lambda first, number: first + number - 65, ack_every=2,
+                   nak_every=8)
+
+
 # shift
 
 def shift(case):
@@ -1387,7 +1470,7 @@ def shift(case):
 
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
-          "shift": (shift, 19)}
+          "shift": (shift, 19), "held_slot": (held_slot, 20)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 
@@ -1399,7 +1482,13 @@ def main():
     args = parser.parse_args()
     rules = design_rules()
     os.makedirs(args.out, exist_ok=True)
+    try:
+        generate(args, rules)
+    except jm.LostFlit as error:
+        raise SystemExit("reference model: %s" % error)
 
+
+def generate(args, rules):
     # Every run ends by checking that the design has the rule count of these cases. The check
     # is last because a read at the start would move the skew run's clock phases.
     for name, (make, seed) in SIMPLE.items():

@@ -369,6 +369,10 @@ def nak_to_ack(held):
     return copy
 
 
+class LostFlit(Exception):
+    """A payload flit left the flit buffer without being sent."""
+
+
 class Direction:
     """Flit buffer p, its scheduler and the retry tracker of direction p to p^4, by slot."""
 
@@ -386,6 +390,12 @@ class Direction:
         self.sent = []
 
     def write(self, slot, held):
+        # the write slot must hold nothing that still has to leave
+        old = self.entries.get(slot % BUFFER_SLOTS)
+        if old is not None and old["sent_slot"] is None and old["cmd"] != IDLE:
+            raise LostFlit("direction %d: flit %d of port %d, written in slot %d, is written over "
+                           "unsent in slot %d" % (self.port, old["held"].source[1],
+                                                  old["held"].source[0], old["slot"], slot))
         cmd = command(held.data)
         number = None
         if cmd == SEQ:

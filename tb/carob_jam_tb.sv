@@ -536,6 +536,36 @@ module carob_jam_tb;
     endcase
   endtask
 
+  task automatic mark_vanishing();
+    logic [191:0] record;
+    logic [383:0] expected;
+    int port;
+    int index;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < FLITS_PER_PORT; i++)
+        may_vanish[p][i] = 1'b0;
+    for (int r = 0; r < SEND_RECORDS; r++) begin
+      record = send_records[r];
+      if (kind_of(record) == KIND_END)
+        break;
+      if (kind_of(record) != KIND_FLIT && kind_of(record) != KIND_CALIBRATION)
+        continue;
+      port = port_of(record);
+      index = int'(record[163:148]);
+      if (index > last_sent_index[port])
+        last_sent_index[port] = index;
+      if (record[101:100] == 2'd3)
+        may_vanish[port][index] = 1'b1;
+    end
+    for (int r = 0; r < EXPECT_RECORDS; r++) begin
+      expected = expect_records[r];
+      if (expected[383:380] == 4'h0)
+        break;
+      if ((expected[295:288] & EXPECT_OPTIONAL) != 0)
+        may_vanish[int'(expected[375:372])][int'(expected[367:352])] = 1'b1;
+    end
+  endtask
+
   initial begin
     int send_count;
     string cases_dir;
@@ -563,6 +593,8 @@ module carob_jam_tb;
       clock_phase_ns[1] = clock_phase_ns[0];
       clock_phase_ns[4] = clock_phase_ns[6] - 0.35;
     end
+    if (test_name == "held_slot")
+      clock_period_ns[4] = 0.9997;
     clock_period_ns[8] = core_period_ns;
     clock_phase_ns[8] = 0.2;
     clock_period_ns[9] = 10.0;
@@ -595,6 +627,7 @@ module carob_jam_tb;
     end
     $display("test %s: %0d send records, core clock %0.4f ns", test_name, send_count,
              core_period_ns);
+    mark_vanishing();
     loaded = 1'b1;
     clocks_ready = 1'b1;
 

@@ -32,6 +32,7 @@ module jam_scoreboard #(
   int replay_next;
   int replay_newest;
   int last_payload = -1;
+  int highest_index = -1;
 
   logic [15:0] syndrome [2];
   logic [31:0] hash [8];
@@ -211,6 +212,29 @@ module jam_scoreboard #(
     pace_slot = slot;
   endtask
 
+  // Every flit of the partner die leaves in order, whatever the cases expect: a flit newer
+  // than any seen so far must follow all older ones but those that may vanish. A flit at or
+  // below the newest seen is a replay.
+  function automatic void check_skipped(int source, int index, longint slot);
+    int skipped;
+    int first;
+    if (index <= highest_index)
+      return;
+    skipped = 0;
+    first = -1;
+    for (int older = highest_index + 1; older < index; older++) begin
+      if (!may_vanish[source][older]) begin
+        skipped++;
+        if (first < 0)
+          first = older;
+      end
+    end
+    if (skipped > 0)
+      fail($sformatf("TX%0d: flit %0d of port %0d left in slot %0d, but %0d older flits from %0d never left",
+                     PORT, index, source, slot - base_slot, skipped, first));
+    highest_index = index;
+  endfunction
+
   task automatic accept(int position, longint slot);
     logic [383:0] record;
     int source;
@@ -221,6 +245,7 @@ module jam_scoreboard #(
     index = int'(record[367:352]);
     next_expected = position + 1;
     matched_count++;
+    check_skipped(source, index, slot);
     tx_slot_of[source][index] = slot;
     if (verbose)
       $display("TX%0d slot %0d: %s, %0.2f cycles from the RX pins", PORT, slot - base_slot,
@@ -348,6 +373,13 @@ module jam_scoreboard #(
     if (missing > 0)
       fail($sformatf("TX%0d: %0d expected flits never left, the first %s", PORT, missing,
                      describe(entry(next_expected))));
+    missing = 0;
+    for (int older = highest_index + 1; older <= last_sent_index[PORT ^ 4]; older++)
+      if (!may_vanish[PORT ^ 4][older])
+        missing++;
+    if (missing > 0)
+      fail($sformatf("TX%0d: %0d flits of port %0d after flit %0d never left", PORT, missing,
+                     PORT ^ 4, highest_index));
     if (beat != 0)
       fail($sformatf("TX%0d: the run ended inside a flit", PORT));
     if (replay_open)
@@ -370,6 +402,7 @@ module jam_scoreboard #(
     watch_next = 0;
     replay_open = 1'b0;
     last_payload = -1;
+    highest_index = -1;
     wait (loaded);
     for (int i = 0; i < EXPECT_RECORDS; i++) begin
       if (expect_records[i][383:380] == 4'h0)

@@ -22,6 +22,7 @@ package jam_tb_pkg;
   //   351:336 header, 335:320 and 319:304 syndromes, 303:300 and 299:296 half
   //   checks, 295:288 flags, 287:272 and 271:256 slot bounds, 255:0 beat hashes
   localparam int KIND_END = 0;
+  localparam int KIND_FLIT = 1;
   localparam int KIND_BARRIER = 2;
   localparam int KIND_CALIBRATION = 3;
   localparam int KIND_CONTROL = 4;
@@ -109,6 +110,11 @@ package jam_tb_pkg;
   int latency_samples = 0;
   int tx_beat [PORTS] = '{default: 0};
   int tx_cut_flits = 0;
+
+  // flits of each die that may leave no trace on the partner TX port: IDLE flits, and those
+  // that the cases mark optional
+  bit may_vanish [PORTS][FLITS_PER_PORT];
+  int last_sent_index [PORTS] = '{default: -1};
 
   // served Naks by TX port toward their sender: TX slot and n
   longint replay_watch_slot [PORTS][REPLAY_WATCHES];
