@@ -164,6 +164,7 @@
       "+test=resets",
       "+test=registers",
       "+test=held_slot",
+      "+test=flush_edge",
       "+test=shift"
     ]
   },

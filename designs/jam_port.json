@@ -77,7 +77,8 @@
       "+test=skew",
       "+test=resets",
       "+test=registers",
-      "+test=held_slot"
+      "+test=held_slot",
+      "+test=flush_edge"
     ],
     "instance": "dut.u_port0"
   },

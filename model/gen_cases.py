@@ -53,6 +53,7 @@ OP_RX_HOLD = 25
 OP_READ_HELD = 26
 OP_READ_BACKLOG = 27
 OP_WATCH_REPLAY = 28
+OP_RX_PULSE = 29
 
 MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
@@ -1423,6 +1424,54 @@ def held_slot(case):
                    nak_every=8)
 
 
+# flush at the end of a flit
+
+FLUSH_OFFSETS = range(6000, 14000, 100)
+FLUSH_WIDTH = 3000
+
+
+def flush_finished(case, flit):
+    """A flit that a flush may meet while it is read: it leaves whole, and either half may be
+    forced bad."""
+    held = case.pass_through(flit)
+    held.modes = [jm.MODE_EITHER, jm.MODE_EITHER]
+    case.expected[flit.port ^ 4][-1] = jm.expected_line(flit.port ^ 4, held, 0)
+
+
+def flush_edge(case):
+    """rx_rst_n of port 0 pulsed at offsets across the end of SEQ flit 7 of each group, so that
+    the core side sees the flush around the CRC result of that flit's last beat."""
+    die = case.dies[0]
+    case.op(OP_GO, arg=1)
+    for point, offset in enumerate(FLUSH_OFFSETS):
+        for number in range(4):
+            flit = die.flit(jm.SEQ)
+            if number == 2:
+                flit.flags |= jm.FLAG_EVENT
+            case.send(flit, MODE_STREAM, 6 if number == 0 else 0)
+            if number == 0:
+                case.pass_through(flit)
+            elif number == 1:
+                flush_finished(case, flit)
+            else:
+                mark_lost(case, flit)
+        case.receive[0].flush()
+        for number in range(3):
+            flit = die.flit(jm.ACK)
+            case.send(flit, MODE_STREAM, 40 if number == 0 else 0)
+            case.pass_through(flit)
+        case.op(OP_RX_PULSE, data=FLUSH_WIDTH, arg=0, arg2=point + 1, arg3=offset)
+
+    # a SEQ flit after the last flush ends the numbers-unknown state
+    for cmd in (jm.SEQ, jm.ACK):
+        flit = die.flit(cmd)
+        case.send(flit, MODE_STREAM, 6)
+        case.pass_through(flit)
+    case.barrier_all(2)
+    drain(case)
+    case.read(address(0, STATUS), 0x0, 0x3)
+
+
 # shift
 
 def shift(case):
@@ -1470,7 +1519,7 @@ def shift(case):
 
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
-          "shift": (shift, 19), "held_slot": (held_slot, 20)}
+          "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 

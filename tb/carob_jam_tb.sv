@@ -34,6 +34,7 @@ module carob_jam_tb;
   localparam int OP_READ_HELD = 26;
   localparam int OP_READ_BACKLOG = 27;
   localparam int OP_WATCH_REPLAY = 28;
+  localparam int OP_RX_PULSE = 29;
 
   logic core_clk;
   logic cfg_clk;
@@ -530,6 +531,17 @@ module carob_jam_tb;
           replay_watch_number[arg][replay_watch_count[arg]] = int'(arg2);
           replay_watch_count[arg]++;
         end
+      end
+      // rx_rst_n pulsed a set time after a die's marked beat starts
+      OP_RX_PULSE: begin
+        if (die_event_count[arg] >= int'(arg2))
+          fail($sformatf("die %0d reached marked beat %0d before its rx reset was set up", arg,
+                         arg2));
+        wait (die_event_count[arg] >= int'(arg2));
+        #(real'(arg3) / 1000.0);
+        rx_hold[arg] = 1'b1;
+        #(real'(data) / 1000.0);
+        rx_hold[arg] = 1'b0;
       end
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
