@@ -165,6 +165,7 @@
       "+test=registers",
       "+test=held_slot",
       "+test=flush_edge",
+      "+test=live_writes",
       "+test=shift"
     ]
   },

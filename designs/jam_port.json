@@ -78,7 +78,8 @@
       "+test=resets",
       "+test=registers",
       "+test=held_slot",
-      "+test=flush_edge"
+      "+test=flush_edge",
+      "+test=live_writes"
     ],
     "instance": "dut.u_port0"
   },

@@ -54,6 +54,8 @@ OP_READ_HELD = 26
 OP_READ_BACKLOG = 27
 OP_WATCH_REPLAY = 28
 OP_RX_PULSE = 29
+OP_DISABLE_AT = 30
+OP_DISABLE_CHECK = 31
 
 MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
@@ -228,6 +230,7 @@ class Case:
                 value |= flit.plant_opcode << 44
                 value |= flit.plant_mask << 32
                 value |= (leader & 0xF) << 28
+                value |= int(flit.uniform) << 27
                 lines.append("%048x" % value)
         return lines
 
@@ -1472,6 +1475,66 @@ def flush_edge(case):
     case.read(address(0, STATUS), 0x0, 0x3)
 
 
+# register writes that meet traffic
+
+DISABLE_POINTS = 36
+DISABLE_SPACING = 24
+DISABLE_BURST = 3
+DISABLE_WINDOWS_PS = (-20000, -12000)
+ACTION_WRITES = (3, 2, 0, 2, 3, 2)
+RULE_FLITS = 96
+
+
+def live_writes(case):
+    # CONTROL of port 0 written to 0x2 once in each burst of three flits. The cfg posedge that
+    # takes the write is the first at or after a window's start from the burst's first TX
+    # slot, and the two windows alternate. Bursts come every 24 slots, which moves that posedge
+    # 0.67 ns earlier against the slot grid from one burst to the next, so the landings of
+    # each window sweep a cfg period in steps of less than a core cycle.
+    flits = calibrate(case)
+    pass_calibration(case, flits)
+    case.barrier_all(3)
+    case.op(OP_GO_SLOTS, arg=3)
+    die = case.dies[0]
+    starts = []
+    for point in range(DISABLE_POINTS):
+        start = DISABLE_SPACING * (point + 1)
+        first = die.next_index
+        for burst in range(DISABLE_BURST):
+            flit = die.flit(jm.SEQ)
+            case.send(flit, MODE_SLOT_EARLY, start + burst)
+            starts.append((start + burst, True))
+            case.pass_through(flit, jm.EXPECT_OPTIONAL)
+        window = DISABLE_WINDOWS_PS[point % len(DISABLE_WINDOWS_PS)]
+        case.op(OP_DISABLE_AT, address(0, CONTROL), 0x2, first, arg=0, arg2=start, arg3=window)
+        case.write(address(0, CONTROL), 0x3)
+    check_dense(0, starts)
+    case.barrier_all(4)
+    drain(case)
+    case.op(OP_DISABLE_CHECK, arg=0, arg2=DISABLE_POINTS, arg3=DISABLE_BURST)
+
+    # Rule 0 drops header H, rule 1 every header. Rule 0's ACTION is written while flits with
+    # H in every slot flow, and the old and new rule sets both drop every header.
+    header = jm.matrix_match(0, 0x5C)
+    case.write_rule(0, 0, jm.Rule(header, jm.MASK64, action=jm.ACTION_DROP))
+    case.write_rule(0, 1, jm.Rule(0, 0, action=jm.ACTION_DROP))
+    case.op(OP_GO, arg=4)
+    last = die.next_index + RULE_FLITS - 1
+    for number in range(RULE_FLITS):
+        flit = die.flit(jm.SEQ, empty=0, plant_opcode=0x5C, plant_mask=0xFFF, uniform=True,
+                        flags=jm.FLAG_EVENT if number == 4 else 0)
+        case.send(flit, MODE_STREAM, 2 if number == 0 else 0)
+        case.pass_through(flit)
+    case.op(OP_WAIT_EVENT, arg=0, arg2=1)
+    for action in ACTION_WRITES:
+        case.write(rule_address(0, 0, 8), action)
+    case.op(OP_CHECK_BEFORE, arg=0, arg2=last)
+    case.barrier_all(5)
+    drain(case)
+    case.read_counters(0, ("drops", "rewrites"))
+    case.read(rule_address(0, 0, 8), jm.ACTION_DROP)
+
+
 # shift
 
 def shift(case):
@@ -1519,7 +1582,8 @@ def shift(case):
 
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
-          "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21)}
+          "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21),
+          "live_writes": (live_writes, 22)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 

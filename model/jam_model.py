@@ -149,7 +149,7 @@ class Flit:
 
     def __init__(self, port, index, seed, cmd, number, true_seq, protocol=0,
                  empty=0, plant_opcode=0, plant_mask=0, flags=0, beat=0, reset_length=0,
-                 rules=0):
+                 rules=0, uniform=False):
         self.port = port
         self.index = index
         self.seed = seed & MASK32
@@ -164,6 +164,7 @@ class Flit:
         self.beat = beat
         self.reset_length = reset_length
         self.rules = rules
+        self.uniform = uniform
 
     @property
     def header(self):
@@ -182,6 +183,10 @@ class Flit:
             if (self.empty >> slot) & 1:
                 for i in range(SLOT_BYTES):
                     flit[offset + i] = 0
+            elif (self.plant_mask >> slot) & 1 and self.uniform:
+                header = matrix_match(self.port, self.plant_opcode)
+                for i in range(8):
+                    flit[offset + i] = (header >> (8 * i)) & 0xFF
             elif (self.plant_mask >> slot) & 1 and self.flags & FLAG_MATRIX:
                 code = (self.plant_opcode + slot) % matrix_codes(self.rules)
                 header = matrix_header(self.port, code, self.rules)

@@ -35,6 +35,11 @@ module carob_jam_tb;
   localparam int OP_READ_BACKLOG = 27;
   localparam int OP_WATCH_REPLAY = 28;
   localparam int OP_RX_PULSE = 29;
+  localparam int OP_DISABLE_AT = 30;
+  localparam int OP_DISABLE_CHECK = 31;
+
+  // release decision to beat 0 on the partner's TX pins at zero delay, in core cycles
+  localparam int DECISION_TO_TX = 14;
 
   logic core_clk;
   logic cfg_clk;
@@ -347,6 +352,103 @@ module carob_jam_tb;
       fail("no latency was measured");
   endtask
 
+  // The write goes up on the cfg negedge before the first cfg posedge at or after the target,
+  // and that posedge is recorded against the slot.
+  task automatic write_timed(logic [15:0] addr, logic [31:0] data, longint slot, real offset_ns,
+                             int first);
+    real slot_start;
+    real target;
+    real half;
+    logic [31:0] ignored;
+    half = clock_period_ns[9] / 2.0;
+    slot_start = slot_ns(base_slot + slot);
+    target = slot_start + offset_ns;
+    if ($realtime + half > target)
+      fail($sformatf("the write to %04h for slot %0d comes %0.3f ns late; the plan needs more room",
+                     addr, slot, $realtime + half - target));
+    do
+      @(negedge cfg_clk);
+    while ($realtime + half < target);
+    if (disable_count < DISABLE_POINTS) begin
+      disable_offset_ns[disable_count] = $realtime + half - slot_start;
+      disable_first[disable_count] = first;
+      disable_count++;
+    end
+    else begin
+      fail("too many timed writes");
+    end
+    u_reg.access(1'b1, addr, data, ignored, 1'b1);
+  endtask
+
+  // Each burst must pass a leading run of its flits. Sorted by the posedge that took the
+  // write, neighbours less than a core cycle apart land at most one cycle apart. Where the
+  // later one passes one more flit, it landed in the decision cycle of that flit's release,
+  // and so did every write taken less than a core cycle after the earlier one. A landing
+  // counts when the flit's last beat was written two core cycles or more before that
+  // decision, since the write count shows on the synchroniser's output from the second core
+  // edge after the write, so the flit was ready and fully arrived.
+  task automatic check_disable(int port, int burst);
+    int passed [DISABLE_POINTS];
+    int order [DISABLE_POINTS];
+    int held;
+    int point;
+    int flit;
+    int hits;
+    int landed;
+    real decision_ns;
+    real written_ns;
+    for (int i = 0; i < disable_count; i++) begin
+      passed[i] = 0;
+      while (passed[i] < burst && tx_slot_of[port][disable_first[i] + passed[i]] >= 0)
+        passed[i]++;
+      for (int k = passed[i] + 1; k < burst; k++)
+        if (tx_slot_of[port][disable_first[i] + k] >= 0)
+          fail($sformatf("port %0d: flit %0d of a burst left after flit %0d was dropped", port,
+                         disable_first[i] + k, disable_first[i] + passed[i]));
+      order[i] = i;
+    end
+
+    for (int i = 1; i < disable_count; i++) begin
+      held = order[i];
+      point = i;
+      while (point > 0 && disable_offset_ns[order[point - 1]] > disable_offset_ns[held]) begin
+        order[point] = order[point - 1];
+        point--;
+      end
+      order[point] = held;
+    end
+    if (verbose)
+      for (int i = 0; i < disable_count; i++)
+        $display("port %0d: write taken %0.3f ns into the burst from flit %0d passed %0d flits",
+                 port, disable_offset_ns[order[i]], disable_first[order[i]], passed[order[i]]);
+
+    hits = 0;
+    for (int i = 1; i < disable_count; i++) begin
+      if (passed[order[i]] < passed[order[i - 1]])
+        fail($sformatf("port %0d: a write taken %0.3f ns into its burst passed %0d flits, one taken at %0.3f ns passed %0d",
+                       port, disable_offset_ns[order[i]], passed[order[i]],
+                       disable_offset_ns[order[i - 1]], passed[order[i - 1]]));
+      if (passed[order[i]] != passed[order[i - 1]] + 1
+          || disable_offset_ns[order[i]] - disable_offset_ns[order[i - 1]] >= core_period_ns)
+        continue;
+      flit = disable_first[order[i]] + passed[order[i]] - 1;
+      decision_ns = slot_ns(tx_slot_of[port][flit]) - real'(DECISION_TO_TX) * core_period_ns;
+      written_ns = rx_capture_ns[port][flit] + 8.0 * clock_period_ns[port];
+      landed = 0;
+      for (int j = i; j < disable_count; j++)
+        if (disable_offset_ns[order[j]] - disable_offset_ns[order[i - 1]] < core_period_ns)
+          landed++;
+      $display("port %0d: %0d writes from %0.3f ns into their bursts landed in the decision cycle of burst flit %0d, last beat written %0.2f cycles before",
+               port, landed, disable_offset_ns[order[i]], passed[order[i]] - 1,
+               (decision_ns - written_ns) / core_period_ns);
+      if (decision_ns - written_ns >= 2.0 * core_period_ns)
+        hits += landed;
+    end
+    if (hits == 0)
+      fail($sformatf("port %0d: no CONTROL write landed in a decision cycle with a flit fully arrived",
+                     port));
+  endtask
+
   task automatic run_control(logic [191:0] record);
     int code;
     logic [15:0] addr;
@@ -543,6 +645,9 @@ module carob_jam_tb;
         #(real'(data) / 1000.0);
         rx_hold[arg] = 1'b0;
       end
+      OP_DISABLE_AT: write_timed(addr, data, longint'(arg2), real'($signed(arg3)) / 1000.0,
+                                 int'(mask));
+      OP_DISABLE_CHECK: check_disable(int'(arg), int'(arg3));
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase

@@ -7,6 +7,7 @@ package jam_tb_pkg;
   localparam int PER_PORT_EXPECTED = 1024;
   localparam int LATENCY_LIMIT = 33;
   localparam int REPLAY_WATCHES = 64;
+  localparam int DISABLE_POINTS = 64;
 
   // Records of tests/cases, as model/gen_cases.py writes them.
   // send record (NAME.rx.hex, 192 bits), a flit of a die:
@@ -115,6 +116,12 @@ package jam_tb_pkg;
   // that the cases mark optional
   bit may_vanish [PORTS][FLITS_PER_PORT];
   int last_sent_index [PORTS] = '{default: -1};
+
+  // CONTROL writes timed against a burst: the cfg posedge that takes each, after the burst's
+  // first slot, and the burst's first flit
+  real disable_offset_ns [DISABLE_POINTS];
+  int disable_first [DISABLE_POINTS];
+  int disable_count = 0;
 
   // served Naks by TX port toward their sender: TX slot and n
   longint replay_watch_slot [PORTS][REPLAY_WATCHES];
@@ -239,6 +246,8 @@ package jam_tb_pkg;
       offset = slot_headers[slot];
       if (empty[slot])
         flit[8 * offset +: 160] = '0;
+      else if (plant_mask[slot] && record[27])
+        flit[8 * offset +: 64] = matrix_match(int'(record[187:184]), int'(plant_opcode));
       else if (plant_mask[slot] && (flags & FLAG_MATRIX) != 0)
         flit[8 * offset +: 64] = matrix_header(int'(record[187:184]),
                                                (int'(plant_opcode) + slot) % (4 * match_rules));
@@ -265,6 +274,15 @@ package jam_tb_pkg;
 
   function automatic longint current_slot();
     return (core_cycle - longint'(grid_phase)) / 8;
+  endfunction
+
+  // time of the core edge that starts a cycle, from the last edge seen
+  function automatic real cycle_ns(longint cycle);
+    return core_edge_ns + real'(cycle - core_cycle) * core_period_ns;
+  endfunction
+
+  function automatic real slot_ns(longint slot);
+    return cycle_ns(longint'(grid_phase) + 8 * slot);
   endfunction
 
 endpackage
