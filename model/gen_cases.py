@@ -54,8 +54,8 @@ OP_READ_HELD = 26
 OP_READ_BACKLOG = 27
 OP_WATCH_REPLAY = 28
 OP_RX_PULSE = 29
-OP_DISABLE_AT = 30
-OP_DISABLE_CHECK = 31
+OP_TIMED_WRITE = 30
+OP_LANDING_CHECK = 31
 
 MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
@@ -1478,19 +1478,25 @@ def flush_edge(case):
 # register writes that meet traffic
 
 DISABLE_POINTS = 36
-DISABLE_SPACING = 24
+DISABLE_SPACING = 38
 DISABLE_BURST = 3
 DISABLE_WINDOWS_PS = (-20000, -12000)
+ENABLE_SLOT = 18
+ENABLE_BURST = 4
+ENABLE_WINDOW_PS = -13000
 ACTION_WRITES = (3, 2, 0, 2, 3, 2)
 RULE_FLITS = 96
 
 
 def live_writes(case):
-    # CONTROL of port 0 written to 0x2 once in each burst of three flits. The cfg posedge that
-    # takes the write is the first at or after a window's start from the burst's first TX
-    # slot, and the two windows alternate. Bursts come every 24 slots, which moves that posedge
-    # 0.67 ns earlier against the slot grid from one burst to the next, so the landings of
-    # each window sweep a cfg period in steps of less than a core cycle.
+    # CONTROL of port 0 written to 0x2 once in each burst of three flits sent back to back,
+    # and back to 0x3 while four more arrive, one every other slot. The gaps keep a flit that
+    # is released late after the enable from being written over by the flit after next. The
+    # cfg posedge that takes a write is the first at or after a window's start from its
+    # burst's first TX slot, and the disabling writes alternate between two windows. Bursts
+    # come every 38 slots, which moves that posedge 6.06 ns against the 10 ns cfg period from
+    # one burst to the next, so the posedges of each window fall within 0.6 ns of each other
+    # once sorted.
     flits = calibrate(case)
     pass_calibration(case, flits)
     case.barrier_all(3)
@@ -1499,19 +1505,22 @@ def live_writes(case):
     starts = []
     for point in range(DISABLE_POINTS):
         start = DISABLE_SPACING * (point + 1)
-        first = die.next_index
-        for burst in range(DISABLE_BURST):
-            flit = die.flit(jm.SEQ)
-            case.send(flit, MODE_SLOT_EARLY, start + burst)
-            starts.append((start + burst, True))
-            case.pass_through(flit, jm.EXPECT_OPTIONAL)
         window = DISABLE_WINDOWS_PS[point % len(DISABLE_WINDOWS_PS)]
-        case.op(OP_DISABLE_AT, address(0, CONTROL), 0x2, first, arg=0, arg2=start, arg3=window)
-        case.write(address(0, CONTROL), 0x3)
+        for first_slot, size, step, value, offset in (
+                (start, DISABLE_BURST, 1, 0x2, window),
+                (start + ENABLE_SLOT, ENABLE_BURST, 2, 0x3, ENABLE_WINDOW_PS)):
+            first = die.next_index
+            for slot in range(first_slot, first_slot + step * size, step):
+                flit = die.flit(jm.SEQ)
+                case.send(flit, MODE_SLOT_EARLY, slot)
+                starts.append((slot, True))
+                case.pass_through(flit, jm.EXPECT_OPTIONAL)
+            case.op(OP_TIMED_WRITE, address(0, CONTROL), value, first, arg=0, arg2=first_slot,
+                    arg3=offset)
     check_dense(0, starts)
     case.barrier_all(4)
     drain(case)
-    case.op(OP_DISABLE_CHECK, arg=0, arg2=DISABLE_POINTS, arg3=DISABLE_BURST)
+    case.op(OP_LANDING_CHECK, arg=0, arg2=ENABLE_BURST, arg3=DISABLE_BURST)
 
     # Rule 0 drops header H, rule 1 every header. Rule 0's ACTION is written while flits with
     # H in every slot flow, and the old and new rule sets both drop every header.

@@ -35,8 +35,8 @@ module carob_jam_tb;
   localparam int OP_READ_BACKLOG = 27;
   localparam int OP_WATCH_REPLAY = 28;
   localparam int OP_RX_PULSE = 29;
-  localparam int OP_DISABLE_AT = 30;
-  localparam int OP_DISABLE_CHECK = 31;
+  localparam int OP_TIMED_WRITE = 30;
+  localparam int OP_LANDING_CHECK = 31;
 
   // release decision to beat 0 on the partner's TX pins at zero delay, in core cycles
   localparam int DECISION_TO_TX = 14;
@@ -353,7 +353,9 @@ module carob_jam_tb;
   endtask
 
   // The write goes up on the cfg negedge before the first cfg posedge at or after the target,
-  // and that posedge is recorded against the slot.
+  // and that posedge is recorded against the slot. The register port takes a request only
+  // once the acknowledge of the last one has fallen on both sides, so the write must go up
+  // three cfg cycles or more after the last access ended to be taken by that posedge.
   task automatic write_timed(logic [15:0] addr, logic [31:0] data, longint slot, real offset_ns,
                              int first);
     real slot_start;
@@ -369,10 +371,18 @@ module carob_jam_tb;
     do
       @(negedge cfg_clk);
     while ($realtime + half < target);
-    if (disable_count < DISABLE_POINTS) begin
-      disable_offset_ns[disable_count] = $realtime + half - slot_start;
-      disable_first[disable_count] = first;
-      disable_count++;
+    if (verbose)
+      $display("timed write to %04h goes up %0.1f ns after the last access ended", addr,
+               $realtime - u_reg.free_ns);
+    if ($realtime - u_reg.free_ns < 3.0 * clock_period_ns[9])
+      fail($sformatf("the write to %04h for slot %0d goes up %0.1f ns after the last access ended; the plan needs more room",
+                     addr, slot, $realtime - u_reg.free_ns));
+    if (timed_count < TIMED_WRITES) begin
+      timed_posedge_ns[timed_count] = $realtime + half;
+      timed_offset_ns[timed_count] = $realtime + half - slot_start;
+      timed_first[timed_count] = first;
+      timed_enable[timed_count] = data[0];
+      timed_count++;
     end
     else begin
       fail("too many timed writes");
@@ -380,72 +390,132 @@ module carob_jam_tb;
     u_reg.access(1'b1, addr, data, ignored, 1'b1);
   endtask
 
-  // Each burst must pass a leading run of its flits. Sorted by the posedge that took the
-  // write, neighbours less than a core cycle apart land at most one cycle apart. Where the
-  // later one passes one more flit, it landed in the decision cycle of that flit's release,
-  // and so did every write taken less than a core cycle after the earlier one. A landing
-  // counts when the flit's last beat was written two core cycles or more before that
-  // decision, since the write count shows on the synchroniser's output from the second core
-  // edge after the write, so the flit was ready and fully arrived.
-  task automatic check_disable(int port, int burst);
-    int passed [DISABLE_POINTS];
-    int order [DISABLE_POINTS];
+  // Disabling writes: each burst must pass a leading run of its flits. Sorted by the posedge
+  // that took the write, neighbours less than a core cycle apart land at most one cycle
+  // apart. Where the later one passes one more flit, it landed in the decision cycle of that
+  // flit's release, and so did every write taken less than a core cycle after the earlier
+  // one. A landing counts when the flit's last beat was written two core cycles or more
+  // before that decision, since the write count shows on the synchroniser's output from the
+  // second core edge after the write, so the flit was ready and fully arrived.
+  // Such a landing also gives the register port's latency in whole cycles from the first core
+  // edge after the cfg posedge. Enabling writes: from that latency each one's landing cycle is
+  // known, and a flit must be dropped when it fully arrived before that cycle and kept when
+  // it fully arrived in it or later.
+  task automatic check_landings(int port, int disable_burst, int enable_burst);
+    int points [TIMED_WRITES];
+    int passed [TIMED_WRITES];
+    int count;
     int held;
-    int point;
+    int index;
     int flit;
     int hits;
     int landed;
+    int latency;
+    int equal;
+    bit latency_known;
+    bit kept;
     real decision_ns;
     real written_ns;
-    for (int i = 0; i < disable_count; i++) begin
+    real landing_ns;
+    real arrived_ns;
+
+    count = 0;
+    for (int i = 0; i < timed_count; i++) begin
+      if (timed_enable[i])
+        continue;
+      points[count] = i;
       passed[i] = 0;
-      while (passed[i] < burst && tx_slot_of[port][disable_first[i] + passed[i]] >= 0)
+      while (passed[i] < disable_burst && tx_slot_of[port][timed_first[i] + passed[i]] >= 0)
         passed[i]++;
-      for (int k = passed[i] + 1; k < burst; k++)
-        if (tx_slot_of[port][disable_first[i] + k] >= 0)
+      for (int k = passed[i] + 1; k < disable_burst; k++)
+        if (tx_slot_of[port][timed_first[i] + k] >= 0)
           fail($sformatf("port %0d: flit %0d of a burst left after flit %0d was dropped", port,
-                         disable_first[i] + k, disable_first[i] + passed[i]));
-      order[i] = i;
+                         timed_first[i] + k, timed_first[i] + passed[i]));
+      count++;
     end
 
-    for (int i = 1; i < disable_count; i++) begin
-      held = order[i];
-      point = i;
-      while (point > 0 && disable_offset_ns[order[point - 1]] > disable_offset_ns[held]) begin
-        order[point] = order[point - 1];
-        point--;
+    for (int i = 1; i < count; i++) begin
+      held = points[i];
+      index = i;
+      while (index > 0 && timed_offset_ns[points[index - 1]] > timed_offset_ns[held]) begin
+        points[index] = points[index - 1];
+        index--;
       end
-      order[point] = held;
+      points[index] = held;
     end
     if (verbose)
-      for (int i = 0; i < disable_count; i++)
+      for (int i = 0; i < count; i++)
         $display("port %0d: write taken %0.3f ns into the burst from flit %0d passed %0d flits",
-                 port, disable_offset_ns[order[i]], disable_first[order[i]], passed[order[i]]);
+                 port, timed_offset_ns[points[i]], timed_first[points[i]], passed[points[i]]);
 
     hits = 0;
-    for (int i = 1; i < disable_count; i++) begin
-      if (passed[order[i]] < passed[order[i - 1]])
+    latency_known = 1'b0;
+    latency = 0;
+    for (int i = 1; i < count; i++) begin
+      if (passed[points[i]] < passed[points[i - 1]])
         fail($sformatf("port %0d: a write taken %0.3f ns into its burst passed %0d flits, one taken at %0.3f ns passed %0d",
-                       port, disable_offset_ns[order[i]], passed[order[i]],
-                       disable_offset_ns[order[i - 1]], passed[order[i - 1]]));
-      if (passed[order[i]] != passed[order[i - 1]] + 1
-          || disable_offset_ns[order[i]] - disable_offset_ns[order[i - 1]] >= core_period_ns)
+                       port, timed_offset_ns[points[i]], passed[points[i]],
+                       timed_offset_ns[points[i - 1]], passed[points[i - 1]]));
+      if (passed[points[i]] != passed[points[i - 1]] + 1
+          || timed_offset_ns[points[i]] - timed_offset_ns[points[i - 1]] >= core_period_ns)
         continue;
-      flit = disable_first[order[i]] + passed[order[i]] - 1;
+      flit = timed_first[points[i]] + passed[points[i]] - 1;
       decision_ns = slot_ns(tx_slot_of[port][flit]) - real'(DECISION_TO_TX) * core_period_ns;
       written_ns = rx_capture_ns[port][flit] + 8.0 * clock_period_ns[port];
       landed = 0;
-      for (int j = i; j < disable_count; j++)
-        if (disable_offset_ns[order[j]] - disable_offset_ns[order[i - 1]] < core_period_ns)
+      for (int j = i; j < count; j++)
+        if (timed_offset_ns[points[j]] - timed_offset_ns[points[i - 1]] < core_period_ns)
           landed++;
       $display("port %0d: %0d writes from %0.3f ns into their bursts landed in the decision cycle of burst flit %0d, last beat written %0.2f cycles before",
-               port, landed, disable_offset_ns[order[i]], passed[order[i]] - 1,
+               port, landed, timed_offset_ns[points[i]], passed[points[i]] - 1,
                (decision_ns - written_ns) / core_period_ns);
       if (decision_ns - written_ns >= 2.0 * core_period_ns)
         hits += landed;
+      landing_ns = edge_after_ns(timed_posedge_ns[points[i]]);
+      if (landing_ns < 0.0)
+        continue;
+      index = int'((decision_ns - landing_ns) / core_period_ns);
+      if (latency_known && index != latency)
+        fail($sformatf("port %0d: writes land %0d and %0d cycles after the cfg posedge", port,
+                       latency, index));
+      latency = index;
+      latency_known = 1'b1;
     end
     if (hits == 0)
       fail($sformatf("port %0d: no CONTROL write landed in a decision cycle with a flit fully arrived",
+                     port));
+    if (!latency_known) begin
+      fail($sformatf("port %0d: no write landing gives the register port's latency", port));
+      return;
+    end
+
+    equal = 0;
+    for (int i = 0; i < timed_count; i++) begin
+      if (!timed_enable[i])
+        continue;
+      landing_ns = edge_after_ns(timed_posedge_ns[i]);
+      if (landing_ns < 0.0)
+        continue;
+      landing_ns = landing_ns + real'(latency) * core_period_ns;
+      for (int k = 0; k < enable_burst; k++) begin
+        flit = timed_first[i] + k;
+        arrived_ns = edge_after_ns(rx_capture_ns[port][flit] + 8.0 * clock_period_ns[port]);
+        if (arrived_ns < 0.0)
+          continue;
+        arrived_ns = arrived_ns + core_period_ns;
+        index = int'($floor((arrived_ns - landing_ns) / core_period_ns + 0.5));
+        kept = tx_slot_of[port][flit] >= 0;
+        if (index == 0)
+          equal++;
+        if (kept != (index >= 0))
+          fail($sformatf("port %0d: flit %0d fully arrived %0d cycles after the enable landed and was %s",
+                         port, flit, index, kept ? "kept" : "dropped"));
+      end
+    end
+    $display("port %0d: %0d enabling writes landed in the cycle in which a flit fully arrived", port,
+             equal);
+    if (equal == 0)
+      fail($sformatf("port %0d: no enabling write landed in the cycle in which a flit fully arrived",
                      port));
   endtask
 
@@ -645,9 +715,9 @@ module carob_jam_tb;
         #(real'(data) / 1000.0);
         rx_hold[arg] = 1'b0;
       end
-      OP_DISABLE_AT: write_timed(addr, data, longint'(arg2), real'($signed(arg3)) / 1000.0,
-                                 int'(mask));
-      OP_DISABLE_CHECK: check_disable(int'(arg), int'(arg3));
+      OP_TIMED_WRITE: write_timed(addr, data, longint'(arg2), real'($signed(arg3)) / 1000.0,
+                                  int'(mask));
+      OP_LANDING_CHECK: check_landings(int'(arg), int'(arg3), int'(arg2));
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase

@@ -7,7 +7,7 @@ package jam_tb_pkg;
   localparam int PER_PORT_EXPECTED = 1024;
   localparam int LATENCY_LIMIT = 33;
   localparam int REPLAY_WATCHES = 64;
-  localparam int DISABLE_POINTS = 64;
+  localparam int TIMED_WRITES = 128;
 
   // Records of tests/cases, as model/gen_cases.py writes them.
   // send record (NAME.rx.hex, 192 bits), a flit of a die:
@@ -117,11 +117,13 @@ package jam_tb_pkg;
   bit may_vanish [PORTS][FLITS_PER_PORT];
   int last_sent_index [PORTS] = '{default: -1};
 
-  // CONTROL writes timed against a burst: the cfg posedge that takes each, after the burst's
-  // first slot, and the burst's first flit
-  real disable_offset_ns [DISABLE_POINTS];
-  int disable_first [DISABLE_POINTS];
-  int disable_count = 0;
+  // CONTROL writes timed against a burst: the cfg posedge that takes each, its offset from
+  // the burst's first slot, the burst's first flit and whether it enables the port
+  real timed_posedge_ns [TIMED_WRITES];
+  real timed_offset_ns [TIMED_WRITES];
+  int timed_first [TIMED_WRITES];
+  bit timed_enable [TIMED_WRITES];
+  int timed_count = 0;
 
   // served Naks by TX port toward their sender: TX slot and n
   longint replay_watch_slot [PORTS][REPLAY_WATCHES];
@@ -283,6 +285,16 @@ package jam_tb_pkg;
 
   function automatic real slot_ns(longint slot);
     return cycle_ns(longint'(grid_phase) + 8 * slot);
+  endfunction
+
+  // the first core edge after a time, or -1 where the time is within 1 ps of an edge
+  function automatic real edge_after_ns(real time_ns);
+    real cycles;
+    cycles = (time_ns - cycle_ns(0)) / core_period_ns;
+    if (cycles - $floor(cycles) < 0.001 / core_period_ns
+        || $ceil(cycles) - cycles < 0.001 / core_period_ns)
+      return -1.0;
+    return cycle_ns(0) + $ceil(cycles) * core_period_ns;
   endfunction
 
 endpackage
