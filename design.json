@@ -163,6 +163,9 @@
       "+test=skew",
       "+test=resets",
       "+test=registers",
+      "+test=held_slot",
+      "+test=flush_edge",
+      "+test=live_writes",
       "+test=shift"
     ]
   },

@@ -76,7 +76,10 @@
       "+test=replay",
       "+test=skew",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=held_slot",
+      "+test=flush_edge",
+      "+test=live_writes"
     ],
     "instance": "dut.u_port0"
   },

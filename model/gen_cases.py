@@ -53,6 +53,9 @@ OP_RX_HOLD = 25
 OP_READ_HELD = 26
 OP_READ_BACKLOG = 27
 OP_WATCH_REPLAY = 28
+OP_RX_PULSE = 29
+OP_TIMED_WRITE = 30
+OP_LANDING_CHECK = 31
 
 MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
@@ -227,6 +230,7 @@ class Case:
                 value |= flit.plant_opcode << 44
                 value |= flit.plant_mask << 32
                 value |= (leader & 0xF) << 28
+                value |= int(flit.uniform) << 27
                 lines.append("%048x" % value)
         return lines
 
@@ -1340,6 +1344,206 @@ def registers(case):
         case.read_counters(port, ("rewrites", "drops"))
 
 
+# held TX slot
+
+def stream_slots(count):
+    """Arrival slots of flits sent back to back at the fastest rx clock: 16 in 17 slots."""
+    return [number + number // 16 for number in range(count)]
+
+
+def check_no_loss(name, port, delay, commands, numbers, naks):
+    """Flit buffer port fed back to back, with a Nak of the partner die in the given slots:
+    the model must judge each Nak without serving it and still send every flit."""
+    direction = jm.Direction(port, delay, True, jm.PortCounters())
+    slots = stream_slots(len(commands))
+    arrivals = dict(zip(slots, range(len(commands))))
+    sent = 0
+    for now in range(slots[-1] + delay + 32):
+        if now in arrivals:
+            index = arrivals[now]
+            data = [0] * jm.FLIT_BYTES
+            data[0] = commands[index]
+            data[1] = numbers[index]
+            direction.write(now, jm.Held((port, index), data, (0, 0),
+                                         (jm.MODE_EXACT, jm.MODE_EXACT)))
+        hold = now in naks
+        if hold:
+            served, reason = direction.nak(now, naks[now])
+            if served:
+                raise SystemExit("%s: the model serves the Nak in slot %d (%s)" %
+                                 (name, now, reason))
+        if direction.schedule(now, hold) is not None:
+            sent += 1
+    if sent != len(commands):
+        raise SystemExit("%s: the model sends %d of %d flits" % (name, sent, len(commands)))
+
+
+def nak_stream(case, port, count, nak_number, nak_every=0, nak_at=None):
+    """SEQ flits back to back, with a Nak in every nak_every-th flit or in flit nak_at;
+    nak_number(k) gives the number that the Nak in flit k names as n."""
+    die = case.dies[port]
+    naks = {}
+    for number in range(count):
+        if number == nak_at or (nak_every and number % nak_every == nak_every - 1):
+            flit = die.flit(jm.NAK, nak_number(number) & 0xFF)
+            naks[stream_slots(number + 1)[-1]] = flit.number
+        else:
+            flit = die.flit(jm.SEQ)
+        case.send(flit, MODE_STREAM, 2 if number == 0 else 0)
+        case.pass_through(flit)
+    return naks
+
+
+def held_direction(case, phase, port, delay, count, nak_number, ack_every=0, **naks):
+    """Port streams count flits while its partner die streams Naks for flits that the port's
+    buffer does not hold. nak_number(first, k) gives n for the Nak in the partner's flit k,
+    where first is the number of the port's first flit."""
+    if delay:
+        case.write(address(port, DELAY), delay)
+    case.op(OP_GO, arg=phase)
+    first = case.dies[port].next_seq
+    flits = stream(case, port, count, ack_every=ack_every)
+    for flit in flits:
+        case.pass_through(flit)
+    slots = nak_stream(case, port ^ 4, count, lambda number: nak_number(first, number), **naks)
+    check_no_loss("held_slot", port, delay, [f.cmd for f in flits], [f.number for f in flits],
+                  slots)
+    case.barrier_all(phase + 1)
+    drain(case)
+    case.read_counters(port, ("flits_sent", "naks_seen", "naks_served", "flits_replayed"))
+    case.read_counters(port ^ 4, ("flits_out",))
+    case.read(address(port, BACKLOG), 0)
+
+
+def held_slot(case):
+    # Direction 1 to 5 at a delay of 15, so that the flit due in every slot is at the end of
+    # the buffer. Die B's 61st flit is a Nak for a flit that buffer 1 never held.
+    held_direction(case, 1, 1, 15, 120, lambda first, number: first - 100, nak_at=60)
+
+    # Direction 0 to 4 at zero delay, both rx clocks at the fastest rate. Every eighth flit of
+    # die B is a Nak for a flit sent 64 flits before, which buffer 0 no longer holds, and each
+    # judged Nak takes a TX slot of the direction until the backlog reaches the buffer's end.
+    held_direction(case, 2, 0, 0, 700, lambda first, number: first + number - 65, ack_every=2,
+                   nak_every=8)
+
+
+# flush at the end of a flit
+
+FLUSH_OFFSETS = range(6000, 14000, 100)
+FLUSH_WIDTH = 3000
+
+
+def flush_finished(case, flit):
+    """A flit that a flush may meet while it is read: it leaves whole, and either half may be
+    forced bad."""
+    held = case.pass_through(flit)
+    held.modes = [jm.MODE_EITHER, jm.MODE_EITHER]
+    case.expected[flit.port ^ 4][-1] = jm.expected_line(flit.port ^ 4, held, 0)
+
+
+def flush_edge(case):
+    """rx_rst_n of port 0 pulsed at offsets across the end of SEQ flit 7 of each group, so that
+    the core side sees the flush around the CRC result of that flit's last beat."""
+    die = case.dies[0]
+    case.op(OP_GO, arg=1)
+    for point, offset in enumerate(FLUSH_OFFSETS):
+        for number in range(4):
+            flit = die.flit(jm.SEQ)
+            if number == 2:
+                flit.flags |= jm.FLAG_EVENT
+            case.send(flit, MODE_STREAM, 6 if number == 0 else 0)
+            if number == 0:
+                case.pass_through(flit)
+            elif number == 1:
+                flush_finished(case, flit)
+            else:
+                mark_lost(case, flit)
+        case.receive[0].flush()
+        for number in range(3):
+            flit = die.flit(jm.ACK)
+            case.send(flit, MODE_STREAM, 40 if number == 0 else 0)
+            case.pass_through(flit)
+        case.op(OP_RX_PULSE, data=FLUSH_WIDTH, arg=0, arg2=point + 1, arg3=offset)
+
+    # a SEQ flit after the last flush ends the numbers-unknown state
+    for cmd in (jm.SEQ, jm.ACK):
+        flit = die.flit(cmd)
+        case.send(flit, MODE_STREAM, 6)
+        case.pass_through(flit)
+    case.barrier_all(2)
+    drain(case)
+    case.read(address(0, STATUS), 0x0, 0x3)
+
+
+# register writes that meet traffic
+
+DISABLE_POINTS = 36
+DISABLE_SPACING = 38
+DISABLE_BURST = 3
+DISABLE_WINDOWS_PS = (-20000, -12000)
+ENABLE_SLOT = 18
+ENABLE_BURST = 4
+ENABLE_WINDOW_PS = -13000
+ACTION_WRITES = (3, 2, 0, 2, 3, 2)
+RULE_FLITS = 96
+
+
+def live_writes(case):
+    # CONTROL of port 0 written to 0x2 once in each burst of three flits sent back to back,
+    # and back to 0x3 while four more arrive, one every other slot. The gaps keep a flit that
+    # is released late after the enable from being written over by the flit after next. The
+    # cfg posedge that takes a write is the first at or after a window's start from its
+    # burst's first TX slot, and the disabling writes alternate between two windows. Bursts
+    # come every 38 slots, which moves that posedge 6.06 ns against the 10 ns cfg period from
+    # one burst to the next, so the posedges of each window fall within 0.6 ns of each other
+    # once sorted.
+    flits = calibrate(case)
+    pass_calibration(case, flits)
+    case.barrier_all(3)
+    case.op(OP_GO_SLOTS, arg=3)
+    die = case.dies[0]
+    starts = []
+    for point in range(DISABLE_POINTS):
+        start = DISABLE_SPACING * (point + 1)
+        window = DISABLE_WINDOWS_PS[point % len(DISABLE_WINDOWS_PS)]
+        for first_slot, size, step, value, offset in (
+                (start, DISABLE_BURST, 1, 0x2, window),
+                (start + ENABLE_SLOT, ENABLE_BURST, 2, 0x3, ENABLE_WINDOW_PS)):
+            first = die.next_index
+            for slot in range(first_slot, first_slot + step * size, step):
+                flit = die.flit(jm.SEQ)
+                case.send(flit, MODE_SLOT_EARLY, slot)
+                starts.append((slot, True))
+                case.pass_through(flit, jm.EXPECT_OPTIONAL)
+            case.op(OP_TIMED_WRITE, address(0, CONTROL), value, first, arg=0, arg2=first_slot,
+                    arg3=offset)
+    check_dense(0, starts)
+    case.barrier_all(4)
+    drain(case)
+    case.op(OP_LANDING_CHECK, arg=0, arg2=ENABLE_BURST, arg3=DISABLE_BURST)
+
+    # Rule 0 drops header H, rule 1 every header. Rule 0's ACTION is written while flits with
+    # H in every slot flow, and the old and new rule sets both drop every header.
+    header = jm.matrix_match(0, 0x5C)
+    case.write_rule(0, 0, jm.Rule(header, jm.MASK64, action=jm.ACTION_DROP))
+    case.write_rule(0, 1, jm.Rule(0, 0, action=jm.ACTION_DROP))
+    case.op(OP_GO, arg=4)
+    last = die.next_index + RULE_FLITS - 1
+    for number in range(RULE_FLITS):
+        flit = die.flit(jm.SEQ, empty=0, plant_opcode=0x5C, plant_mask=0xFFF, uniform=True,
+                        flags=jm.FLAG_EVENT if number == 4 else 0)
+        case.send(flit, MODE_STREAM, 2 if number == 0 else 0)
+        case.pass_through(flit)
+    case.op(OP_WAIT_EVENT, arg=0, arg2=1)
+    for action in ACTION_WRITES:
+        case.write(rule_address(0, 0, 8), action)
+    case.op(OP_CHECK_BEFORE, arg=0, arg2=last)
+    case.barrier_all(5)
+    drain(case)
+    case.read_counters(0, ("drops", "rewrites"))
+    case.read(rule_address(0, 0, 8), jm.ACTION_DROP)
+
+
 # shift
 
 def shift(case):
@@ -1387,7 +1591,8 @@ def shift(case):
 
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
-          "shift": (shift, 19)}
+          "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21),
+          "live_writes": (live_writes, 22)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 
@@ -1399,7 +1604,13 @@ def main():
     args = parser.parse_args()
     rules = design_rules()
     os.makedirs(args.out, exist_ok=True)
+    try:
+        generate(args, rules)
+    except jm.LostFlit as error:
+        raise SystemExit("reference model: %s" % error)
 
+
+def generate(args, rules):
     # Every run ends by checking that the design has the rule count of these cases. The check
     # is last because a read at the start would move the skew run's clock phases.
     for name, (make, seed) in SIMPLE.items():

@@ -34,6 +34,12 @@ module carob_jam_tb;
   localparam int OP_READ_HELD = 26;
   localparam int OP_READ_BACKLOG = 27;
   localparam int OP_WATCH_REPLAY = 28;
+  localparam int OP_RX_PULSE = 29;
+  localparam int OP_TIMED_WRITE = 30;
+  localparam int OP_LANDING_CHECK = 31;
+
+  // release decision to beat 0 on the partner's TX pins at zero delay, in core cycles
+  localparam int DECISION_TO_TX = 14;
 
   logic core_clk;
   logic cfg_clk;
@@ -346,6 +352,173 @@ module carob_jam_tb;
       fail("no latency was measured");
   endtask
 
+  // The write goes up on the cfg negedge before the first cfg posedge at or after the target,
+  // and that posedge is recorded against the slot. The register port takes a request only
+  // once the acknowledge of the last one has fallen on both sides, so the write must go up
+  // three cfg cycles or more after the last access ended to be taken by that posedge.
+  task automatic write_timed(logic [15:0] addr, logic [31:0] data, longint slot, real offset_ns,
+                             int first);
+    real slot_start;
+    real target;
+    real half;
+    logic [31:0] ignored;
+    half = clock_period_ns[9] / 2.0;
+    slot_start = slot_ns(base_slot + slot);
+    target = slot_start + offset_ns;
+    if ($realtime + half > target)
+      fail($sformatf("the write to %04h for slot %0d comes %0.3f ns late; the plan needs more room",
+                     addr, slot, $realtime + half - target));
+    do
+      @(negedge cfg_clk);
+    while ($realtime + half < target);
+    if (verbose)
+      $display("timed write to %04h goes up %0.1f ns after the last access ended", addr,
+               $realtime - u_reg.free_ns);
+    if ($realtime - u_reg.free_ns < 3.0 * clock_period_ns[9])
+      fail($sformatf("the write to %04h for slot %0d goes up %0.1f ns after the last access ended; the plan needs more room",
+                     addr, slot, $realtime - u_reg.free_ns));
+    if (timed_count < TIMED_WRITES) begin
+      timed_posedge_ns[timed_count] = $realtime + half;
+      timed_offset_ns[timed_count] = $realtime + half - slot_start;
+      timed_first[timed_count] = first;
+      timed_enable[timed_count] = data[0];
+      timed_count++;
+    end
+    else begin
+      fail("too many timed writes");
+    end
+    u_reg.access(1'b1, addr, data, ignored, 1'b1);
+  endtask
+
+  // Disabling writes: each burst must pass a leading run of its flits. Sorted by the posedge
+  // that took the write, neighbours less than a core cycle apart land at most one cycle
+  // apart. Where the later one passes one more flit, it landed in the decision cycle of that
+  // flit's release, and so did every write taken less than a core cycle after the earlier
+  // one. A landing counts when the flit's last beat was written two core cycles or more
+  // before that decision, since the write count shows on the synchroniser's output from the
+  // second core edge after the write, so the flit was ready and fully arrived.
+  // Such a landing also gives the register port's latency in whole cycles from the first core
+  // edge after the cfg posedge. Enabling writes: from that latency each one's landing cycle is
+  // known, and a flit must be dropped when it fully arrived before that cycle and kept when
+  // it fully arrived in it or later.
+  task automatic check_landings(int port, int disable_burst, int enable_burst);
+    int points [TIMED_WRITES];
+    int passed [TIMED_WRITES];
+    int count;
+    int held;
+    int index;
+    int flit;
+    int hits;
+    int landed;
+    int latency;
+    int equal;
+    bit latency_known;
+    bit kept;
+    real decision_ns;
+    real written_ns;
+    real landing_ns;
+    real arrived_ns;
+
+    count = 0;
+    for (int i = 0; i < timed_count; i++) begin
+      if (timed_enable[i])
+        continue;
+      points[count] = i;
+      passed[i] = 0;
+      while (passed[i] < disable_burst && tx_slot_of[port][timed_first[i] + passed[i]] >= 0)
+        passed[i]++;
+      for (int k = passed[i] + 1; k < disable_burst; k++)
+        if (tx_slot_of[port][timed_first[i] + k] >= 0)
+          fail($sformatf("port %0d: flit %0d of a burst left after flit %0d was dropped", port,
+                         timed_first[i] + k, timed_first[i] + passed[i]));
+      count++;
+    end
+
+    for (int i = 1; i < count; i++) begin
+      held = points[i];
+      index = i;
+      while (index > 0 && timed_offset_ns[points[index - 1]] > timed_offset_ns[held]) begin
+        points[index] = points[index - 1];
+        index--;
+      end
+      points[index] = held;
+    end
+    if (verbose)
+      for (int i = 0; i < count; i++)
+        $display("port %0d: write taken %0.3f ns into the burst from flit %0d passed %0d flits",
+                 port, timed_offset_ns[points[i]], timed_first[points[i]], passed[points[i]]);
+
+    hits = 0;
+    latency_known = 1'b0;
+    latency = 0;
+    for (int i = 1; i < count; i++) begin
+      if (passed[points[i]] < passed[points[i - 1]])
+        fail($sformatf("port %0d: a write taken %0.3f ns into its burst passed %0d flits, one taken at %0.3f ns passed %0d",
+                       port, timed_offset_ns[points[i]], passed[points[i]],
+                       timed_offset_ns[points[i - 1]], passed[points[i - 1]]));
+      if (passed[points[i]] != passed[points[i - 1]] + 1
+          || timed_offset_ns[points[i]] - timed_offset_ns[points[i - 1]] >= core_period_ns)
+        continue;
+      flit = timed_first[points[i]] + passed[points[i]] - 1;
+      decision_ns = slot_ns(tx_slot_of[port][flit]) - real'(DECISION_TO_TX) * core_period_ns;
+      written_ns = rx_capture_ns[port][flit] + 8.0 * clock_period_ns[port];
+      landed = 0;
+      for (int j = i; j < count; j++)
+        if (timed_offset_ns[points[j]] - timed_offset_ns[points[i - 1]] < core_period_ns)
+          landed++;
+      $display("port %0d: %0d writes from %0.3f ns into their bursts landed in the decision cycle of burst flit %0d, last beat written %0.2f cycles before",
+               port, landed, timed_offset_ns[points[i]], passed[points[i]] - 1,
+               (decision_ns - written_ns) / core_period_ns);
+      if (decision_ns - written_ns >= 2.0 * core_period_ns)
+        hits += landed;
+      landing_ns = edge_after_ns(timed_posedge_ns[points[i]]);
+      if (landing_ns < 0.0)
+        continue;
+      index = int'((decision_ns - landing_ns) / core_period_ns);
+      if (latency_known && index != latency)
+        fail($sformatf("port %0d: writes land %0d and %0d cycles after the cfg posedge", port,
+                       latency, index));
+      latency = index;
+      latency_known = 1'b1;
+    end
+    if (hits == 0)
+      fail($sformatf("port %0d: no CONTROL write landed in a decision cycle with a flit fully arrived",
+                     port));
+    if (!latency_known) begin
+      fail($sformatf("port %0d: no write landing gives the register port's latency", port));
+      return;
+    end
+
+    equal = 0;
+    for (int i = 0; i < timed_count; i++) begin
+      if (!timed_enable[i])
+        continue;
+      landing_ns = edge_after_ns(timed_posedge_ns[i]);
+      if (landing_ns < 0.0)
+        continue;
+      landing_ns = landing_ns + real'(latency) * core_period_ns;
+      for (int k = 0; k < enable_burst; k++) begin
+        flit = timed_first[i] + k;
+        arrived_ns = edge_after_ns(rx_capture_ns[port][flit] + 8.0 * clock_period_ns[port]);
+        if (arrived_ns < 0.0)
+          continue;
+        arrived_ns = arrived_ns + core_period_ns;
+        index = int'($floor((arrived_ns - landing_ns) / core_period_ns + 0.5));
+        kept = tx_slot_of[port][flit] >= 0;
+        if (index == 0)
+          equal++;
+        if (kept != (index >= 0))
+          fail($sformatf("port %0d: flit %0d fully arrived %0d cycles after the enable landed and was %s",
+                         port, flit, index, kept ? "kept" : "dropped"));
+      end
+    end
+    $display("port %0d: %0d enabling writes landed in the cycle in which a flit fully arrived", port,
+             equal);
+    if (equal == 0)
+      fail($sformatf("port %0d: no enabling write landed in the cycle in which a flit fully arrived",
+                     port));
+  endtask
+
   task automatic run_control(logic [191:0] record);
     int code;
     logic [15:0] addr;
@@ -531,9 +704,53 @@ module carob_jam_tb;
           replay_watch_count[arg]++;
         end
       end
+      // rx_rst_n pulsed a set time after a die's marked beat starts
+      OP_RX_PULSE: begin
+        if (die_event_count[arg] >= int'(arg2))
+          fail($sformatf("die %0d reached marked beat %0d before its rx reset was set up", arg,
+                         arg2));
+        wait (die_event_count[arg] >= int'(arg2));
+        #(real'(arg3) / 1000.0);
+        rx_hold[arg] = 1'b1;
+        #(real'(data) / 1000.0);
+        rx_hold[arg] = 1'b0;
+      end
+      OP_TIMED_WRITE: write_timed(addr, data, longint'(arg2), real'($signed(arg3)) / 1000.0,
+                                  int'(mask));
+      OP_LANDING_CHECK: check_landings(int'(arg), int'(arg3), int'(arg2));
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase
+  endtask
+
+  task automatic mark_vanishing();
+    logic [191:0] record;
+    logic [383:0] expected;
+    int port;
+    int index;
+    for (int p = 0; p < PORTS; p++)
+      for (int i = 0; i < FLITS_PER_PORT; i++)
+        may_vanish[p][i] = 1'b0;
+    for (int r = 0; r < SEND_RECORDS; r++) begin
+      record = send_records[r];
+      if (kind_of(record) == KIND_END)
+        break;
+      if (kind_of(record) != KIND_FLIT && kind_of(record) != KIND_CALIBRATION)
+        continue;
+      port = port_of(record);
+      index = int'(record[163:148]);
+      if (index > last_sent_index[port])
+        last_sent_index[port] = index;
+      if (record[101:100] == 2'd3)
+        may_vanish[port][index] = 1'b1;
+    end
+    for (int r = 0; r < EXPECT_RECORDS; r++) begin
+      expected = expect_records[r];
+      if (expected[383:380] == 4'h0)
+        break;
+      if ((expected[295:288] & EXPECT_OPTIONAL) != 0)
+        may_vanish[int'(expected[375:372])][int'(expected[367:352])] = 1'b1;
+    end
   endtask
 
   initial begin
@@ -563,6 +780,8 @@ module carob_jam_tb;
       clock_phase_ns[1] = clock_phase_ns[0];
       clock_phase_ns[4] = clock_phase_ns[6] - 0.35;
     end
+    if (test_name == "held_slot")
+      clock_period_ns[4] = 0.9997;
     clock_period_ns[8] = core_period_ns;
     clock_phase_ns[8] = 0.2;
     clock_period_ns[9] = 10.0;
@@ -595,6 +814,7 @@ module carob_jam_tb;
     end
     $display("test %s: %0d send records, core clock %0.4f ns", test_name, send_count,
              core_period_ns);
+    mark_vanishing();
     loaded = 1'b1;
     clocks_ready = 1'b1;
 

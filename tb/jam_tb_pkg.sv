@@ -7,6 +7,7 @@ package jam_tb_pkg;
   localparam int PER_PORT_EXPECTED = 1024;
   localparam int LATENCY_LIMIT = 33;
   localparam int REPLAY_WATCHES = 64;
+  localparam int TIMED_WRITES = 128;
 
   // Records of tests/cases, as model/gen_cases.py writes them.
   // send record (NAME.rx.hex, 192 bits), a flit of a die:
@@ -22,6 +23,7 @@ package jam_tb_pkg;
   //   351:336 header, 335:320 and 319:304 syndromes, 303:300 and 299:296 half
   //   checks, 295:288 flags, 287:272 and 271:256 slot bounds, 255:0 beat hashes
   localparam int KIND_END = 0;
+  localparam int KIND_FLIT = 1;
   localparam int KIND_BARRIER = 2;
   localparam int KIND_CALIBRATION = 3;
   localparam int KIND_CONTROL = 4;
@@ -109,6 +111,19 @@ package jam_tb_pkg;
   int latency_samples = 0;
   int tx_beat [PORTS] = '{default: 0};
   int tx_cut_flits = 0;
+
+  // flits of each die that may leave no trace on the partner TX port: IDLE flits, and those
+  // that the cases mark optional
+  bit may_vanish [PORTS][FLITS_PER_PORT];
+  int last_sent_index [PORTS] = '{default: -1};
+
+  // CONTROL writes timed against a burst: the cfg posedge that takes each, its offset from
+  // the burst's first slot, the burst's first flit and whether it enables the port
+  real timed_posedge_ns [TIMED_WRITES];
+  real timed_offset_ns [TIMED_WRITES];
+  int timed_first [TIMED_WRITES];
+  bit timed_enable [TIMED_WRITES];
+  int timed_count = 0;
 
   // served Naks by TX port toward their sender: TX slot and n
   longint replay_watch_slot [PORTS][REPLAY_WATCHES];
@@ -233,6 +248,8 @@ package jam_tb_pkg;
       offset = slot_headers[slot];
       if (empty[slot])
         flit[8 * offset +: 160] = '0;
+      else if (plant_mask[slot] && record[27])
+        flit[8 * offset +: 64] = matrix_match(int'(record[187:184]), int'(plant_opcode));
       else if (plant_mask[slot] && (flags & FLAG_MATRIX) != 0)
         flit[8 * offset +: 64] = matrix_header(int'(record[187:184]),
                                                (int'(plant_opcode) + slot) % (4 * match_rules));
@@ -259,6 +276,25 @@ package jam_tb_pkg;
 
   function automatic longint current_slot();
     return (core_cycle - longint'(grid_phase)) / 8;
+  endfunction
+
+  // time of the core edge that starts a cycle, from the last edge seen
+  function automatic real cycle_ns(longint cycle);
+    return core_edge_ns + real'(cycle - core_cycle) * core_period_ns;
+  endfunction
+
+  function automatic real slot_ns(longint slot);
+    return cycle_ns(longint'(grid_phase) + 8 * slot);
+  endfunction
+
+  // the first core edge after a time, or -1 where the time is within 1 ps of an edge
+  function automatic real edge_after_ns(real time_ns);
+    real cycles;
+    cycles = (time_ns - cycle_ns(0)) / core_period_ns;
+    if (cycles - $floor(cycles) < 0.001 / core_period_ns
+        || $ceil(cycles) - cycles < 0.001 / core_period_ns)
+      return -1.0;
+    return cycle_ns(0) + $ceil(cycles) * core_period_ns;
   endfunction
 
 endpackage
