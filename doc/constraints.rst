@@ -49,7 +49,7 @@ resets                   inputs          1
 
 In ``shift`` the tester holds every reset released, and test_mode makes each reset synchroniser pass its pin straight through. In ``func`` the chain outputs carry the last register of each chain. The top cuts them with a false path, because the specification gives them no mission budget. The partition times them like its other boundary outputs, so its views keep their arcs.
 
-Every cell and net is derated by 5% early and late. The ``fakeregfile_128x64`` SRAMs have a typical view only and are derated by 10% at every corner. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). The partition's timing views give each data input a ``max_transition`` of 250 ps, so the top's repair and sign-off hold the top's wires to it (run R26 measured up to 553 ps at SS on ``csr_wdata``, which the views had not limited). The partition's inputs that the top drives over long wires (``buf_rd_*``, ``flit_phase``, ``rx_flit_release``, ``core_rst_n`` and ``csr_*``) take the same driving cell in both modes, because the sign-off rules require one on every input, and the partition's sign-off passed that check in R32 and in its release run in R33. The partition's own checks on those inputs therefore rest on the driver's fast slew, and flat timing is the check of what the top's slower wires cost.
+Every cell and net is derated by 5% early and late. The ``fakeregfile_128x64`` SRAMs have a typical view only and are derated by 10% at every corner. Every input is driven by ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF (10 fF on ``reg_ack`` and ``reg_rdata``). The partition's timing views give each data input a ``max_transition`` of 250 ps, so the top's repair and sign-off hold the top's long wires to it, which nothing else would limit. The partition's inputs that the top drives over long wires (``buf_rd_*``, ``flit_phase``, ``rx_flit_release``, ``core_rst_n`` and ``csr_*``) take the same driving cell in both modes, because the sign-off rules require one on every input. The partition's own checks on those inputs therefore rest on the driver's fast slew, and flat timing is the check of what the top's slower wires cost.
 
 Top budgets
 -----------
@@ -90,9 +90,9 @@ top        rx_rst_n0-7, raw to each partition        other           from the po
 
 The 700 ps bound is the one that the elastic buffer's margins assume. Synthesis merges the top bit of the Gray write pointer with the top bit of the write count, which it equals, so the crossing list names both registers. Each Gray bus must also keep its bits within 150 ps of each other. That skew is measured by the project's own report, not by these constraints.
 
-In ``shift`` every input keeps its hold check, the RDI receive and register-port inputs too, although scan_en deselects the data pins that they reach while the tester shifts. The partition's timing views are written from its ``func`` constraints and carry the rx capture flops' hold arcs into the top's shift analysis, where the RDI inputs read up to 79.4 ps short at FF (run R26). A hold exception from these inputs was tried (run R29's ECO), but the sign-off rules keep a clocked port's hold check (constrained, port_hold), and the locked tester timing starts the inputs at 0 ns, so the exception was withdrawn. R29's remaining misses (38.6 ps at FF) came from the ECO's rerouting of the scan branch (design review D11). The ECO now keeps the routed clock wires, and its shift session delays scan_clk ahead of the core and cfg multiplexers where the partitions' rx_clk pins take scan_clk later than their core_clk pins. After routing, R32's top still missed by 19.8 ps at FF on the inputs of ports 0 and 4, whose scan branch is the slowest (design review D15). The setup trim then swaps that branch's row buffer and rx multiplexer to SLVT and, in its FF session, adds pairs of delay buffers ahead of the core and cfg multiplexers while the RDI inputs have less than 5 ps of hold and no other endpoint misses by more than 10 ps. Its hold repair then puts hold cells on the other endpoints that miss (two delay buffers each in run R33). This moves the top's registers, and with them the tester's reference, later than the rx side. The other ports are timed from and to registers that move with the reference, except the rx chains' scan outputs, which kept over 210 ps of hold at FF in run R32. Inside the partitions, the paths from the rx side to the core side that scan_en deselects in shift lose the same delay in flat timing. The scan shift simulation, which drives every data input with new random values around each scan_clk edge and still checks every chain bit, shows that the data does not reach the chains in shift, but it is no timing check.
+In ``shift`` every input keeps its hold check, the RDI receive and register-port inputs too, although scan_en deselects the data pins that they reach while the tester shifts. No hold exception is taken on them, because the sign-off rules keep a clocked port's hold check (constrained, port_hold) and the locked tester timing starts the inputs at 0 ns. The partition's timing views are written from its ``func`` constraints and carry the rx capture flops' hold arcs into the top's shift analysis. At the top scan_clk reaches the capture flops through the rx multiplexers later than the top's registers, to which the tester's timing refers, so the RDI inputs need hold delay in shift. The ECO keeps the routed clock wires, and its shift session delays scan_clk ahead of the core and cfg multiplexers where the partitions' rx_clk pins take scan_clk later than their core_clk pins. The setup trim then swaps the row buffer and rx multiplexer of a late scan branch to SLVT (the branch to the top row is the slowest, design review D15) and, in its FF session, adds pairs of delay buffers ahead of the core and cfg multiplexers while the RDI inputs have less than 5 ps of hold and no other endpoint misses by more than 10 ps. Its hold repair then puts hold cells on the other endpoints that miss. This moves the top's registers, and with them the tester's reference, later than the rx side. The other ports are timed from and to registers that move with the reference, except the rx chains' scan outputs, whose hold in shift the sign-off checks like any other port's. Inside the partitions, the paths from the rx side to the core side that scan_en deselects in shift lose the same delay in flat timing. The scan shift simulation, which drives every data input with new random values around each scan_clk edge and still checks every chain bit, shows that the data does not reach the chains in shift, but it is no timing check.
 
-Flat timing in ``shift`` (``carob_jam.flat_shift.sdc``, the project's own report) leaves two kinds of endpoint without a hold check; sign-off's own shift analysis at each level is unchanged. First, the D pin of every scan flop whose SE takes the constant 1 from the scan_en port through the netlist (75,295 in run R37's netlists): such a flop takes SI in shift, and its D pin is deselected, so a hold check there times no path of shift mode. The scan shift simulation above is the evidence that the chains take SI while every data input changes. Second, the first stage of each jam_sync synchroniser (84): it takes a crossing's data from another clock domain, bounded by its ``set_max_delay`` without a hold check in ``func``; in shift both sides take scan_clk from different top branches, the stage is in no chain, and shifting does not depend on its value, since each chain flop's SI comes from the chain's previous flop or its scan_in port and scan_clk passes the test multiplexers and the clock gates' test enables whatever the gates' enables are. Both kinds keep their hold checks in ``func``. They are the ends of the rx-to-core paths inside the partitions that missed by up to 65.3 ps at SS on run R37's final layout, where at the top scan_clk reaches a partition's core side well after its rx side (run R39). A capture cycle on scan_clk, which the specification does not define as a mode, would make those paths live (see the integration notes).
+Flat timing in ``shift`` (``carob_jam.flat_shift.sdc``, the project's own report) leaves two kinds of endpoint without a hold check; sign-off's own shift analysis at each level is unchanged. First, the D pin of every scan flop whose SE takes the constant 1 from the scan_en port through the netlist: such a flop takes SI in shift, and its D pin is deselected, so a hold check there times no path of shift mode. The scan shift simulation above is the evidence that the chains take SI while every data input changes. Second, the first stage of each jam_sync synchroniser (84): it takes a crossing's data from another clock domain, bounded by its ``set_max_delay`` without a hold check in ``func``; in shift both sides take scan_clk from different top branches, the stage is in no chain, and shifting does not depend on its value, since each chain flop's SI comes from the chain's previous flop or its scan_in port and scan_clk passes the test multiplexers and the clock gates' test enables whatever the gates' enables are. Both kinds keep their hold checks in ``func``. They are the ends of the rx-to-core paths inside the partitions, whose core side takes scan_clk well after its rx side at the top, so a hold check there would report misses on paths that shifting never uses. A capture cycle on scan_clk, which the specification does not define as a mode, would make those paths live (see the integration notes).
 
 Partition budgets
 -----------------
@@ -144,13 +144,11 @@ scan_out                                                 func   output 0 to 450 
 every timed port                                         shift  0 to 4000            mean arrival of scan_clk
 =======================================================  =====  ===================  ==========================
 
-The top's own sign-off, with the partition's views, is what binds the real paths. These budgets let the partition close alone, and the top's clock tree must stay inside the latency that the transmit window assumes. In R32 the tree stage put the partitions' core_clk pins at 303 to 305 ps at SS on placed estimates, just over the 300 ps taken above. The top's sign-off, which times the real paths, met the transmit window in R33.
+The top's own sign-off, with the partition's views, is what binds the real paths. These budgets let the partition close alone, and the top's clock tree must stay inside the latency that the transmit window assumes. The top's tree puts the partitions' core_clk pins near the 300 ps taken above. That figure serves the partition's own closure, and the top's sign-off times the real paths of the transmit window.
 
 Sign-off configuration
 ----------------------
 
 signoff/jam_port.toml and signoff/carob_jam.toml include the locked limits and add the modes, the partition's budgets, the crossing schemes and the macros. The top's settings other than its design and built files stand in signoff/carob_jam.common.toml, which signoff/carob_jam.toml includes after the limits. The SRAM is given its kit LEF and typical Liberty view, and its behavioural model rtl/macro/fakeregfile_128x64.sv. The partition is given its LEF, GDS and Liberty views from its own flow, found under the variable ``port_views`` (default build/flow/jam_port). Each view must be written in a session with one corner, from the partition's ``func`` constraints without the driving cell and with scan_en and scan_in left free, so that it neither mixes corners, counts the clock driver twice nor loses the shift arcs. Scan ports and the test inputs are listed under ``[[inserted]]``: the flow stitches the chains, and equivalence and gate simulation hold scan_en and test_mode at 0.
 
-signoff/carob_jam_eco.toml judges the top after the ECO of review item D24, with the same limits and the same shared settings. Its design (designs/carob_jam_eco.json) is the patched copy of the RTL, testbench, model and cases that ``make eco-src`` writes under build/eco/src, and each testbench run reads its cases from there through ``+cases``. Its ``[frozen]`` table compares the ECO's final layout with release 1.1's: the ports, pin shapes and order, outline, clock tree, the place of every released cell and the M8 and M9 wiring must be unchanged. Its goals bound the cells added, removed, resized and moved and the nets routed again, each from the ECO's estimate.
-
-``signoff run --early`` holds the constraints to the limits at both levels. CI runs it on every landing, on the placed partition with its chains stitched and on the top's synthesised netlist. It was also run on the partition's synthesised netlist and at the top with timing views written from a partition netlist, and the crossings check was run on the same netlists. The early run times no parasitics.
+``signoff run --early`` holds the constraints to the limits at both levels. CI runs it on every landing, on the placed partition with its chains stitched and on the top's synthesised netlist. The early run times no parasitics.

@@ -5,7 +5,7 @@ carob-jam is the flit jammer of a chiplet link exerciser. It sits in the package
 
 The design has two levels. The partition ``jam_port`` holds one port and is hardened once and placed eight times (``u_port0`` to ``u_port7``). The top ``carob_jam`` holds the flit buffers, the retry trackers, the common flit-phase counter with the joint release, the register port, the test clock multiplexers and the reset synchronisers. The kit is ASAP7, and every level closes at SS 0.63 V 100 C with 5% on-chip variation. Hold is also closed at FF.
 
-The ports, registers and the outcome of requests that meet are specified in the interface document (doc/interface.rst).
+The ports, registers and the outcome of requests that meet are specified in carob-jam interface.
 
 Data path
 ---------
@@ -85,7 +85,7 @@ Release. ``rx_flit_release`` is a one-cycle pulse from the top in a cycle in whi
 Derivations, with T = 0.941 ns, the fastest rx period 0.9997 ns and the slowest 1.0003 ns:
 
 * Threshold of one beat. The release can come in the cycle after a port turns ready, when another port of the group was ready first. Beat 0 is written at rx edge E0, the synchroniser output shows it one to three core edges later, and the earliest read of beat k is at E0 + (k+3)T. Beat k is written at E0 + 1.0003k ns at the latest, and the crossing bound is 0.7 ns, so the margin at k = 7 is 9.41 - 7.70 = 1.71 ns. A threshold of one beat is therefore safe, and it saves 1.1 cycles of latency against a threshold of two.
-* Release margin of four cycles. Two rx cycles of skew are 2.0 ns, or 2.13 T. The two ports' synchronisers sample at edges that can differ by ceil(2.13) = 3 cycles, and metastability can add one more, so the later port turns ready at most 4 cycles after the first. The top therefore releases at the first phase 0 whose decision cycle lies at least 4 cycles after the first port of the group turned ready. Three cycles, as first planned, leave out the later port when its synchroniser resolves late.
+* Release margin of four cycles. Two rx cycles of skew are 2.0 ns, or 2.13 T. The two ports' synchronisers sample at edges that can differ by ceil(2.13) = 3 cycles, and metastability can add one more, so the later port turns ready at most 4 cycles after the first. The top therefore releases at the first phase 0 whose decision cycle lies at least 4 cycles after the first port of the group turned ready. A margin of three cycles would leave out the later port when its synchroniser resolves late.
 * Depth of 16 entries. With the margin of 4, the release pulse comes at most 4 + 1 + 7 = 12 cycles after the first ready cycle, which is at most 3T after E0, and beat 0 is read at the end of the pulse cycle: at most E0 + 16T = E0 + 15.06 ns. The entry is next written by beat 16, at E0 + 16 x 0.9997 = E0 + 15.995 ns at the earliest. The margin is 0.94 ns, so 16 entries suffice while a flit's beats arrive on consecutive rx cycles.
 
 A flit that is released always produces eight beats. A beat whose entry is stale forces its half bad and is counted as an underrun.
@@ -241,22 +241,53 @@ RDI receive data changes 0.25 to 0.45 ns after rx_clk at the pin. The PHY takes 
 Clock gating, trees and hold delay
 ----------------------------------
 
-Clock gating is inferred by synthesis: every register enable of eight or more flops becomes an integrated clock gate (ICG) with its test enable on ``scan_en``, and no register passes more than one gate. The RTL therefore has no gate instances of its own. A first layout with one explicit gate per pipeline and unit, and inferred gates under them, put two gates and their trees on the deepest branches: 485 ps of core_clk insertion at SS inside the partition and 865 ps at the top (runs R10 and R13). Every register behind such a gate already had its own enable, so those gates were removed and each unit's enable qualifies its registers instead. In idle, every enable is low except the capture flops', so the same registers stop as before.
+Clock gating
+~~~~~~~~~~~~
 
-Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5. Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them. The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away in a trial on R29's placement. In run R29 the buffer stood half way to the SRAM's far corner and drove up to 45 um of wire into the pin's 25 fF: 69 ps of wire delay and 157 ps of slew at FF, which made the SRAM clock pins the latest sinks of core_clk (642.7 ps at SS) and cost the write data 16.5 ps of hold at FF. With the buffer beside the pin, the SRAM clock pins took core_clk at 486.3 to 535.1 ps at SS in run R33, within the range of the top's registers.
+Clock gating is inferred by synthesis: every register enable of eight or more flops becomes an integrated clock gate (ICG) with its test enable on ``scan_en``, and no register passes more than one gate. The RTL has no gate instances of its own, and each unit's enable qualifies its registers directly. A gate for a whole pipeline or unit above the inferred ones would put two gates and their trees on the deepest branches, which costs more insertion delay than the partition's budget and the top's limit allow. In idle every enable is low except the capture flops'.
 
-At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions. The partition's core_clk pin lies on its inner edge 9.708 um above its bottom, below the band that the top's SRAM block takes (two SRAMs and a halo, flush with the row's top), where the top's rows meet the partition. The top's floorplan holds a 4.32 x 2.16 um site free beside each pin, after the halo and the rows' end caps, and the feed stands there, so that the wire from the row buffer ends on no register clock pin and is routed on the clock layers, and only a stub of about 1.5 um ends on the pin. Every feed has the same cell, load and wire. In run R26 one feed on the column's centre drove both partitions of a row, and its wire to the west partition was routed around the SRAMs on M2 to M6: the eight pins received core_clk 44 ps apart after routing. In run R33 each feed stood at the column's edge level with a pin in the middle of the partition's edge, which faced the side of an SRAM, and its wire over the SRAM block ended on the pin, so the router took it on M2 and M3 as well: the pins received core_clk up to 44 ps apart after routing, and core_clk insertion (603.5 ps), skew (124.6 ps) and the TX launch spread (67.7 ps) missed their limits through the hierarchy. With the pin below the SRAM band (run R37) the pins lie within 2.9 ps on global-route estimates, and after detailed routing within 23.3 ps, the north rows later; the detailed-routed top before its ECO gave insertion 589.8 ps, skew 103.9 ps and a TX launch spread of 41.5 ps, and the final top, with the setup trim's balance on the routed layout (below), 593.5 ps, 94.0 ps and 24.4 ps at SS, within the limits. With the pin at its corner, each partition's own sinks spread by 63.5 ps at SS against about 51 ps with the pin in the middle of the edge.
+Before the trees are built every gate is resized to ICGx4 in LVT, since the ICGx1 that synthesis maps drives a branch too slowly at SS. Clock buffers are LVT (BUFx4, BUFx8, BUFx12f, root BUFx16f), and clock wires are estimated on M5.
 
-A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion (179.5 to 245.9 ps at SS in R38's timing views; 179.0 to 231.8 ps in R32's, with the pin in the middle of the edge) is centred on the top's sinks.
+SRAM clock pins
+~~~~~~~~~~~~~~~
 
-Two more pieces of the top's tree serve the shift mode, each from a sign-off finding of the first full pass (run R16):
+Each SRAM's clock pins are taken off the net before the tree is built and then joined, each through a BUFx8 of its own, to the branch of the nearest flop that drives the SRAM (the write data's flop for ``wclk`` and the read address's for ``rclk``). The buffer is fed at the input of that flop's leaf buffer, or above the highest clock gate on the flop's way to the root, so that no register enable stops the SRAM's clock. The tree builder would otherwise give the SRAMs a macro tree of their own, clocked apart from the flops that write and read them.
 
-- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side, and the multiplexers are LVT, or SLVT where the setup trim swaps them (ports 0 and 4 in run R33). As one unbuffered net from the north edge it reached the capture registers 368 ps after the mean clock arrival that the tester works to. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the RDI inputs' hold in shift, where scan_clk reaches the capture registers through the rx multiplexers later than the tester's reference, and the receive window's 500 ps of setup room pays for them.
-- A BUFx2 chain at the root of the cfg_clk tree brings the cfg registers' mean arrival to the core registers' at SS. In func the cfg domain is timed only against itself and its port budgets, which follow its own mean arrival. In shift its registers share scan_clk with the core registers, and the request synchroniser and reg_ack missed hold against them.
+The buffer is placed level with its pin, 1.08 um outside the SRAM's west or east edge, whichever is nearer the pin. Where that edge faces the narrow channel between the two SRAM columns of a block, which has no rows, legalisation moves the buffer to the nearest row, about 12 um away. A buffer farther from its pin drives tens of um of wire into the pin's 25 fF, which makes the SRAM clock pins the latest sinks of core_clk and costs the write data hold at FF.
 
-The released core reset is registered once more in each region before it fans out (``jam_reset_stage``): one stage for the central logic (release, register port and register bus) and one for each direction with its partition. Each stage is asynchronously cleared by core_rst_n like the synchroniser, takes the synchroniser's output and releases in the same cycle as every other stage, so the whole design leaves reset one core_clk cycle later than with the synchroniser alone. In test mode each stage passes core_rst_n straight through. Before this change the synchroniser's second stage fanned out over the whole die to the clock gates' enables, which sit near the branch roots where the clock comes early, and it missed the gating checks by 62 ps from a balanced leaf (run R16). It was therefore clocked ahead of its leaf on purpose, which the clock report counted as 276.9 ps of core_clk skew (run R26).
+Core clock at the top
+~~~~~~~~~~~~~~~~~~~~~
 
-Every top port has a buffer of its own except the clock ports and the inputs held by case analysis in ``func`` (test_mode and scan_en), which the detailed placement stage leaves out. scan_clk therefore drives its entry buffer directly, and the core and cfg multiplexers through the delay cells that the ECO or the setup trim puts ahead of them (two each, from the setup trim, in run R33). Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin. Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs, so before global placement each load instance of a tie cell gets a tie cell of its own at its first pin (204 at the top in run R26).
+At the top, core_clk runs from its test multiplexer at the north edge through an entry buffer to a spine buffer at the die's centre. The spine drives one buffer between each pair of rows, and each of those the buffers of its two rows, all on the central column, so that every row buffer sees the same wire and load. Each row buffer drives four more: a tap for the row's clock gates, a tap for its free registers and a feed for each of the row's two partitions.
+
+The partition's core_clk pin lies on its inner edge 9.708 um above its bottom, below the band that the top's SRAM block takes (two SRAMs and a halo, flush with the row's top), where the top's rows meet the partition. The top's floorplan holds a 4.32 x 2.16 um site free beside each pin, after the halo and the rows' end caps, and the feed stands there. The wire from the row buffer therefore ends on no register clock pin and is routed on the clock layers, and only a stub of about 1.5 um ends on the pin. Every feed has the same cell, load and wire. A feed shared by the two partitions of a row, or a pin that faces the side of an SRAM block, would leave a wire around or across the SRAMs that the router takes down to M2 and M3, and the eight pins would then receive core_clk tens of ps apart after routing.
+
+A gate whose registers lie in several rows gets a copy on the same enable for each further row. The tree builder works only below the taps and the gated nets. The branches are then balanced with BUFx2 chains at SS, first ahead of each row's free tap, then ahead of each gate and last ahead of single leaves, against the later of the latest top sink and the partitions' leaves, each SRAM clock pin on a buffer of its own. The feeds all get the same chain, sized so that the partitions' own insertion is centred on the top's sinks.
+
+Shift-mode clocking
+~~~~~~~~~~~~~~~~~~~
+
+Two more pieces of the top's tree serve the shift mode.
+
+- scan_clk runs to the rx multiplexers at the die edges through an entry buffer at its pin, a spine buffer at the die's centre and one branch buffer on the central column for each row and side. The multiplexers are LVT, or SLVT where the setup trim swaps them. As one unbuffered net from the north edge, scan_clk would reach the capture registers hundreds of ps after the mean clock arrival that the tester works to. The top's RDI input buffers in the io strips are HB4xp67 delay buffers for the RDI inputs' hold in shift, where scan_clk reaches the capture registers through the rx multiplexers later than the tester's reference, and the receive window's 500 ps of setup room pays for them.
+- A BUFx2 chain at the root of the cfg_clk tree brings the cfg registers' mean arrival to the core registers' at SS. In func the cfg domain is timed only against itself and its port budgets, which follow its own mean arrival. In shift its registers share scan_clk with the core registers, and without the chain the request synchroniser and ``reg_ack`` would miss hold against them.
+
+The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there. Held from the partition's mean register arrival, as the tester drives the top, they would miss hold at the top at FF.
+
+Core reset stages
+~~~~~~~~~~~~~~~~~
+
+The released core reset is registered once more in each region before it fans out (``jam_reset_stage``): one stage for the central logic (release, register port and register bus) and one for each direction with its partition. Each stage is asynchronously cleared by core_rst_n like the synchroniser, takes the synchroniser's output and releases in the same cycle as every other stage, so the whole design leaves reset one core_clk cycle later than with the synchroniser alone. In test mode each stage passes core_rst_n straight through. The stages keep the reset's fanout inside a region. A synchroniser that fanned out over the whole die would reach the clock gates' enables, which sit near the branch roots where the clock comes early, too late for the gating checks, unless it were clocked ahead of its leaf, which counts as core_clk skew.
+
+Port buffers and tie cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every top port has a buffer of its own except the clock ports and the inputs held by case analysis in ``func`` (test_mode and scan_en), which the detailed placement stage leaves out. scan_clk therefore drives its entry buffer directly, and the core and cfg multiplexers through any delay cells that the ECO or the setup trim puts ahead of them. Each io strip keeps its rows, tapped at both ends, under a placement blockage that the detailed placement stage lifts before it buffers the ports, so each buffer stands in the strip row beside its pin.
+
+Synthesis leaves one tie cell of each kind to a module, and the top's TIEHI holds the write masks of all 32 SRAMs. Before global placement each load instance of a tie cell therefore gets a tie cell of its own at its first pin.
+
+TX launch path
+~~~~~~~~~~~~~~
 
 The TX launch path has the tightest ratio. The partition's budget (at least 290 ps at FF, at most 621 ps at SS once the uncertainty is taken, both from its core_clk pin) allows an overall ratio of about 1.88. With the kit's tables the worst ratios (slowest edge at SS over fastest edge at FF, middle slew, 2.9 fF, from scripts/delay_ratio.py) are:
 
@@ -270,35 +301,43 @@ HB2xp67        2.16   1.96   1.84
 HB4xp67        2.48   2.20   1.99
 ============  =====  =====  =====
 
-The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells. After routing, an ECO stage reads the extracted parasitics and works in this order:
+The TX flops, the cells that drive ``rdi_tx`` and the clock buffers on the TX flops' branch are therefore SLVT, and the TX hold delay is built from BUFx4 and HB2xp67 in SLVT, which give the most delay a cell at a ratio near 1.8. Hold is repaired in two passes: first with RVT and LVT delay cells on every endpoint but the TX outputs, then on the TX outputs alone with those SLVT cells.
+
+Repair after routing
+~~~~~~~~~~~~~~~~~~~~
+
+After routing, an ECO stage reads the extracted parasitics and works in this order:
 
 #. A session with the shift constraints alone repairs slew and shift-mode hold. Under the func constraints the paths between clock domains have no hold check and scan_in is held at 0, while in shift every domain takes scan_clk through its own tree. OpenSTA passes no clock through a gate whose test enable is held at 1, so this session holds scan_en at the scan flops' SE pins and leaves the gates free. At the top the partitions' RDI inputs are left out of this repair, since their delay cells would have to stand in the io strips. Before the repair, at the top, the session compares scan_clk's mean arrival at the partitions' rx_clk pins with that at their core_clk pins (SS). Each partition is closed alone with one scan_clk on both pins, and the tester's timing refers to the top's registers, which are balanced to the partitions' core side. Where the rx_clk pins come later, BUFx2 delay cells are put on scan_clk ahead of the core and cfg multiplexers alone, one at a time while each takes the gap closer to zero. Func timing does not pass through them.
 #. A TX delay cell is removed wherever a TX output has less than 6 ps of setup at SS and its hold slack at FF can spare the cell's delay with 3 ps left.
-#. Slew and capacitance are repaired with 20% of slew margin and 10% of capacitance margin. The margin allows for the routing again that follows, which left 111 pins over the slew limit at the top in run R29 and 30 in run R32.
+#. Slew and capacitance are repaired with 20% of slew margin and 10% of capacitance margin, because the routing that follows takes back part of the repair.
 #. At the top, a hold cell on a path that misses setup at SS is removed where the hold slack at its output at FF can spare its delay with 3 ps left.
 #. Setup is repaired on every endpoint but the TX outputs.
-#. Hold is repaired with 6 ps of margin, and with none on the TX outputs, whose small misses are left to the trim after routing and its smaller steps. The sign-off tool's closing notes for the ASAP7 kit find hold inside a block 4 to 6 ps worse in flat timing than in the block alone, and run R26 read up to 7.1 ps inside the partitions (design review D3).
+#. Hold is repaired with 6 ps of margin, and with none on the TX outputs, whose small misses are left to the trim after routing and its smaller steps. The margin covers flat timing, which the sign-off tool's closing notes for the ASAP7 kit find 4 to 6 ps worse for hold inside a block than the block alone (design review D3).
 #. Slew is repaired once more, for the nets of the new hold cells.
 #. The cells are legalised.
-#. The nets are routed again, except the TX nets and the clock nets whose cells and pins the repair left as they were. Rerouting only the changed nets stopped on pins of untouched nets without an access point (DRT-1231), and routing again after clearing those nets ended in a segmentation fault (run R28). Rerouting the TX nets moved the TX window by up to 20 ps (run R17). Rerouting the clock nets brought scan_clk to port 4's rx_clk pin 78 ps later at FF than the first routing (run R29), which made the RDI inputs miss hold in shift, and moved the core_clk rows apart. Should the routing stop with an error, every wire but those of the kept TX nets is destroyed and the nets are routed again. No run has taken this fallback yet.
+#. The nets are routed again, except the TX nets and the clock nets whose cells and pins the repair left as they were. Every other net is routed again, because on these layouts the detailed router stops on pins of untouched nets without an access point (DRT-1231) when only the changed nets are cleared. The TX nets keep their wires, because routing them again moves the TX window after its trim. The clock nets keep theirs, because routing them again moves scan_clk at the partitions' rx_clk pins, which the RDI inputs' hold in shift depends on, and moves the core_clk rows apart. Should the routing stop with an error, every wire but those of the kept TX nets is destroyed and the nets are routed again. No run has taken this fallback.
 #. On the routed layout, extracted again, a TX bit with less than 3 ps of setup at SS or hold at FF gets one cell of its output path swapped to the next faster or slower threshold voltage, at most eight rounds a bit. A swap is kept only where the worse of the two slacks gains. The flavours share footprint and pins, so no wire moves.
 
 Where setup, hold and slew are already met under the ``func`` constraints after the shift session, the stage makes no further change and writes the shift session's database as it stands. This is a weakness, because any cells that the shift session added would then be neither legalised nor routed. No run has met this case.
 
-A stage of its own after the ECO stage first balances the core_clk tree on the routed layout, at the top only, since the tree stage balances it on one wire model (M5) and the router gives each of the trunk's nets its own mix of layers (run R37: the north rows' partition pins 15 to 23 ps after the south rows', the top's earliest register at 485.9 ps). Each partition feed whose pin comes more than 4 ps before the latest gets BUFx2 delay cells ahead of it, one at a time while the gap left is over half the step just measured; then each of the top's leaves with a sink more than 94 ps before the design's latest sink gets BUFx2 delay cells ahead of it, while its own latest sink stays 2 ps inside the latest. The partitions' latest sink is taken as their pins' latest arrival plus the slow view's insertion plus 15 ps, since flat timing read it 14.3 ps later than the view in run R37. The new cells are legalised with every other cell locked, and their nets are routed with the stage's repairs. The stage then swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moved long paths at the top by up to 100 ps in run R26, so that setup does not always hold. A TX bit whose path is all SLVT gains nothing from such swaps, so where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access. In run R30 the partition's ECO left ``rdi_tx_data[164]`` at -7.9 ps at SS with 21.7 ps of hold at FF; on that database the stage removed one BUFx2 (15.5 ps at FF), and setup was met, with the worst hold at FF at +2.8 ps.
+Setup trim
+~~~~~~~~~~
 
-At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times. In run R33 the stage swapped five slew drivers and the scan branch buffers and rx multiplexers of ports 0 and 4 to a faster threshold voltage, added 35 slew buffers and 20 hold cells, and put two BUFx2 ahead of the scan input of each of the core and cfg multiplexers, which took the top's registers 18.6 ps later in shift. Its routing needed one attempt, and the sign-off then read +13.8 ps of hold at FF at the RDI inputs in shift.
+A stage of its own after the ECO stage, the setup trim, first balances the core_clk tree on the routed layout, at the top only. The tree stage balances the tree on one wire model (M5), while the router gives each of the trunk's nets its own mix of layers, so the partitions' pins and the top's leaves move apart after routing. Each partition feed whose pin comes more than 4 ps before the latest gets BUFx2 delay cells ahead of it, one at a time while the gap left is over half the step just measured. Then each of the top's leaves with a sink more than 94 ps before the design's latest sink gets BUFx2 delay cells ahead of it, while its own latest sink stays 2 ps inside the latest. The partitions' latest sink is taken as their pins' latest arrival plus the slow view's insertion plus 15 ps, because flat timing reads a partition's latest sink up to 14.3 ps later than its view (run R37). The new cells are legalised with every other cell locked, and their nets are routed with the stage's repairs.
 
-The partition's scan inputs are held in the hold repair from the clock edge at its own pins, since the top drives them from there; held from the partition's mean register arrival, as the tester drives the top, they missed hold by 105 ps at FF at the top (run R18).
+The stage then swaps each cell on a path that misses setup at SS to the next faster threshold voltage, keeping a swap only where the setup TNS gains and hold loses nothing. The ECO stage repairs setup on the parasitics of the first routing, and routing again moves long paths at the top, so setup does not always hold after it. A TX bit whose path is all SLVT gains nothing from such swaps. Where one still misses setup at SS, the stage removes the delay cell whose delay at FF its hold slack can spare with 3 ps left, routes the one net that the removal joins, and extracts the layout again. No cell moves, so no pin needs new access.
+
+At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times.
 
 Floorplan, power and sizes
 --------------------------
 
 The floorplan, clock tree and power grid follow the plan's floorplan: each row holds one partner pair, west partition, its four SRAMs in a 2 x 2 block, the central column, the partner's SRAMs and the mirrored partner partition. The static IR budget of 2.5% per rail is split as 2.0% for the top and 0.5% inside a partition, because the drops add. The plan takes each SRAM at 1.2 mW. The sign-off's drop analysis takes the SRAM's own Liberty power instead, 5.86 mW at the core clock, which is higher.
 
-The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The block assumes the array placed so that its VDD rows lie 12.5 um and its VSS rows 37.5 um above the die's bottom edge, which puts a row of each rail within 12.5 um of the top edge over the SRAMs of the top row, and each bump feeds the grid as its 16 um pad, on every M9 strap of its rail under it. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells. The central column's rows end beside the SRAM blocks, and the SRAM clock buffers stand at those ends; where an end lies farther than half the pitch from a core strap (the east ends, 4.6 um on the 5.4 um pitch from the core's edge), a strap pair stands 0.25 um inside it, since that bare rail added 5.8 mV to the static drop at the row end in run R41.
+The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The block assumes the array placed so that its VDD rows lie 12.5 um and its VSS rows 37.5 um above the die's bottom edge, which puts a row of each rail within 12.5 um of the top edge over the SRAMs of the top row, and each bump feeds the grid as its 16 um pad, on every M9 strap of its rail under it. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells. The central column's rows end beside the SRAM blocks, and the SRAM clock buffers stand at those ends; where an end lies farther than half the pitch from a core strap (the east ends, 4.6 um on the 5.4 um pitch from the core's edge), a strap pair stands 0.25 um inside it, because the bare M1 and M2 rail beyond the last strap would otherwise carry the current of the clock buffers there and add to the static drop at the row end.
 
-Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis and recorded with the runs. Each outline is sized for the routed area: the clock trees, timing repair and hold delay grew the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52, which gave 53.2% after routing in run R33 and 53.6% in run R42 (48.5% at 1.35 in R26), and they are placed at a density of 0.70, since at 0.62 the detailed placement failed on 291 cells of the column in run R29 (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900, so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells (run R05).
+Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis. Each outline is sized for the routed area. The clock trees, timing repair and hold delay grow the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52. They are placed at a density of 0.70, because at 0.62 detailed placement cannot legalise the central column's cells (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900 (run R05), so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells.
 
 The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design of release 1.1 has 270,430 logic cells through the hierarchy (run R42, ``make cell-classes``), by class:
 
@@ -322,4 +361,4 @@ The synthesised logic, 189,057 cells, is close to the plan. The rest comes from 
 Retry models
 ------------
 
-The retry rules above were checked with two Murphi models before the retry RTL was accepted. Their sizes, what they leave out, what they found and the choices they fixed are described in doc/retry_models.rst. The count across a bad flit, the die's implied-number rule and the per-half completeness rule in this specification come from their counterexamples.
+The retry rules above were checked with two Murphi models before the retry RTL was accepted. Their sizes, what they leave out, what they found and the choices they fixed are described in the document Retry models. The count across a bad flit, the die's implied-number rule and the per-half completeness rule in this specification come from their counterexamples.
