@@ -339,7 +339,7 @@ The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps eve
 
 Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis. Each outline is sized for the routed area. The clock trees, timing repair and hold delay grow the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52. They are placed at a density of 0.70, because at 0.62 detailed placement cannot legalise the central column's cells (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900 (run R05), so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells.
 
-The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. The routed design of release 1.1 has 270,430 logic cells through the hierarchy (run R42, ``make cell-classes``), by class:
+The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. After routing, ``make cell-classes`` counted 270,430 logic cells through the hierarchy in run R42, by class:
 
 =====================================  ========  =========  ===========================
 class                                  jam_port  carob_jam  carob_jam and 8 x jam_port
