@@ -183,7 +183,7 @@ Each partition's Gray write pointer (5 bits, rx_clk to core_clk) must keep its b
 Port timing
 -----------
 
-The budgets are the specification's (Timing constraints, section Top budgets), and the slacks are the worst that the top's sign-off run reported for each interface over the three corners. The modes are ``func`` and ``shift``. Capture under ``test_mode`` is not a timed mode.
+The budgets are the specification's (Timing constraints, section Top budgets), and the top's sign-off run reports the worst slack of each interface over the three corners. The modes are ``func`` and ``shift``. Capture under ``test_mode`` is not a timed mode.
 
 =======================  =====  =====================  ==========================
 ports                    mode   budget                 reference
