@@ -67,4 +67,6 @@ R44  jam_port   3bdda28      signed off, PASS     +0.0    0       +3.0     0    
 R44  carob_jam  3bdda28      signed off, PASS     +26.6   0       +3.0     0         0    as R42: netlist and DEF byte for byte        r44_rebuild_and_eco
 R45  carob_jam  3bdda28 ECO  ECO, sign-off FAIL   +11.0   0       +3.0     0         0    1,743 added, 1,232 swept; frozen, goals      r45_eco_on_release
 R44  carob_jam  3bdda28 ECO  ECO, sign-off OPEN   +11.0   0       +3.0     0         0    as R45; open: nets_rerouted goal             r44_rebuild_and_eco
+R46  jam_port   b40622a      sign-off FAIL        -0.6    -0.001  -2.4     0         -    slew 12 pins at FF; stopped                  r46_new_rtl
+R46  carob_jam  b40622a      detailed placement   -       -       -        -         -    stopped; outline as R42                      r46_new_rtl
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

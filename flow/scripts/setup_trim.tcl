@@ -305,41 +305,97 @@ foreach port [get_ports -quiet rdi_tx*] {
 # below, so that a stop on a pin without an access point (DRT-1231) clears
 # that net too and routes again; routed in this session, the partition's
 # stage stopped there (run R37).
+proc route_edits { edited routed } {
+  write_db $::env(RESULTS_DIR)/$edited.odb
+  route_in_sessions $::env(RESULTS_DIR)/$edited.odb $routed
+  read_extracted $routed
+  return $::env(RESULTS_DIR)/$routed.spef
+}
 set spef $::env(RESULTS_DIR)/11_eco.spef
-set trim_routed 0
 if { $removed > 0 } {
-  set trim_db $::env(RESULTS_DIR)/12_setup_trim_tx_removed.odb
-  write_db $trim_db
-  route_in_sessions $trim_db 12_setup_trim_tx
-  read_extracted 12_setup_trim_tx
-  set spef $::env(RESULTS_DIR)/12_setup_trim_tx.spef
-  set trim_routed 1
+  set spef [route_edits 12_setup_trim_tx_removed 12_setup_trim_tx]
 }
 utl::info FLW 191 "$removed TX delay cells removed after routing"
+
+# TX delay cells made smaller after routing
+# A bit that still misses setup at SS once no delay cell can go gets one of
+# its delay cells swapped for the next smaller one (HB2xp67 for HB3xp67 and
+# so on), which takes about half as much hold at FF as a removal and fits
+# where the cell stands. The swap kept is the one that leaves 1 ps of setup
+# with the most hold at FF, or else gains the most setup, with 3 ps of hold
+# left either way. Upsizing the flop or the inverter instead lost setup once
+# the larger cell was legalised and its nets routed again (run R46).
+set smaller {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67}
+set sized_before [dict create]
+foreach inst [$block getInsts] {
+  dict set sized_before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set aim 1.0
+set resized 0
+foreach port [get_ports -quiet rdi_tx*] {
+  if { [get_property $port slack_max] >= $aim } {
+    continue
+  }
+  set cells {}
+  foreach point [get_property [lindex [find_timing_paths -to $port -path_delay max -corner slow] 0] points] {
+    set pin [get_property $point pin]
+    if { [get_property $pin direction] == "output" && [llength [get_cells -quiet -of_objects $pin]] > 0
+         && [string match HB* [get_property [get_cells -of_objects $pin] ref_name]] } {
+      lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+  }
+  set best ""
+  set best_setup [get_property $port slack_max]
+  set best_hold 0.0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    if { ![regexp {^(HB[2-4]xp67)(_ASAP7_75t_\w+)$} [$master getName] -> size flavour] } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [dict get $smaller $size]$flavour]
+    set setup [get_property $port slack_max]
+    set hold [get_property $port slack_min]
+    $inst swapMaster $master
+    if { $hold < 3.0 } {
+      continue
+    }
+    if { ($setup >= $aim && ($best_setup < $aim || $hold > $best_hold))
+         || ($setup < $aim && $best_setup < $aim && $setup > $best_setup) } {
+      set best $inst
+      set best_setup $setup
+      set best_hold $hold
+    }
+  }
+  if { $best == "" } {
+    utl::warn FLW 243 [format "%s misses setup by %.1f ps at SS, and no delay cell can be made smaller" \
+      [get_full_name $port] [expr { -[get_property $port slack_max] }]]
+    continue
+  }
+  regexp {^(HB[2-4]xp67)(_ASAP7_75t_\w+)$} [[$best getMaster] getName] -> size flavour
+  $best swapMaster [[ord::get_db] findMaster [dict get $smaller $size]$flavour]
+  incr resized
+  utl::info FLW 241 [format "%s: %s to %s, setup %.1f ps at SS, hold %.1f ps at FF" [get_full_name $port] \
+    [$best getName] [[$best getMaster] getName] $best_setup $best_hold]
+}
+if { $resized > 0 } {
+  remove_fillers
+  place_changed $sized_before
+  set spef [route_edits 12_setup_trim_tx_sized 12_setup_trim_tx_routed]
+}
+utl::info FLW 242 "$resized TX delay cells made smaller after routing"
 
 report_tns
 report_wns
 report_worst_slack -min
 
-# slew and hold after routing, at the top
+# slew and hold after routing, at both levels
 # The ECO repairs both on the first routing's parasitics, with margins, and
-# its routing again took hold from some paths and lengthened some nets past
-# their slew limit (run R32: hold -4.0 ps at FF on five scan inputs fed
-# straight from the previous flop, shift hold -19.8 ps at FF on the RDI
-# inputs of the top row's partitions and -17.4 ps at SS on scan_in[34],
-# and 30 partition inputs at up to 374 ps of slew against the 250 ps of the
-# views). The partition is closed by its ECO and is left as it is. At the
-# top the repair always runs, since only the shift sessions below see the
-# shift misses.
-set top [expr { [llength [get_cells -quiet -filter "ref_name == jam_port" *]] > 0 }]
-if { !$top } {
-  if { $trim_routed } {
-    file copy -force $::env(RESULTS_DIR)/12_setup_trim_tx.odb $::env(RESULTS_DIR)/12_setup_trim.odb
-  } else {
-    write_db $::env(RESULTS_DIR)/12_setup_trim.odb
-  }
-  exit
-}
+# its routing can take hold from some paths and lengthen some nets past their
+# slew limit: at the top, scan inputs fed straight from the previous flop,
+# the RDI inputs in shift and the partition inputs against the views' 250 ps,
+# and in the partition a repair buffer's 40 loads over 320 ps at FF and a TX
+# flop's scan path to the next flop 2.4 ps short of hold at SS. Both levels
+# are therefore checked and repaired on the routed layout.
 
 # Slew first by threshold voltage: the driver of each pin over its limit
 # at SS is swapped to the next faster flavour that shares its footprint and
@@ -410,6 +466,36 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 repair_design -slew_margin 5 -cap_margin 5
+
+# A net that repair_design leaves over its slew limit on the extracted wires
+# (its estimate reads the wire shorter) gets a buffer of its own for the
+# loads over the limit, at their centre; in run R46 a BUFx10 with about 40
+# loads left 12 of them up to 329 ps against 320 at FF, and a BUFx24 in its
+# place would still have left 320.5 ps.
+set split 0
+set far_loads [dict create]
+dict for {pin limit} [slew_violations] {
+  set load [get_pins $pin]
+  if { [get_property $load direction] != "input" } {
+    continue
+  }
+  dict lappend far_loads [get_full_name [get_nets -of_objects $load]] $load
+}
+dict for {net loads} $far_loads {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads \
+    -location [list [um [expr { $x / $count }]] [um [expr { $y / $count }]]] \
+    -buffer_name slew_split_$split -net_name slew_split_net_$split
+  incr split
+}
+utl::info FLW 244 "$split nets split for slew on the extracted wires"
 repair_hold 3 0
 place_changed $placed
 set repair_db $::env(RESULTS_DIR)/12_setup_trim_repair.odb

@@ -2,35 +2,30 @@
 
 carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASAP7. It sits in the package between two dies: ports 0-3 face die A and ports 4-7 face die B, each an x16 standard-package link at 16 GT/s, and a flit received on port p leaves on port p xor 4. On the way each flit's CRC is checked, its streaming-protocol messages can be rewritten or dropped by match rules, it can be held for a programmed delay, and it is replayed toward the receiving die when that die sends a Nak that the jammer can serve. Eight recovered 1.0 GHz receive clocks close into one 1.0625 GHz core clock. The partition `jam_port` holds one port and is hardened once and placed eight times under the top `carob_jam`, which holds the 32 two-port SRAMs of the flit buffers.
 
-![carob_jam after the D24 ECO, run R44](runs/images/carob_jam_eco_final_r44.png)
+![carob_jam, release 1.1, run R42](runs/images/carob_jam_final_r42.png)
 
-The picture is the routed top after the functional ECO of design review D24 (run R44, cell outlines, drawn by `make image-carob_jam_eco` from the ECO's final database; release 1.1's is runs/images/carob_jam_final_r42.png): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
+The picture is release 1.1's routed top (run R42, cell outlines, drawn by `make image-carob_jam`): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
-## Release 1.1, the frozen design
+## What is signed off, and what is not
 
-Release 1.1 is commit b81c95d, built by run R42 (runs/r42_release.rst): `make -k -j3 signoff RUN=R42 SIGNOFF_ARGS=--release FLOW_THREADS=8` in a new clone of that commit with an empty build folder, in 3 h 10 min, so that the sign-off runs inside `make signoff` were the release runs. `make signoff` ended with status 0.
+The last signed-off layout is release 1.1: commit b81c95d, built by run R42 (runs/r42_release.rst) from a clean checkout with `make -k -j3 signoff RUN=R42 SIGNOFF_ARGS=--release FLOW_THREADS=8`. It gave `SIGNOFF PASS jam_port: 28 passed` and `SIGNOFF PASS carob_jam: 30 passed`, and every project report inside `make signoff` passed. Run R44 rebuilt it from a new clone with the same netlists and figures.
 
-- The partition `jam_port` is signed off: `SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`. Setup is met by 0.031 ps at SS on the TX window, hold by 3.0 ps at FF, and the IR drop is 0.33%. Its netlist, DEF and views are those of R38 and R40 byte for byte.
-- The top `carob_jam` is signed off: `SIGNOFF PASS carob_jam: 30 passed; not applicable: frozen, antenna, rebuilt, faults`. Setup is met by 26.6 ps at SS and hold by 3.0 ps at FF in both modes, the IR drop is 1.54% on VDD and 1.71% on VSS, and the design's own bench catches 28 of 30 mutants (93.3%).
-- Every project report inside `make signoff` passes: the clock report (core_clk insertion 593.3 ps, skew 91.6 ps and TX launch spread 25.4 ps at SS), flat timing through the hierarchy (func setup +24.4 ps at SS and hold +3.0 ps at FF, shift hold +11.0 ps at SS and +3.0 ps at FF), the Gray-bus report, idle ratio, SLVT share, cell classes, the scan shift and four-state simulations and the final floorplan check, each with its negative case.
-- The hand-off views were built by R42 inside `make signoff` (build/views/manifest.txt names commit b81c95d and run R42).
+The RTL on main is no longer release 1.1's. Since commit 0ae04a5 rtl/ carries the TX slot fix of design review D24, and since b40622a four more mends (design review D25 to D28):
 
-Release 1.0 (commit 8417693, run R34, runs/r34_release.rst) was signed off at both levels, but its clock report (core_clk insertion 603.5 ps, skew 124.6 ps, TX launch spread 67.7 ps) and flat timing (func setup -5.8 ps at SS, shift hold -90.8 ps inside the partitions) failed. Release 1.1 changes the flow alone. The partition's core_clk pin lies below the top's SRAM band with its feed buffer beside it (design review D16, runs R35 to R38). The top's global routing keeps 10% of M6 back (D17). The setup trim balances the partition feeds and the top's leaves on the routed layout, and checks and repairs hold in both modes on its final routing (D18 to D22, runs R37, R39 to R41). Flat shift timing leaves the D pins that scan_en deselects and the synchronisers' first stages without a hold check, with the reasons in the specification's constraints. The top's grid has a strap pair just inside the central column's east row ends, which took the VSS drop from R41's 2.02% to 1.71% (D23, run R42).
+- a held TX slot still sends the flit at the end of the buffer, so no flit is overwritten before it is sent (D25, top: TX scheduler);
+- a flush clears the CRC check's SEQ mark of a flit read before it, so only a flit read after the flush ends the numbers-unknown state (D26, partition: CRC check);
+- a disabled port drops a flit only once `rx_flit_ready` has fallen, so a flit shown ready is released and read in full (D27, partition: elastic buffer read side);
+- the matcher takes each rule's action with its compare, so one header's outcome comes from one cycle (D28, partition: matcher).
 
-Release 1.1 carries the RTL of commit 3bdda28 and so the TX slot fault of design review D24. Its RTL, bench, model, cases, constraints and flow are now frozen (rtl/ equals the locked RTL), so that `make` rebuilds its databases, and the fix goes into its routed top as a functional ECO.
+The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after; bench, coverage and mutants pass at both levels in CI. Neither level has yet been laid out and signed off with this RTL, so nothing on main after b81c95d is signed off.
 
-## Functional ECO of design review D24 (release 1.2, not yet released)
+Run R46 (runs/r46_new_rtl.rst) started the new layout from a clean checkout of commit 0c53f74 on this machine, which runs the flow about three times slower than the one of R42. The partition reached GDS in 95 minutes, and its release sign-off failed on three small misses: slew at FF on 12 loads of one repair buffer (329 ps against 320), the TX window's setup at SS on rdi_tx_data[245] (-0.6 ps), and hold at SS on that TX flop's scan path to the next flop (-2.4 ps). The run was stopped in the top's placement, since the top must be built again on the mended partition. The setup trim now repairs slew and hold on the routed layout at both levels, splits a net that stays over its slew limit on the extracted wires, and swaps a delay cell of a TX bit that still misses setup for the next smaller one. Run R47 continues R46's build folder with that flow (runs/r46_new_rtl.rst); it had not finished when this README was written, so its results are not given here.
 
-The fault: in the TX slot decided as a Nak arrives, a flit due there left ahead of a served replay and off its list, and the receiving die drops it as a gap. The fix sends no new flit in the slot of a Nak that the tracker judges. It stands as eco/tx_slot_hold.patch (RTL, reference model, replay cases, and a bench check of the replay order that fails on release 1.1's RTL), which `make eco-src` applies to a copy under build/eco/src. The ECO stages (doc/integration.rst, Functional ECO) synthesise the patched top with release 1.1's script, find the endpoints whose function changed and prove the rest equal, copy the changed cones into release 1.1's final database and sweep the gates left dead, then place and route the new cells alone and repair slew, setup and hold. The partition is unchanged. signoff/carob_jam_eco.toml signs off the result with the locked limits, a `[frozen]` table and goals on the ECO's size.
-
-- The patch: 416 endpoint pins in all eight directions (the TX scheduler's send decisions and the state that follows them, the flit buffer's sent marks, the tracker's `nak_first` and `ready_second`), 1,743 cells added (1,734 copied gates and inverters, 7 buffers that keep new loads off frozen paths, 2 hold cells), 1,232 gates swept, no frozen cell resized or moved, no register added, and the clock tree as released (run R45).
-- Run R44 (runs/r44_rebuild_and_eco.rst) rebuilt release 1.1 from a new clone with an empty build folder: SIGNOFF PASS at both levels, and the top's netlist, DEF and every sign-off and report figure equal R42's. It then ran the ECO stages through `make` in the same build at commit 7224145, with the configuration of d0c1918: `SIGNOFF OPEN carob_jam_eco: 29 passed; open: goals`. The one open item is the nets_rerouted goal, 5,603 against the estimate of 3,000 made before routing, which counted the nets that lose their wires but not those removed with the swept gates nor the router's reroutes of neighbours; it stays in signoff/pending with that cause. The frozen check passed (ports, pins, pin order, outline, clock tree, placement with the swept gates excepted, M8 and M9). Setup +11.0 ps at SS, hold +3.0 ps at FF, IR drop 1.54% VDD and 1.71% VSS, equivalence with the patched netlist, the bench on both netlists, coverage and mutants passed. Every project report passed on the ECO'd top: core_clk 595.1 ps and 92.0 ps at SS, TX launch spread 24.9 ps, flat func setup +11.0 ps at SS and hold +3.0 ps at FF, Gray bus 256.4 and 90.4 ps, idle ratio 12.2%, SLVT share 15.5%, 270,941 logic cells (1,741 functional ECO cells), scan and four-state simulations, floorplan check at 53.9%. The views carry the ECO'd top (manifest: run R44).
-- Run R45 (runs/r45_eco_on_release.rst) developed the stages on R42's database and gave the same edits and the same final netlist and DEF byte for byte; its sign-off found the swept gates, now listed under the frozen check's except.
-- Not yet done: the release run of the ECO (`make signoff` from a clean checkout and `--release` on the ECO configuration). There is no release 1.2, and the D24 fix is in no signed-off layout.
+The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 and R45, `SIGNOFF OPEN carob_jam_eco`, its nets_rerouted goal missed) is no longer needed, since D24 is now in rtl/. Its patch, makefiles, configuration and design file are kept in eco/, and its scripts in scripts/ and flow/scripts/ (eco_dump.tcl, eco_patch.py, eco_except.py, eco_patch.tcl, eco_repair.tcl, eco_final.tcl). They are outside the build and CI, and they run at commit b7c7c3b, where the makefiles lay in mk/, the configuration in signoff/ and the design file in designs/.
 
 ## Targets
 
-Figures are release 1.1's (run R42, at the commits in runs/index.rst) unless a row names another run.
+Figures are release 1.1's (run R42, commit b81c95d), the last signed-off layout, whose RTL lacks the fixes of design review D24 to D28. The layout of the RTL on main has no figures yet.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -56,30 +51,24 @@ Figures are release 1.1's (run R42, at the commits in runs/index.rst) unless a r
 
 Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout); every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
-RTL freeze: the RTL was frozen at commit a6cd6c0. It changed at commit 3bdda28 for a reason from a report: the clock report's core_clk skew (276.9 ps in R26) came from the core reset synchroniser's second stage, clocked early on purpose because its fanout over the whole die missed the clock gates' enables. A reset stage for each region (the central logic, and each direction with its partition) now takes the synchroniser's output, so the whole design leaves reset one core_clk cycle later (review case D2). The bench from every start, coverage and mutants pass on that RTL. The fix of design review D24 (commit b0c2cc7, with the bench's replay order check of 39029d2) is not in rtl/: it stands as eco/tx_slot_hold.patch for the functional ECO, and rtl/ stays release 1.1's. On the patched copy the bench passes, coverage reaches 100% of lines and branches, and 28 of 30 mutants are caught at the top (`make ci-function-carob_jam_eco`).
+RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports; those changes are not yet laid out. On that RTL the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition), and the mutants are caught at 28 of 30 at the top and 29 of 30 in the partition (signoff run with `--only lock,design,bench,coverage,mutants`).
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open, each a row in signoff/pending with its figure and cause: the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42; 270,941 after the ECO in R44), for the causes that the specification's sizes give (cell_count), and the ECO's nets_rerouted goal, 5,603 against its estimate of 3,000 (runs R44 and R45). The release run of the ECO is not yet made.
+Open: the layout and sign-off of both levels with the RTL on main (see above); the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
 
-The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. Two survivors remain. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
+The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. Two survivors remain at the top, and the same four (with the control survivors below) on the RTL on main, where the retry tracker's line is 113. In the partition the survivors on that RTL are lines 134 of rtl/jam_port_regs.sv and 56 of rtl/jam_crc_regen.sv, not yet looked into. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
 Known weaknesses, found by the mutants, the models, the project's reports or review of the code, and not yet fixed:
 
-- The ECO copies the changed endpoints' cones as the patched synthesis built them, so 1,734 cells go in for a change of one term, because synthesis restructured the changed modules as a whole; nets are reused only where a proof shows the same function.
-- The ECO's setup repair only sizes the new cells and buffers new loads away from frozen paths, since repair_timing crashed on the patched layout; a miss that needs a frozen cell changed cannot be repaired by it.
-- The ECO's first routing attempt stops on an untouched pin without access (DRT-1231) and the retry costs about 20 minutes (R44, R45).
-- The levels check matches the partition's RTL by path, and the ECO's copy lies under build/eco/src, so a later patch that touched the partition's RTL would not be seen there; this patch touches top modules alone.
-- The ECO's `[frozen]` table keeps the M8 and M9 layers but not the via layer between them.
-- The idle ratio maps activity by RTL names, so the ECO's copied cells and nets get none of their own.
-
-- The elastic buffer's lap marker finds a stale entry only one lap deep. Two flushes 16 beats apart followed by an early release could pass a stale beat, which only the CRC check would then catch.
+- The elastic buffer's lap marker finds an entry last written one lap before, but not one written two laps before or after a gap in the lap before; two flushes 16 beats apart followed by an early release could pass such a beat, which only the CRC check would then catch.
 - No test carries a counter past its low 16 bits, because that takes 65,536 events.
-- A served Nak's replay starts in the TX slot after the one that starts at phase 7 of the Nak's slot (a Nak in slot 112 is answered from TX slot 113), and that slot carries no new flit for any judged Nak. The bench's slot bounds still accept a start in either slot. Its replay run checks the held slot of served Naks only, so the slot that an unserved judged Nak costs is not tested. A die that carries a Nak in many consecutive flits while its Nak is not served holds one TX slot of the direction for each, so at full input rate a long run of such Naks can let the flit buffer overwrite flits before they are sent.
+- A served Nak's replay starts in the TX slot after the one that starts at phase 7 of the Nak's slot (a Nak in slot 112 is answered from TX slot 113). The bench's slot bounds still accept a start in either slot.
+- A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived shows that flit ready too late for the elastic buffer's depth, and it and the next two flits are written over before they are read (design review D29, found by a probe of the testbench; no run covers it and the RTL is not changed).
+- The pipeline model was cut from 8 to 7 slots to stay within five minutes, so it no longer covers a served Nak whose n+1 is 4 slots old or a replay of 4 flits.
 - A Nak that arrives while the last flit of a replay is decided is taken by the reference model as one that meets a replay in progress, while the RTL may serve it, since the tracker reads the replay list only after that flit has left. No flit is lost either way. The case was found by reading the code; no bench run produces it.
 - The replay run's BACKLOG read samples 5 or 6 slots after its Nak, inside a window of slots 4 to 8 in which the value holds. Which slot it samples depends on the register port's latency, which the specification leaves open, so a slower register port would fail a correct design.
 - test_mode driven at run time keeps the test clock multiplexers in every clock path of the simulation, which costs the functional runs about a quarter of their time on RTL and about a sixth on the netlists.
-- The specification defines the backlog as the age of the oldest unsent flit less the delay, and the BACKLOG register as the slots due but not yet sent. They differ when empty slots lie between queued flits, which only the register shows.
 - The message model's liveness with two faults per run did not finish in 25 minutes.
 - The ECO stage routes every net again except the TX and clock nets whose cells its repair left alone; the TX window is then trimmed by threshold voltage on the routed layout, which can slow a path cell by cell but can speed up an all-SLVT path only by the trim before routing, which therefore aims at 6 ps of setup (R28: at 3 ps two bits ended 1.3 and 1.55 ps short). The slew and hold that this routing takes back are repaired after it by the setup trim at the top (R33), whose routing clears a net that stops on a pin without access (DRT-1231) and routes again; no run has yet taken that retry.
 - The setup trim closes the RDI inputs' shift hold by delaying the top's registers in shift, which widens the skew in shift between the partitions' rx and core sides (flat shift timing leaves the deselected D pins that it reaches without a hold check, R39); the scan branch to the top row is the slowest for a cause in its routed wires that the tree stage does not see (design review D15). The chain of scan_clk delay buffers there repeats six lines of the ECO's shift session.
@@ -96,20 +85,20 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 
 ## Use
 
-The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels and on the top after the D24 ECO (`make ci-function-carob_jam_eco`, on the patched copy that `make eco-src` writes), the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, the Gray-bus and idle-ratio reports, and a generated list of every file with its size, sha256, commit and the run named by `RUN=`) under build/views, and `make signoff` rebuilds everything from the committed files, including the ECO (`make eco-final eco-views`), runs the sign-off command on the partition, the frozen top and the ECO'd top (with `SIGNOFF_ARGS=--release`, their release runs; `SIGNOFF_ECO_ARGS` for the ECO'd top alone, such as `--record` for a new layout's first run), and then the project's own reports on the ECO'd top (`make own-reports-carob_jam_eco`). The views carry the top as the ECO'd layout, which the ECO writes to build/flow/carob_jam_eco from the frozen top's final database, with the Gray-bus and idle-ratio reports of that layout and the partition as its own flow left it. `make own-reports-carob_jam_eco` runs the project's reports on the ECO'd top, beside the frozen top's (`make own-reports`): the clock report, flat timing, the Gray-bus report, the idle ratio, the SLVT share, cell classes, the top's scan shift and four-state simulations and the final floorplan check. Each is also a target of its own with the suffix `-carob_jam_eco`, and the results go to build/reports/carob_jam_eco, build/power/carob_jam_eco and build/sim/carob_jam_eco. The idle-ratio runs there take the patched bench, RTL and cases from build/eco/src (`make eco-src`), and cell classes count the cells that the ECO copies in (eco_cell_N) as a class of their own. `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.common.toml holds as the top's [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI).
+The test command is `bash .ci/run`, which runs `make ci`: the function checks with coverage and mutants at both levels, the bench from all-ones and random starts (`make bench-starts`), the partition through placement with the flow's checks, the floorplan check, the negative cases of the project's own checks that run on the placed partition, and early constraint runs on both levels. `make final` runs both levels to GDS, `make views` collects the hand-off views (GDS, LEF, Liberty for SS, TT and FF, netlist, SPEF and SDC of both levels, the Gray-bus and idle-ratio reports, and a generated list of every file with its size, sha256, commit and the run named by `RUN=`) under build/views, and `make signoff` rebuilds everything from the committed files, runs the sign-off command on both levels (with `SIGNOFF_ARGS=--release`, their release runs) and then the project's own reports. `make bump-sources` writes the bumps' feed points from the top's final layout, which signoff/carob_jam.common.toml holds as the top's [power] sources. `make model` runs the Murphi models (Debian's `rumur`, outside CI), and `make model-broken` runs the pipeline model with the two replaced rules for the slot of a judged Nak, each of which must fail.
 
 The project needs the machine's `signoff` command (its sign-off tool: only SIGNOFF PASS from it is signed off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout and Python 3.
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog RTL of release 1.1 (locked), one module per file; rtl/macro/ holds the SRAM's simulation model |
+| rtl/ | SystemVerilog RTL, one module per file; rtl/macro/ holds the SRAM's simulation model |
 | tb/ | top-level testbench |
 | model/ | Python reference model, case generator and Murphi models |
 | tests/cases/ | generated test inputs, with their generator in model/ |
-| eco/ | the functional ECO's patch to rtl/, tb/, model/ and tests/cases/ |
+| eco/ | the functional ECO of release 1.1's top, kept outside the build; it runs at commit b7c7c3b |
 | constraints/ | SDC by level and mode |
 | flow/ | synthesis settings and the project's Tcl stages |
-| scripts/ | floorplan check, the project's own reports and simulations, and the ECO's patch finder |
+| scripts/ | floorplan check, the project's own reports and simulations, and the functional ECO's patch finder |
 | signoff/ | sign-off configurations, locked limits and pending items |
 | doc/ | specification, interface, constraints, review table and retry models |
 | runs/ | run table and run records |
