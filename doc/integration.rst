@@ -3,9 +3,9 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-No layout of the RTL on main has been signed off yet. Run R46 started it from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``): both levels synthesised and laid out afresh from RTL that carries the fixes of design review D24 to D28, with the top as its own routed layout and no functional ECO. R46 was stopped during the top's detailed placement, after the partition had been built to GDS with its views and had missed its sign-off on three small items (see the README), so the partition is built again with the setup trim's repair after routing, and the top after it. Whether each level is signed off is stated in the README. Figures that rest on estimates are listed under Estimates.
+No layout of the RTL on main has been signed off yet. Run R46 started it from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``): both levels synthesised and laid out afresh from RTL that carries the fixes of design review D24 to D28, with the top as its own routed layout and no functional ECO. R46 was stopped during the top's detailed placement, after the partition had been built to GDS with its views and had missed its sign-off on three small items (see the README), so the partition was built again with the setup trim's repair after routing (run R47), and the top after it, which had not reached sign-off when these notes were written. Whether each level is signed off is stated in the README. Figures that rest on estimates are listed under Estimates.
 
-The figures that R46 produced are given below, each naming it: the partition's layout, views and sign-off timing, the top's outline, pins, power grid and scan chains, which the top's floorplan, grid and scan stages fix, and the bench's workload figures. The partition's figures will change where its setup trim changes the layout. No figure of the routed top (its timing, clock tree, wiring, static drop, power, cell count and views) has been measured on this RTL, and each place where one belongs says so. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs.
+The figures that R46 produced are given below, each naming it: the partition's layout, views and sign-off timing, the top's outline, pins, power grid and scan chains, which the top's floorplan, grid and scan stages fix, and the bench's workload figures. Run R47 rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and that partition is signed off (see the README). Its figures below are still R46's. R47 changed three TX delay cells, added one buffer for slew and routed the nets around them again, and its sign-off counts 27,561 placed cells and 217,183 um of wire; the other figures of the partition were not read again on R47's layout. No figure of the routed top (its timing, clock tree, wiring, static drop, power, cell count and views) has been measured on this RTL, and each place where one belongs says so. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs.
 
 ========================  ================================================================  ========
 item                      value                                                             run

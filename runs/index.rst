@@ -69,4 +69,5 @@ R45  carob_jam  3bdda28 ECO  ECO, sign-off FAIL   +11.0   0       +3.0     0    
 R44  carob_jam  3bdda28 ECO  ECO, sign-off OPEN   +11.0   0       +3.0     0         0    as R45; open: nets_rerouted goal             r44_rebuild_and_eco
 R46  jam_port   b40622a      sign-off FAIL        -0.6    -0.001  -2.4     0         -    slew 12 pins at FF; stopped                  r46_new_rtl
 R46  carob_jam  b40622a      detailed placement   -       -       -        -         -    stopped; outline as R42                      r46_new_rtl
+R47  jam_port   b40622a      signed off, PASS     +1.3    0       +3.0     0         0    27,561 placed, 58.3%; record renewed         r46_new_rtl
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

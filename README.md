@@ -17,9 +17,9 @@ The RTL on main is no longer release 1.1's. Since commit 0ae04a5 rtl/ carries th
 - a disabled port drops a flit only once `rx_flit_ready` has fallen, so a flit shown ready is released and read in full (D27, partition: elastic buffer read side);
 - the matcher takes each rule's action with its compare, so one header's outcome comes from one cycle (D28, partition: matcher).
 
-The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after; bench, coverage and mutants pass at both levels in CI. Neither level has yet been laid out and signed off with this RTL, so nothing on main after b81c95d is signed off.
+The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after; bench, coverage and mutants pass at both levels in CI. The partition has been laid out and signed off with this RTL (R47, below); the top has not.
 
-Run R46 (runs/r46_new_rtl.rst) started the new layout from a clean checkout of commit 0c53f74 on this machine, which runs the flow about three times slower than the one of R42. The partition reached GDS in 95 minutes, and its release sign-off failed on three small misses: slew at FF on 12 loads of one repair buffer (329 ps against 320), the TX window's setup at SS on rdi_tx_data[245] (-0.6 ps), and hold at SS on that TX flop's scan path to the next flop (-2.4 ps). The run was stopped in the top's placement, since the top must be built again on the mended partition. The setup trim now repairs slew and hold on the routed layout at both levels, splits a net that stays over its slew limit on the extracted wires, and swaps a delay cell of a TX bit that still misses setup for the next smaller one. Run R47 continues R46's build folder with that flow (runs/r46_new_rtl.rst); it had not finished when this README was written, so its results are not given here.
+Run R46 (runs/r46_new_rtl.rst) started the new layout from a clean checkout of commit 0c53f74 on this machine, which runs the flow about three times slower than the one of R42. The partition reached GDS in 95 minutes, and its release sign-off failed on three small misses: slew at FF on 12 loads of one repair buffer (329 ps against 320), the TX window's setup at SS on rdi_tx_data[245] (-0.6 ps), and hold at SS on that TX flop's scan path to the next flop (-2.4 ps). The run was stopped in the top's placement, since the top must be built again on the mended partition. The setup trim now repairs slew and hold on the routed layout at both levels, splits a net that stays over its slew limit on the extracted wires, and swaps a delay cell of a TX bit that still misses setup for the next smaller one. Run R47 continued R46's build folder with that flow at commit 84c61ca (runs/r46_new_rtl.rst). The partition with the mended RTL is signed off: its release run inside `make signoff` failed only the record (power 5.09 mW against the recorded 5.21 mW, since the RTL changed), a run with `--record` renewed the figures and gave `SIGNOFF PASS jam_port: 27 passed`, with setup +1.3 ps at SS, hold +3.0 ps at FF and an IR drop of 0.26%. A second release run on the same layout, held to the new record, gave `SIGNOFF PASS jam_port: 28 passed`. The top with the mended RTL is not yet signed off: R47's top was in global routing when this README was written (its tree gave the top's sinks 505 to 562 ps), and it runs on into a later session.
 
 The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 and R45, `SIGNOFF OPEN carob_jam_eco`, its nets_rerouted goal missed) is no longer needed, since D24 is now in rtl/. Its patch, makefiles, configuration and design file are kept in eco/, and its scripts in scripts/ and flow/scripts/ (eco_dump.tcl, eco_patch.py, eco_except.py, eco_patch.tcl, eco_repair.tcl, eco_final.tcl). They are outside the build and CI, and they run at commit b7c7c3b, where the makefiles lay in mk/, the configuration in signoff/ and the design file in designs/.
 
@@ -55,7 +55,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 f
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open: the layout and sign-off of both levels with the RTL on main (see above); the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
+Open: the layout and sign-off of the top with the RTL on main, and a release of both levels from one clean run (see above); the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. Two survivors remain at the top, and the same four (with the control survivors below) on the RTL on main, where the retry tracker's line is 113. In the partition the survivors on that RTL are lines 134 of rtl/jam_port_regs.sv and 56 of rtl/jam_crc_regen.sv, not yet looked into. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
 
