@@ -163,6 +163,66 @@ if { [llength $partition_pins] > 0 } {
       }
     }
   }
+
+  # A leaf still past the limit loses delay cells of its chain, the slowest
+  # first, until its latest sink less their own delays is 10 ps inside; the
+  # choice is made for every leaf before any cell goes, so that leaves on one
+  # chain share the removals. In run R47 the tree stage's four cells ahead of
+  # g_direction[5]'s counter gate stood up to 30 um apart in the crowded
+  # column, and after routing their sinks were at 645 ps, 611 ps with all
+  # four in SLVT. The joined nets are routed again after the repairs below.
+  set chosen [dict create]
+  set late [list]
+  dict for {leaf leaf_pins} $leaves {
+    set own_latest [tcl::mathfunc::max {*}[lmap pin $leaf_pins { get_property $pin arrival_max_rise }]]
+    if { $own_latest > $limit } {
+      lappend late [list $own_latest $leaf]
+    }
+  }
+  foreach entry [lsort -real -decreasing -index 0 $late] {
+    lassign $entry own_latest leaf
+    set stages {}
+    set saved 0.0
+    foreach cell [upstream_delay_cells $leaf] {
+      set name [$cell getName]
+      set delay [expr { [get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise] }]
+      if { [dict exists $chosen $name] } {
+        set saved [expr { $saved + $delay }]
+      } else {
+        lappend stages [list $delay $cell]
+      }
+    }
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+      if { $own_latest - $saved <= $limit - 10.0 } {
+        break
+      }
+      lassign $stage delay cell
+      dict set chosen [$cell getName] $delay
+      set saved [expr { $saved + $delay }]
+    }
+    if { $own_latest - $saved > $limit - 10.0 } {
+      utl::warn FLW 246 [format "%s: latest sink %.1f ps, %.1f ps after removing every delay cell ahead of it" \
+        [$leaf getName] $own_latest [expr { $own_latest - $saved }]]
+    }
+  }
+  dict for {name delay} $chosen {
+    set cell [$block findInst $name]
+    set head [[$cell findITerm A] getNet]
+    set tail [[$cell findITerm Y] getNet]
+    foreach iterm [$tail getITerms] {
+      if { [$iterm getInst] != $cell } {
+        $iterm disconnect
+        $iterm connect $head
+      }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $tail
+    if { [$head getWire] != "NULL" } {
+      odb::dbWire_destroy [$head getWire]
+    }
+  }
+  utl::info FLW 245 [format "%d delay cells removed ahead of top leaves still past %.1f ps: %s" \
+    [dict size $chosen] $limit [join [dict keys $chosen]]]
   set top_latest 0.0
   dict for {leaf leaf_pins} $leaves {
     set top_latest [expr { max($top_latest, [tcl::mathfunc::max {*}[lmap pin $leaf_pins { get_property $pin arrival_max_rise }]]) }]
