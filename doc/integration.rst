@@ -222,7 +222,7 @@ rx_rst_n{p}  port p's row  two rx_clk stages,       after two rx_clk edges, and 
 
 Each pin is bounded at 700 ps to its first stage and has no removal check. Inside the partition the rx reset's worst recovery slack is +660.5 ps at SS (R46, the partition's sign-off timing). The core reset's recovery at the top has not been measured on this layout.
 
-At power-up core_rst_n must be asserted while core_clk and every rx_clk run. In the first 10 core_clk cycles of the power-up reset ``rdi_tx{p}_valid`` may be high, with any data, because the transmit stage's state is random until its reset history has filled. The PHY must not pass rdi_tx on before. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the only power-up sequence that it runs. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10 and 100 cycles, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
+At power-up core_rst_n must be asserted while core_clk and every rx_clk run. In the first 10 core_clk cycles of the power-up reset ``rdi_tx{p}_valid`` may be high, with any data, because the transmit stage's state is random until its reset history has filled. The PHY must not pass rdi_tx on before. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the only power-up sequence that it runs. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10, 60 and 100 cycles (the 60-cycle reset with an acknowledged read held into it), a core reset of one scan_clk edge in test mode, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
 
 After rx_rst_n{p} ends, and after every core reset, port p ignores received beats until its flush has completed and it has then sampled ``rdi_rx{p}_valid`` low. The flush completes at most 27 rx_clk cycles after rx_rst_n{p} falls or core_rst_n rises, so the PHY must leave its idle rx_clk cycle after that, and after rx_rst_n{p} has been high for two rx_clk edges. A flit that starts before that cycle is dropped whole, and framing starts with the next flit. Valid may drop only between flits.
 

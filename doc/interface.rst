@@ -130,6 +130,7 @@ REPLAY_CONTROL written during a replay                    the replay in progress
 access while the core domain is in reset                  not acknowledged until the reset ends, then served
 access in the first cfg_clk cycle after cfg_rst_n ends    waits for the cfg reset synchroniser (two cycles), then served
 access in the first cycle after core_rst_n ends           served, with every register at its reset value
+reg_req lowered during a core reset, after its reg_ack    reg_ack falls as in any access, without waiting for the reset to end
 access in the first cycle after rx_rst_n p ends           served, STATUS of port p shows the flush until it completes
 Nak arriving while a replay runs in its direction         passes unchanged, counted in NAKS_SEEN
 Nak arriving while a flit of its direction is due         with REPLAY_CONTROL bit 0 set and the Nak's flit not known bad at beat 0, the TX slot that starts at phase 7 of the Nak's slot sends no new flit, whether the Nak is served or not, except the flit whose buffer slot the next slot writes again, which is sent there, and the Nak is then not served. Any other due flit leaves in a later slot, after the replay when the Nak is served. The held slot still drops due IDLE flits, and alone it is not counted in PACE_STALLS. No flit is overwritten before it is sent

@@ -1091,6 +1091,11 @@ def resets(case):
     case.barrier_all(4)
     drain(case)
 
+    # core reset while an acknowledged read is still held: reg_ack must fall once reg_req falls
+    case.op(OP_CORE_RESET, address(GLOBAL, SCRATCH), 0x1234ABCD, arg=60, arg2=3)
+    for port in range(8):
+        case.receive[port].flush()
+
     # core reset while idle, and an access in its first cycle after
     case.op(OP_CORE_RESET, address(GLOBAL, ID), ID_VALUE, arg=10, arg2=2)
     case.read(address(GLOBAL, SCRATCH), 0)
@@ -1546,6 +1551,10 @@ def live_writes(case):
 
 # shift
 
+ACK_RESET_FLITS = 10
+ACK_RESET_EVENT = 7
+
+
 def shift(case):
     """test_mode high: scan_clk clocks every domain and the reset pins act directly."""
     case.read(address(GLOBAL, ID), ID_VALUE)
@@ -1583,6 +1592,31 @@ def shift(case):
     case.barrier_all(3)
     drain(case, 60)
     case.read(address(6, STATUS), 0x0, 0x3)
+
+    # A core reset of one edge, which the pin alone can give, lands in the cycle in which an
+    # ACK flit of every die is taken into the top, two cycles after the flit before it has
+    # shown its last beat on the TX pins. TX streams without a gap there, so a beat count of 0
+    # is seen only between two flits. The flush drops every later flit, so no Ack may be
+    # counted after the reset.
+    case.op(OP_GO, arg=3)
+    for port in range(8):
+        die = case.dies[port]
+        for number in range(ACK_RESET_FLITS):
+            flit = die.flit(jm.SEQ if number < 2 else jm.ACK)
+            if number == ACK_RESET_EVENT:
+                flit.flags |= jm.FLAG_EVENT
+            case.send(flit, MODE_STREAM, 2 if number == 0 else 0)
+            if number < 2:
+                case.pass_through(flit)
+            else:
+                mark_lost(case, flit)
+    case.op(OP_CORE_RESET, arg=1, arg3=0x31)
+    for port in range(8):
+        case.receive[port].flush()
+    case.barrier_all(4)
+    drain(case, 60)
+    for port in range(8):
+        case.read(address(port, ACKS_SEEN), 0)
 
     # core reset by the pin alone, and an access in its first cycle after
     case.op(OP_CORE_RESET, address(GLOBAL, ID), ID_VALUE, arg=4, arg2=2)

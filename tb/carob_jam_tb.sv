@@ -288,9 +288,27 @@ module carob_jam_tb;
                             logic [31:0] mask);
     logic [31:0] value;
     bit acknowledged;
+
+    // Mode 3 holds an acknowledged read into the reset and lowers reg_req there, after the
+    // core side's acknowledge level has been cleared.
+    if (mode == 3) begin
+      u_reg.raise(1'b0, addr, '0, 1'b0);
+      u_reg.wait_ack(value, acknowledged);
+      if (!acknowledged)
+        fail($sformatf("no reg_ack for the read of %04h", addr));
+      compare(addr, value, expected, mask);
+    end
+
     @(posedge core_clk);
     #0.2;
     core_rst_n = 1'b0;
+    if (mode == 3) begin
+      wait_core_cycles(cycles);
+      u_reg.lower();
+      #0.2;
+      core_rst_n = 1'b1;
+      return;
+    end
     if (mode == 1) begin
       u_reg.raise(1'b0, addr, '0, 1'b0);
       for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -650,6 +668,12 @@ module carob_jam_tb;
         end
         core_reset(int'(arg), int'(arg2), addr, data, mask);
         if (arg3[5]) begin
+          // a reset shorter than the flit's remaining beats ends before the cut flit does
+          waited = 0;
+          while (tx_beat[int'(arg3[3:0]) ^ 4] != 0 && waited < DRAIN_TIMEOUT) begin
+            @(posedge core_clk);
+            waited++;
+          end
           $display("the core reset cut %0d flits on the TX pins", tx_cut_flits - cut_before);
           if (tx_cut_flits == cut_before)
             fail("the core reset cut no flit on the TX pins");
