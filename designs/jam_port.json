@@ -79,7 +79,8 @@
       "+test=registers",
       "+test=held_slot",
       "+test=flush_edge",
-      "+test=live_writes"
+      "+test=live_writes",
+      "+test=counter_carry"
     ],
     "instance": "dut.u_port0"
   },

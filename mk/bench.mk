@@ -1,7 +1,7 @@
 # top-level testbench: vectors from the reference model, Verilator runs
 BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload idle errors delay replay skew resets registers held_slot flush_edge \
-	live_writes
+	live_writes counter_carry
 BENCH_SHIFT_TESTS := shift
 BENCH_PERIOD_NS := 0.941
 BENCH_TB ?= tb/jam_tb_pkg.sv tb/jam_clock.sv tb/jam_die.sv tb/jam_scoreboard.sv \
@@ -50,7 +50,7 @@ bench: $(BENCH_BINARY)
 		status=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		$(call bench_verdict,$(BENCH_DIR)/$$test.log); \
-		printf '%-11s %-5s %6.1f s  %s\n' $$test $$result $$seconds "$$(grep '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
+		printf '%-13s %-5s %6.1f s  %s\n' $$test $$result $$seconds "$$(grep '^FIGURE' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
 
@@ -70,7 +70,7 @@ bench-starts: $(BENCH_BINARY)
 			$(BENCH_BINARY) +test=$$test +period_ns=$(BENCH_PERIOD_NS) $$args > $$log 2>&1; \
 			status=$$?; \
 			$(call bench_verdict,$$log); \
-			printf '%-11s %-6s %-5s %s\n' $$test $$name $$result "$$(grep -m1 'check failed' $$log)"; \
+			printf '%-13s %-6s %-5s %s\n' $$test $$name $$result "$$(grep -m1 'check failed' $$log)"; \
 		done; \
 	done; \
 	exit $$failed

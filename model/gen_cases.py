@@ -56,6 +56,7 @@ OP_WATCH_REPLAY = 28
 OP_RX_PULSE = 29
 OP_TIMED_WRITE = 30
 OP_LANDING_CHECK = 31
+OP_READ_TX_COUNT = 32
 
 MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
 
@@ -231,6 +232,7 @@ class Case:
                 value |= flit.plant_mask << 32
                 value |= (leader & 0xF) << 28
                 value |= int(flit.uniform) << 27
+                value |= (flit.copies - 1) & 0x7FFFFFF
                 lines.append("%048x" % value)
         return lines
 
@@ -1549,6 +1551,33 @@ def live_writes(case):
     case.read(rule_address(0, 0, 8), jm.ACTION_DROP)
 
 
+# counter carry
+
+CARRY_FLITS = (1 << 16) + 64
+RX_PERIOD_NS = 0.9997
+CORE_PERIOD_NS = 0.941
+
+
+def counter_carry(case):
+    """FLITS_IN of port 0 carried past its low 16 bits by one IDLE flit sent back to back."""
+    flit = case.dies[0].flit(jm.IDLE, copies=CARRY_FLITS)
+    held = case.receive[0].receive(flit, [])
+    case.expected[4].append(jm.expected_line(4, held, jm.EXPECT_OPTIONAL | jm.EXPECT_REPEATED))
+    case.op(OP_GO, arg=1)
+    case.send(flit, MODE_STREAM, 2)
+
+    # The wait ends short of the stream, so that the drain's own time-out still applies.
+    stream_cycles = int(CARRY_FLITS * 8 * RX_PERIOD_NS / CORE_PERIOD_NS)
+    case.op(OP_WAIT, arg=stream_cycles - 2000)
+    drain(case)
+    case.read(address(0, FLITS_IN), CARRY_FLITS)
+
+    # IDLE flits may be dropped on the TX side, so these follow the TX pins' own count.
+    case.op(OP_READ_TX_COUNT, address(4, FLITS_OUT), arg=4)
+    case.op(OP_READ_TX_COUNT, address(0, FLITS_SENT), arg=4)
+    case.read(address(0, CRC_ERRORS), 0)
+
+
 # shift
 
 ACK_RESET_FLITS = 10
@@ -1626,7 +1655,7 @@ def shift(case):
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
           "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21),
-          "live_writes": (live_writes, 22)}
+          "live_writes": (live_writes, 22), "counter_carry": (counter_carry, 23)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 

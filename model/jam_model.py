@@ -149,7 +149,7 @@ class Flit:
 
     def __init__(self, port, index, seed, cmd, number, true_seq, protocol=0,
                  empty=0, plant_opcode=0, plant_mask=0, flags=0, beat=0, reset_length=0,
-                 rules=0, uniform=False):
+                 rules=0, uniform=False, copies=1):
         self.port = port
         self.index = index
         self.seed = seed & MASK32
@@ -165,6 +165,7 @@ class Flit:
         self.reset_length = reset_length
         self.rules = rules
         self.uniform = uniform
+        self.copies = copies
 
     @property
     def header(self):
@@ -270,6 +271,7 @@ EXPECT_OPTIONAL = 0x01      # may be missing
 EXPECT_DAMAGE_OK = 0x02     # may leave with bad halves and other data
 EXPECT_MUST_BAD = 0x04      # at least one half must leave bad
 EXPECT_LATENCY = 0x08       # counts toward the latency figure and bound
+EXPECT_REPEATED = 0x10      # matches every copy of a flit that its die sends repeatedly
 
 
 class Held:

@@ -7,6 +7,7 @@ module carob_jam_tb;
   // functional runs by about a quarter on RTL and by a tenth or less on the netlists.
 
   localparam real WATCHDOG_NS = 150000.0;
+  localparam real CARRY_WATCHDOG_NS = 600000.0;
   localparam int DRAIN_TIMEOUT = 20000;
 
   // control operations, numbered as model/gen_cases.py writes them
@@ -37,6 +38,7 @@ module carob_jam_tb;
   localparam int OP_RX_PULSE = 29;
   localparam int OP_TIMED_WRITE = 30;
   localparam int OP_LANDING_CHECK = 31;
+  localparam int OP_READ_TX_COUNT = 32;
 
   // release decision to beat 0 on the partner's TX pins at zero delay, in core cycles
   localparam int DECISION_TO_TX = 14;
@@ -742,6 +744,10 @@ module carob_jam_tb;
       OP_TIMED_WRITE: write_timed(addr, data, longint'(arg2), real'($signed(arg3)) / 1000.0,
                                   int'(mask));
       OP_LANDING_CHECK: check_landings(int'(arg), int'(arg3), int'(arg2));
+      OP_READ_TX_COUNT: begin
+        read_register(addr, value);
+        compare(addr, value, 32'(tx_port_flits[arg]), 32'hFFFFFFFF);
+      end
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase
@@ -806,6 +812,15 @@ module carob_jam_tb;
     end
     if (test_name == "held_slot")
       clock_period_ns[4] = 0.9997;
+
+    // Every rx clock shares port 0's edges in this long run, which halves its time in the
+    // simulator.
+    if (test_name == "counter_carry")
+      for (int p = 1; p < PORTS; p++) begin
+        clock_period_ns[p] = clock_period_ns[0];
+        clock_phase_ns[p] = clock_phase_ns[0];
+      end
+
     clock_period_ns[8] = core_period_ns;
     clock_phase_ns[8] = 0.2;
     clock_period_ns[9] = 10.0;
@@ -874,7 +889,8 @@ module carob_jam_tb;
   end
 
   initial begin
-    #(WATCHDOG_NS);
+    wait (loaded);
+    #((test_name == "counter_carry") ? CARRY_WATCHDOG_NS : WATCHDOG_NS);
     $display("BENCH FAIL: watchdog expired at %0.1f ns", $realtime);
     $finish;
   end

@@ -107,12 +107,10 @@ module jam_die #(
     endcase
   endtask
 
-  task automatic send_flit(input logic [191:0] record);
-    logic [2047:0] flit;
+  task automatic send_flit(input logic [191:0] record, input logic [2047:0] flit);
     logic [7:0] flags;
     int beat_mark;
     int index;
-    flit = build_flit(record);
     flags = record[79:72];
     beat_mark = int'(record[71:68]);
     index = int'(record[163:148]);
@@ -143,6 +141,7 @@ module jam_die #(
 
   initial begin
     logic [191:0] record;
+    logic [2047:0] flit;
     rdi_valid = 1'b0;
     rdi_data = '0;
     rx_rst_n = 1'b0;
@@ -171,7 +170,12 @@ module jam_die #(
         die_waiting[PORT] = 0;
       end
       else begin
-        send_flit(record);
+        // copies follow back to back, so only the first keeps the record's start
+        flit = build_flit(record);
+        send_flit(record, flit);
+        record[179:164] = '0;
+        for (int copy = 0; copy < int'(record[26:0]); copy++)
+          send_flit(record, flit);
       end
     end
     idle_cycle();

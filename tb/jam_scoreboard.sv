@@ -36,6 +36,8 @@ module jam_scoreboard #(
 
   logic [15:0] syndrome [2];
   logic [31:0] hash [8];
+  logic [2047:0] hashed_flit;
+  bit hashed = 1'b0;
 
   function automatic logic [383:0] entry(int position);
     return expect_records[expected[position]];
@@ -275,10 +277,15 @@ module jam_scoreboard #(
     bit half_found;
     logic [383:0] record;
 
-    for (int half = 0; half < 2; half++)
-      syndrome[half] = crc_field(flit, half) ^ crc16_half(flit, half);
-    for (int beat_index = 0; beat_index < 8; beat_index++)
-      hash[beat_index] = beat_hash(flit, beat_index);
+    // a copy of the last flit reuses its syndromes and hashes, which keeps the counter run short
+    if (!hashed || flit != hashed_flit) begin
+      for (int half = 0; half < 2; half++)
+        syndrome[half] = crc_field(flit, half) ^ crc16_half(flit, half);
+      for (int beat_index = 0; beat_index < 8; beat_index++)
+        hash[beat_index] = beat_hash(flit, beat_index);
+      hashed_flit = flit;
+      hashed = 1'b1;
+    end
     if (cut_by_reset) begin
       check_cut();
       cut_by_reset = 1'b0;
@@ -300,6 +307,7 @@ module jam_scoreboard #(
     end
 
     tx_flits++;
+    tx_port_flits[PORT]++;
     if (first_tx_ns < 0.0)
       first_tx_ns = start_ns;
     if (start_ns + 8.0 * core_period_ns > last_tx_end_ns)
@@ -321,6 +329,8 @@ module jam_scoreboard #(
 
     if (matched) begin
       accept(position, slot);
+      if ((record[295:288] & EXPECT_REPEATED) != 0)
+        next_expected = position;
     end
     else begin
       damage_allowed = 1'b0;

@@ -14,7 +14,8 @@ package jam_tb_pkg;
   //   191:188 kind, 187:184 port, 183:180 start mode, 179:164 gap, slot or offset,
   //   163:148 flit index, 147:116 seed, 115:100 flit header, 99:88 empty slots,
   //   87:80 true sequence number, 79:72 flags, 71:68 marked beat, 67:52 rx reset
-  //   length, 51:44 planted opcode, 43:32 planted slots, 31:28 leading port
+  //   length, 51:44 planted opcode, 43:32 planted slots, 31:28 leading port, 26:0 copies
+  //   after the first, sent back to back
   // send record, a step of the top's sequencer:
   //   191:188 kind, 183:176 operation, 175:160 address, 159:128 data, 127:96 mask,
   //   95:64, 63:32 and 31:0 arguments
@@ -52,6 +53,7 @@ package jam_tb_pkg;
   localparam logic [7:0] EXPECT_DAMAGE_OK = 8'h02;
   localparam logic [7:0] EXPECT_MUST_BAD = 8'h04;
   localparam logic [7:0] EXPECT_LATENCY = 8'h08;
+  localparam logic [7:0] EXPECT_REPEATED = 8'h10;
 
   localparam int PACE_ADD = 1088;
   localparam int PACE_SUB = 1025;
@@ -105,6 +107,7 @@ package jam_tb_pkg;
   longint last_tx_cycle = -1;
   longint last_rx_cycle = -1;
   longint tx_flits = 0;
+  longint tx_port_flits [PORTS] = '{default: 0};
   real first_tx_ns = -1.0;
   real last_tx_end_ns = 0.0;
   real worst_latency_cycles = 0.0;
