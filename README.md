@@ -51,18 +51,35 @@ Figures are release 1.1's (run R42, commit b81c95d), the last signed-off layout,
 
 Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout); every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
-RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports; those changes are not yet laid out. On that RTL the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition), and the mutants are caught at 28 of 30 at the top and 29 of 30 in the partition (signoff run with `--only lock,design,bench,coverage,mutants`).
+RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports; those changes are not yet laid out. On that RTL the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition), and the mutants are caught at 28 of 30 and 18 of 20 control mutants at the top (before the checks below were added, which have not yet been run through the top's mutant check) and at 30 of 30 and 19 of 20 in the partition (signoff run with `--only lock,design,bench,mutants`).
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
 Open: the layout and sign-off of the top with the RTL on main, and a release of both levels from one clean run (see above); the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
 
-The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. Two survivors remain at the top, and the same four (with the control survivors below) on the RTL on main, where the retry tracker's line is 113. In the partition the survivors on that RTL are lines 134 of rtl/jam_port_regs.sv and 56 of rtl/jam_crc_regen.sv, not yet looked into. Bit 18 of direction 2's register read data (rtl/jam_top_regs.sv line 158) is set only by a counter past 2^18 events, which no run of the bench's length reaches, and the counters cannot be preset. The SRAM write clock inverted (rtl/jam_sram_128x64.sv line 11) writes half a cycle early, which shows only where an entry is read in the cycle it is written, and the specification never does that (a beat is read a cycle after it is written at the least, and an entry is written again only 16 slots later). The control survivors are a core reset of a single edge on the cycle an Ack arrives (rtl/jam_retry_tracker.sv line 105; the reset stages stretch a reset to three cycles in func) and reg_ack falling two cfg cycles early after reg_req falls (rtl/jam_reg_port.sv line 60), for which the specification gives no minimum.
+The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. On the RTL on main the mutant check left four survivors at the top and two in the partition. Three are now caught by the bench, and three cannot be caught by it.
+
+| survivor | mutant | caught by |
+|---|---|---|
+| partition 22 | rtl/jam_port_regs.sv line 134: FLITS_IN never carries into bit 16 | run `counter_carry` (partition only): 65,600 IDLE flits back to back on port 0, then FLITS_IN must read 65,600 |
+| top 97 | rtl/jam_retry_tracker.sv line 113: ack_event is not reset, so an Ack taken at the reset edge is counted after it | run `shift`: a core reset of one scan_clk edge, which only test mode can give, lands as every die's ACK flit is taken, and ACKS_SEEN of every port must then read 0 |
+| top 98 | rtl/jam_reg_port.sv line 60: reg_ack falls only while the acknowledge is still seen | run `resets`: an acknowledged read is held into a core reset and reg_req falls during it, and reg_ack must fall (it never does on the mutant) |
+| partition 94 | rtl/jam_crc_regen.sv line 56: term_tail loads in every cycle | none |
+| top 2 | rtl/jam_top_regs.sv line 158: bit 18 of direction 2's read data stuck at 0 | none within the bench's length |
+| top 18 | rtl/jam_sram_128x64.sv line 11: SRAM write clock inverted | none |
+
+The partition's term_tail register differs from the RTL's only after a beat on buf_rd while the partition's own core reset is asserted, because buf_rd_data is registered on buf_rd_valid and the stage after it loads one cycle later unless the reset intervenes. The top never offers such a beat: the read path that drives buf_rd_valid and the partition's boundary register take the same released core reset at the same edge, so buf_rd_valid is low in every cycle in which the partition is in reset. Even then the difference shows only on rdi_tx_data[255:240] while rdi_tx_valid is low, which the interface leaves free.
+
+Bit 18 of a top register is set only by a counter past 2^18 events, and each counter counts at most once a slot, so a run would need 2^21 core cycles (1.97 ms). That is 3.75 times `counter_carry`, about 2 minutes on RTL, and the top already has the twelve runs that sign-off allows. The counters cannot be preset.
+
+The inverted write clock writes on the falling edge with the inputs that the rising edge would take, since they all come from registers. A read sees the difference only where it reads the address that is written at the same rising edge. The write address holds beat flit_phase - 6 and the read address beat flit_phase - 7, so the two addresses of one cycle always differ and no read meets the write of its own cycle, whatever the slots.
+
+`counter_carry` takes 33 s on RTL (72 s before its rx clocks were put on one edge grid), about as long as all the other runs together, and sign-off notes that the partition's runs take 57 s against the 40 s it aims at. On the netlists it has not been run. From R46's gate-level speeds in the partition's sign-off (about 2.5 and 9 times slower than RTL on the synthesised and final netlists), it is estimated at 1.5 minutes a start on the synthesised netlist and 5 minutes on the final one, so about 26 processor-minutes over the eight gate-level starts of a release run.
 
 Known weaknesses, found by the mutants, the models, the project's reports or review of the code, and not yet fixed:
 
 - The elastic buffer's lap marker finds an entry last written one lap before, but not one written two laps before or after a gap in the lap before; two flushes 16 beats apart followed by an early release could pass such a beat, which only the CRC check would then catch.
-- No test carries a counter past its low 16 bits, because that takes 65,536 events.
+- Only the partition's run `counter_carry` carries a counter past its low 16 bits (FLITS_IN of port 0, FLITS_OUT of port 4 and FLITS_SENT of direction 0), and no run carries one past 2^17 events.
 - A served Nak's replay starts in the TX slot after the one that starts at phase 7 of the Nak's slot (a Nak in slot 112 is answered from TX slot 113). The bench's slot bounds still accept a start in either slot.
 - A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived shows that flit ready too late for the elastic buffer's depth, and it and the next two flits are written over before they are read (design review D29, found by a probe of the testbench; no run covers it and the RTL is not changed).
 - The pipeline model was cut from 8 to 7 slots to stay within five minutes, so it no longer covers a served Nak whose n+1 is 4 slots old or a replay of 4 flits.
