@@ -7,6 +7,7 @@ module carob_jam_tb;
   // functional runs by about a quarter on RTL and by a tenth or less on the netlists.
 
   localparam real WATCHDOG_NS = 150000.0;
+  localparam real CARRY_WATCHDOG_NS = 600000.0;
   localparam int DRAIN_TIMEOUT = 20000;
 
   // control operations, numbered as model/gen_cases.py writes them
@@ -37,6 +38,7 @@ module carob_jam_tb;
   localparam int OP_RX_PULSE = 29;
   localparam int OP_TIMED_WRITE = 30;
   localparam int OP_LANDING_CHECK = 31;
+  localparam int OP_READ_TX_COUNT = 32;
 
   // release decision to beat 0 on the partner's TX pins at zero delay, in core cycles
   localparam int DECISION_TO_TX = 14;
@@ -288,9 +290,27 @@ module carob_jam_tb;
                             logic [31:0] mask);
     logic [31:0] value;
     bit acknowledged;
+
+    // Mode 3 holds an acknowledged read into the reset and lowers reg_req there, after the
+    // core side's acknowledge level has been cleared.
+    if (mode == 3) begin
+      u_reg.raise(1'b0, addr, '0, 1'b0);
+      u_reg.wait_ack(value, acknowledged);
+      if (!acknowledged)
+        fail($sformatf("no reg_ack for the read of %04h", addr));
+      compare(addr, value, expected, mask);
+    end
+
     @(posedge core_clk);
     #0.2;
     core_rst_n = 1'b0;
+    if (mode == 3) begin
+      wait_core_cycles(cycles);
+      u_reg.lower();
+      #0.2;
+      core_rst_n = 1'b1;
+      return;
+    end
     if (mode == 1) begin
       u_reg.raise(1'b0, addr, '0, 1'b0);
       for (int cycle = 0; cycle < cycles; cycle++) begin
@@ -650,6 +670,12 @@ module carob_jam_tb;
         end
         core_reset(int'(arg), int'(arg2), addr, data, mask);
         if (arg3[5]) begin
+          // a reset shorter than the flit's remaining beats ends before the cut flit does
+          waited = 0;
+          while (tx_beat[int'(arg3[3:0]) ^ 4] != 0 && waited < DRAIN_TIMEOUT) begin
+            @(posedge core_clk);
+            waited++;
+          end
           $display("the core reset cut %0d flits on the TX pins", tx_cut_flits - cut_before);
           if (tx_cut_flits == cut_before)
             fail("the core reset cut no flit on the TX pins");
@@ -718,6 +744,10 @@ module carob_jam_tb;
       OP_TIMED_WRITE: write_timed(addr, data, longint'(arg2), real'($signed(arg3)) / 1000.0,
                                   int'(mask));
       OP_LANDING_CHECK: check_landings(int'(arg), int'(arg3), int'(arg2));
+      OP_READ_TX_COUNT: begin
+        read_register(addr, value);
+        compare(addr, value, 32'(tx_port_flits[arg]), 32'hFFFFFFFF);
+      end
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase
@@ -782,6 +812,15 @@ module carob_jam_tb;
     end
     if (test_name == "held_slot")
       clock_period_ns[4] = 0.9997;
+
+    // Every rx clock shares port 0's edges in this long run, which halves its time in the
+    // simulator.
+    if (test_name == "counter_carry")
+      for (int p = 1; p < PORTS; p++) begin
+        clock_period_ns[p] = clock_period_ns[0];
+        clock_phase_ns[p] = clock_phase_ns[0];
+      end
+
     clock_period_ns[8] = core_period_ns;
     clock_phase_ns[8] = 0.2;
     clock_period_ns[9] = 10.0;
@@ -850,7 +889,8 @@ module carob_jam_tb;
   end
 
   initial begin
-    #(WATCHDOG_NS);
+    wait (loaded);
+    #((test_name == "counter_carry") ? CARRY_WATCHDOG_NS : WATCHDOG_NS);
     $display("BENCH FAIL: watchdog expired at %0.1f ns", $realtime);
     $finish;
   end
