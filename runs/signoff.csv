@@ -3,19 +3,19 @@ carob_jam,bench_idle_from_ns,2223.8
 carob_jam,bench_idle_to_ns,5046.8
 carob_jam,bench_latency_cycles,28.02
 carob_jam,bench_throughput_gbps,2045.5
-carob_jam,cell_area_um2,7641.74
+carob_jam,cell_area_um2,7694.57
 carob_jam,core_area_um2,102121
 carob_jam,die_area_um2,104909
 carob_jam,excepted_endpoints,265
 carob_jam,exceptions,17
-carob_jam,hold_slack_ns,0.002516
+carob_jam,hold_slack_ns,0.003173
 carob_jam,max_delays_ns,0.7
 carob_jam,period_ns,0.941
-carob_jam,power_mw,240.61
-carob_jam,setup_slack_ns,0.008579
-carob_jam,synth_cells,30422
-carob_jam,timed_endpoints,64833
-carob_jam,wire_length_um,621618
+carob_jam,power_mw,239.929
+carob_jam,setup_slack_ns,0.016086
+carob_jam,synth_cells,30350
+carob_jam,timed_endpoints,64803
+carob_jam,wire_length_um,629688
 carob_jam_eco,bench_idle_from_ns,2223.8
 carob_jam_eco,bench_idle_to_ns,5046.8
 carob_jam_eco,bench_latency_cycles,28.02

@@ -2,24 +2,26 @@
 
 carob-jam is the eight-port UCIe flit jammer of a chiplet link exerciser, on ASAP7. It sits in the package between two dies: ports 0-3 face die A and ports 4-7 face die B, each an x16 standard-package link at 16 GT/s, and a flit received on port p leaves on port p xor 4. On the way each flit's CRC is checked, its streaming-protocol messages can be rewritten or dropped by match rules, it can be held for a programmed delay, and it is replayed toward the receiving die when that die sends a Nak that the jammer can serve. Eight recovered 1.0 GHz receive clocks close into one 1.0625 GHz core clock. The partition `jam_port` holds one port and is hardened once and placed eight times under the top `carob_jam`, which holds the 32 two-port SRAMs of the flit buffers.
 
-![carob_jam, release 1.1, run R42](runs/images/carob_jam_final_r42.png)
+![carob_jam, run R47](runs/images/carob_jam_final_r47.png)
 
-The picture is release 1.1's routed top (run R42, cell outlines, drawn by `make image-carob_jam`): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
+The picture is run R47's routed top (cell outlines, drawn by `make image-carob_jam`): partitions at the west and east edges, ports 4-7 mirrored, the io strips with the port buffers along both edges, each port's 2 x 2 SRAM block facing the central column, which holds the top's logic and its clock trunk.
 
 ## What is signed off, and what is not
 
-The last signed-off layout is release 1.1: commit b81c95d, built by run R42 (runs/r42_release.rst) from a clean checkout with `make -k -j3 signoff RUN=R42 SIGNOFF_ARGS=--release FLOW_THREADS=8`. It gave `SIGNOFF PASS jam_port: 28 passed` and `SIGNOFF PASS carob_jam: 30 passed`, and every project report inside `make signoff` passed. Run R44 rebuilt it from a new clone with the same netlists and figures.
+Both levels of the RTL on main are signed off on run R47's layout (runs/r46_new_rtl.rst). The partition's release run gave `SIGNOFF PASS jam_port: 28 passed`, and the top's `SIGNOFF PASS carob_jam: 30 passed`. Of the project's own reports on that layout, flat timing in func, the clock report at SS, the Gray-bus report and the idle ratio pass; the others had not finished when this was written. The files that R47 signed off are those of commit 7488c2e, with the record in runs/signoff.csv that R47 renewed. The bench checks added after it (`counter_carry` and two checks in the `shift` and `resets` runs, see Status) ran in CI only.
 
-The RTL on main is no longer release 1.1's. Since commit 0ae04a5 rtl/ carries the TX slot fix of design review D24, and since b40622a four more mends (design review D25 to D28):
+R47 is not one clean run, so no release is made from it yet. It continued R46's build folder over three sessions, the partition's setup trim was marked current by hand after a change to that stage that runs only at the top, and each level's release run was run on its own. Release 1.2 needs a clean `make signoff` that repeats R47. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and its RTL lacks the mends below.
+
+Since commit 0ae04a5 rtl/ carries the TX slot fix of design review D24, and since b40622a four more mends (design review D25 to D28):
 
 - a held TX slot still sends the flit at the end of the buffer, so no flit is overwritten before it is sent (D25, top: TX scheduler);
 - a flush clears the CRC check's SEQ mark of a flit read before it, so only a flit read after the flush ends the numbers-unknown state (D26, partition: CRC check);
 - a disabled port drops a flit only once `rx_flit_ready` has fallen, so a flit shown ready is released and read in full (D27, partition: elastic buffer read side);
 - the matcher takes each rule's action with its compare, so one header's outcome comes from one cycle (D28, partition: matcher).
 
-The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after; bench, coverage and mutants pass at both levels in CI. The partition has been laid out and signed off with this RTL (R47, below); the top has not.
+The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after, and they pass in both levels' release runs of R47.
 
-Run R46 (runs/r46_new_rtl.rst) started the new layout from a clean checkout of commit 0c53f74 on this machine, which runs the flow about three times slower than the one of R42. The partition reached GDS in 95 minutes, and its release sign-off failed on three small misses: slew at FF on 12 loads of one repair buffer (329 ps against 320), the TX window's setup at SS on rdi_tx_data[245] (-0.6 ps), and hold at SS on that TX flop's scan path to the next flop (-2.4 ps). The run was stopped in the top's placement, since the top must be built again on the mended partition. The setup trim now repairs slew and hold on the routed layout at both levels, splits a net that stays over its slew limit on the extracted wires, and swaps a delay cell of a TX bit that still misses setup for the next smaller one. Run R47 continued R46's build folder with that flow at commit 84c61ca (runs/r46_new_rtl.rst). The partition with the mended RTL is signed off: its release run inside `make signoff` failed only the record (power 5.09 mW against the recorded 5.21 mW, since the RTL changed), a run with `--record` renewed the figures and gave `SIGNOFF PASS jam_port: 27 passed`, with setup +1.3 ps at SS, hold +3.0 ps at FF and an IR drop of 0.26%. A second release run on the same layout, held to the new record, gave `SIGNOFF PASS jam_port: 28 passed`. The top with the mended RTL is not yet signed off: R47's top was in global routing when this README was written (its tree gave the top's sinks 505 to 562 ps), and it runs on into a later session.
+Run R46 started the layout of this RTL from a clean checkout of commit 0c53f74, on a machine that runs the flow about three times slower than R42's. Its partition missed sign-off on slew at FF on 12 loads of one repair buffer, the TX window's setup at SS on one bit (-0.6 ps) and hold at SS on that flop's scan path (-2.4 ps), so the setup trim now repairs slew and hold on the routed layout at both levels, splits a net that stays over its slew limit on the extracted wires, and makes a delay cell of a TX bit that misses setup smaller. R47 continued R46's build folder with that flow. The partition's release run failed only the record (power 5.09 mW against 5.21 mW, since the RTL changed), and after a record run of its own a second release run passed. The top's first layout then failed the clock report (core_clk insertion 614.6 ps against 600 at SS) at direction 5's counters, whose clock gate had four tree delay cells up to 30 um apart in the central column. The setup trim now removes delay cells ahead of a top leaf that SLVT swaps leave late, and with three removed the insertion is 595.1 ps and the skew 89.0 ps. The top's figures were renewed with a record run of its own (each had moved by less than 2%), and its release run passed.
 
 The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 and R45, `SIGNOFF OPEN carob_jam_eco`, its nets_rerouted goal missed) is no longer needed, since D24 is now in rtl/. Its patch, makefiles, configuration and design file are kept in eco/, and its scripts in scripts/ and flow/scripts/ (eco_dump.tcl, eco_patch.py, eco_except.py, eco_patch.tcl, eco_repair.tcl, eco_final.tcl). They are outside the build and CI, and they run at commit b7c7c3b, where the makefiles lay in mk/, the configuration in signoff/ and the design file in designs/.
 
