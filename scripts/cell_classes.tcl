@@ -159,7 +159,8 @@ proc kinds_of { name master } {
   if { [regexp {^(input|output)\d+$} $local] } {
     lappend found "port buffers"
   }
-  if { [regexp {^(wire|load_slew|place|rebuffer|split)\d+$} $local] } {
+  # slew_split_* are the setup trim's buffers for loads over their slew limit
+  if { [regexp {^((wire|load_slew|place|rebuffer|split)\d+|slew_split_\d+)$} $local] } {
     lappend found "repeaters"
   }
   if { [regexp {^(clkbuf_.+|clkload\d+|clock_trunk_(entry|spine|half\d+|level\d+|row\d+|free\d+|ports\d+|feed_.+)|scan_trunk_(entry|spine|row\d+_(west|east))|clock_.+_(wclk|rclk))$} $local]

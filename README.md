@@ -51,13 +51,13 @@ Figures are release 1.1's (run R42, commit b81c95d), the last signed-off layout,
 
 ## Status
 
-Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout); every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
+Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout), and of both levels of the mended RTL on R47's layout; every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
-RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports; those changes are not yet laid out. On that RTL the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition), and the mutants are caught at 28 of 30 and 18 of 20 control mutants at the top (before the checks below were added, which have not yet been run through the top's mutant check) and at 30 of 30 and 19 of 20 in the partition (signoff run with `--only lock,design,bench,mutants`).
+RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports; run R47 laid out and signed off that RTL at both levels. On that RTL the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition), and the mutants are caught at 28 of 30 and 20 of 20 control mutants at the top and at 30 of 30 and 19 of 20 in the partition (CI's signoff runs with `--only lock,design,bench,coverage,mutants` on commit 8789ab6, with the checks below). R47's release runs, without those checks, caught 28 of 30 and 18 of 20 at the top and 29 of 30 and 19 of 20 in the partition.
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open: the layout and sign-off of the top with the RTL on main, and a release of both levels from one clean run (see above); the cell count, 270,430 logic cells through the hierarchy against about 201,000 (run R42), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
+Open: a release of both levels of the RTL on main from one clean `make signoff` run (see above); the cell count, CELLS_R47 logic cells through the hierarchy against about 201,000 (run R47), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. On the RTL on main the mutant check left four survivors at the top and two in the partition. Three are now caught by the bench, and three cannot be caught by it.
 
