@@ -3,45 +3,48 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-No layout of the RTL on main has been signed off yet. Run R46 started it from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``): both levels synthesised and laid out afresh from RTL that carries the fixes of design review D24 to D28, with the top as its own routed layout and no functional ECO. R46 was stopped during the top's detailed placement, after the partition had been built to GDS with its views and had missed its sign-off on three small items (see the README), so the partition was built again with the setup trim's repair after routing (run R47), and the top after it, which had not reached sign-off when these notes were written. Whether each level is signed off is stated in the README. Figures that rest on estimates are listed under Estimates.
+The layout described here is that of run R47, built from the RTL on main, which carries the fixes of design review D24 to D28. Run R46 synthesised both levels from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``) and laid out the partition. R47 continued R46's build folder. It rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and it laid out the top from R46's synthesis through every stage to GDS, with the top as its own routed layout and no functional ECO. The partition's floorplan, pins, grid and scan chains are therefore those of R46's stages, and the top's stages of R47 gave the same outline, pins and grid as R46's. The flow is also main's, since its one later change, to the setup trim, acts at the top alone and ran there in R47. R47's sign-off runs used the testbench of commit 30901c8, which lacks the later bench run ``counter_carry`` and the later checks in the runs ``shift`` and ``resets``. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs. Figures that rest on estimates are listed under Estimates.
 
-The figures that R46 produced are given below, each naming it: the partition's layout, views and sign-off timing, the top's outline, pins, power grid and scan chains, which the top's floorplan, grid and scan stages fix, and the bench's workload figures. Run R47 rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and that partition is signed off (see the README). Its figures below are still R46's. R47 changed three TX delay cells, added one buffer for slew and routed the nets around them again, and its sign-off counts 27,561 placed cells and 217,183 um of wire; the other figures of the partition were not read again on R47's layout. No figure of the routed top (its timing, clock tree, wiring, static drop, power, cell count and views) has been measured on this RTL, and each place where one belongs says so. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs.
+The partition is signed off on R47's layout: its release run gave ``SIGNOFF PASS jam_port: 28 passed``. The top's layout is final, and its release sign-off run was in progress when these notes were written. Every group of that run that had finished had passed (slack in both modes at every corner, electrical, routing, IR drop, LVS, power, bench, coverage and mutants among them), and its DRC had not finished, so the top is not signed off. The top's figures below come from that run's finished groups, from a sign-off run of R47's top with ``--record`` (placement, size, routing, power and slack) and from the project's own reports on R47's layout. Whether each level is signed off is stated in the README.
 
 ========================  ================================================================  ========
 item                      value                                                             run
 ========================  ================================================================  ========
-outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R46
-core                      2.16 um inside the outline on every side                          R46
-partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R46
-cells of a partition      27,558 in its final database, taps, fillers and decaps left out   R46
-cells of the top          not measured, the top was not routed                              R46
-macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R46
-signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R46
+outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R47
+core                      2.16 um inside the outline on every side                          R47
+partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R47
+cells of a partition      27,561 in its final database, taps, fillers and decaps left out   R47
+cells of the top          44,913 in its final database, partitions, SRAMs, taps, fillers    R47
+                          and decaps left out
+macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R47
+signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R47
 ``MATCH_RULES``           4                                                                 setting
-RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33),   R46
+RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33),   R47
                           workload run on the RTL
-throughput                2,045.5 Gb/s over eight ports, workload run on the RTL            R46
+throughput                2,045.5 Gb/s over eight ports, workload run on the RTL            R47
                           (limit 2,000)
 ========================  ================================================================  ========
+
+The latency and throughput figures are those of the workload run in the partition's release sign-off.
 
 Outline and pins
 ----------------
 
-The origin is the outline's lower left corner, with the block in orientation R0. Each of the four rows holds one partner pair: partition p at the west edge, its 2 x 2 SRAM block, the central column, the partner's SRAM block and the mirrored partition p+4 at the east edge. Ports 0 and 4 are in the north row, ports 3 and 7 in the south row. The central column is 27.93 um wide between the SRAM halos (x = 135.962 to 163.890 um), and an io strip of 2.592 um along the west and east edges holds the top's port buffers and the rx clock entries (R46).
+The origin is the outline's lower left corner, with the block in orientation R0. Each of the four rows holds one partner pair: partition p at the west edge, its 2 x 2 SRAM block, the central column, the partner's SRAM block and the mirrored partition p+4 at the east edge. Ports 0 and 4 are in the north row, ports 3 and 7 in the south row. The central column is 27.93 um wide between the SRAM halos (x = 135.962 to 163.890 um), and an io strip of 2.592 um along the west and east edges holds the top's port buffers and the rx clock entries. The positions in this section are read from R47's final database of the top.
 
 ==========  =====================  ==========================================  ======
 ports       row (y, um)            partitions (x, um)                          run
 ==========  =====================  ==========================================  ======
-0 and 4     261.36 to 347.76       4.752 to 114.912 and 184.896 to 295.056     R46
-1 and 5     174.96 to 261.36       as above                                    R46
-2 and 6     88.56 to 174.96        as above                                    R46
-3 and 7     2.16 to 88.56          as above                                    R46
+0 and 4     261.36 to 347.76       4.752 to 114.912 and 184.896 to 295.056     R47
+1 and 5     174.96 to 261.36       as above                                    R47
+2 and 6     88.56 to 174.96        as above                                    R47
+3 and 7     2.16 to 88.56          as above                                    R47
 ==========  =====================  ==========================================  ======
 
 Pin sides and order
 ~~~~~~~~~~~~~~~~~~~
 
-The RDI pins of port p are on M4, at the west edge (x = 0) for ports 0-3 and at the east edge (x = 299.808 um) for ports 4-7, inside port p's row. Within a row the transmit group is lowest, the port's rx_clk and rx_rst_n are in the middle and the receive group is highest. Inside each group the bits run from bit 0 at the south end to bit 255, with the valid pin last, at a pitch of 0.096 um. Pins are 0.024 um wide and 0.084 um deep. The positions are read from the top's database after R46's grid stage, and no later stage moves a pin.
+The RDI pins of port p are on M4, at the west edge (x = 0) for ports 0-3 and at the east edge (x = 299.808 um) for ports 4-7, inside port p's row. Within a row the transmit group is lowest, the port's rx_clk and rx_rst_n are in the middle and the receive group is highest. Inside each group the bits run from bit 0 at the south end to bit 255, with the valid pin last, at a pitch of 0.096 um. Pins are 0.024 um wide and 0.084 um deep. The floorplan stage places the pins, and no later stage moves one.
 
 ====  ====  ====================  =========  ===========  ====================
 port  edge  rdi_tx{p} (y, um)     rx_clk{p}  rx_rst_n{p}  rdi_rx{p} (y, um)
@@ -65,24 +68,24 @@ Routing layers
 
 The block uses every layer from M1 to M9 over its whole area and leaves none free for chip routing. Chip signals reach it only at its edge pins, and power only on its M9 straps.
 
-=====  ====================================================  =============================  ===============
-layer  top                                                   partition                      partition
-                                                                                            wiring (R46)
-=====  ====================================================  =============================  ===============
-M1     cell pins and rails                                   cell pins and rails            0 um
-M2     signals and rails                                     signals and rails              44,091 um
-M3     signals                                               signals                        77,830 um
-M4     signals, west and east pins                           signals, pins                  68,195 um
-M5     signals, north pins, straps every 5.4 um (1)          signals, straps every 5.4 um   15,331 um
-M6     signals, straps every 5.4 um                          signals, straps as its pins    11,732 um
-M7     signals, straps every 10.8 um                         not used                       0 um
-M8     power mesh only                                       not used                       0 um
-M9     power mesh only, the block's supply pins              not used                       0 um
-=====  ====================================================  =============================  ===============
+=====  ==============================================  ============================  ============  ============
+layer  top                                             partition                     top wiring    partition
+                                                                                     (R47)         wiring (R47)
+=====  ==============================================  ============================  ============  ============
+M1     cell pins and rails                             cell pins and rails           0 um          0 um
+M2     signals and rails                               signals and rails             59,400 um     44,115 um
+M3     signals                                         signals                       159,392 um    77,823 um
+M4     signals, west and east pins                     signals, pins                 103,748 um    68,185 um
+M5     signals, north pins, straps every 5.4 um (1)    signals, straps every 5.4 um  111,405 um    15,329 um
+M6     signals, straps every 5.4 um                    signals, straps as its pins   129,200 um    11,732 um
+M7     signals, straps every 10.8 um                   not used                      66,543 um     0 um
+M8     power mesh only                                 not used                      0 um          0 um
+M9     power mesh only, the block's supply pins        not used                      0 um          0 um
+=====  ==============================================  ============================  ============  ============
 
-(1) and one more pair of M5 straps 0.25 um inside the central column's east row ends (R46, grid stage).
+(1) and one more pair of M5 straps just inside the central column's east row ends (VDD at x = 163.580 um, VSS at 163.388 um).
 
-The partition's wiring is read from its final database. The top's wiring per layer has not been measured, because R46 did not route the top.
+The wiring is that of each level's sign-off on R47's final layout: 629,688 um at the top, the partitions not counted, and 217,183 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
 
 The partition's abstract blocks M1 to M6 over its outline, so the top routes over the partitions on M7 alone.
 
@@ -94,14 +97,14 @@ M8 and M9 carry a mesh of 2 um straps at 1 um spacing, one strap of each rail ev
 =====  ==========  ========  ================================  ================================  ======
 layer  direction   width     VDD strap centres                 VSS strap centres                 run
 =====  ==========  ========  ================================  ================================  ======
-M9     vertical    2 um      x = 6.16 + 6k um, 49 straps       x = 3.16 + 6k um, 50 straps       R46
-M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um, 57 straps       R46
-M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R46
+M9     vertical    2 um      x = 6.16 + 6k um, 49 straps       x = 3.16 + 6k um, 50 straps       R47
+M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um, 57 straps       R47
+M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R47
 =====  ==========  ========  ================================  ================================  ======
 
-The straps are read from the top's database after R46's grid stage, which no later stage changes. Inside the partition the M5 straps (0.12 um) and the M6 straps (0.288 um, the partition's supply pins) stand every 5.4 um, 20 of each rail on M5 and 16 on M6 (R46).
+The straps are read from R47's final database of the top. No stage after the grid stage changes them. Inside the partition the M5 straps (0.12 um) and the M6 straps (0.288 um, the partition's supply pins) stand every 5.4 um, 20 of each rail on M5 and 16 on M6 (R46's grid stage, kept by R47).
 
-The static drop is analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout, and the top's sign-off configurations hold them as their [power] sources in signoff/carob_jam.common.toml. R46 did not reach the top's final layout, so it wrote no points.
+The static drop is analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout, and the top's sign-off configurations hold them as their [power] sources in signoff/carob_jam.common.toml. R47's sign-off fed the grid at the 560 VDD points and 490 VSS points held there. ``make signoff`` does not run ``make bump-sources``, so the points were not written again from R47's layout, whose M9 straps are those listed above.
 
 ====  =====  ================================  ======================================
 rail  bumps  x (um)                            y (um)
@@ -118,7 +121,7 @@ Clocks
 Every clock enters through a test clock multiplexer, which passes the functional clock while ``test_mode`` is low and scan_clk while it is high. The multiplexers are plain and-or gates, so ``test_mode`` must change only while the clocks that they switch are held low. No two clocks are timed against each other. Every crossing is bounded at 700 ps and passes a synchroniser or is qualified by one (Timing constraints, section Crossings and exceptions).
 
 ==========  ============================  ==============================================  =========  ==================
-clock       pin (R46)                     entry in the block                              period     uncertainty
+clock       pin (R47)                     entry in the block                              period     uncertainty
 ==========  ============================  ==============================================  =========  ==================
 core_clk    north, x = 145.596 um         multiplexer, entry buffer, spine buffer at      0.941 ns   30 ps setup, 8 ps
                                           the die's centre, a buffer for each pair of
@@ -136,7 +139,7 @@ scan_clk    north, x = 153.756 um         entry buffer, spine buffer, a branch b
                                           any BUFx2 delay cells put ahead of them
 ==========  ============================  ==============================================  =========  ==================
 
-The tree stage sizes the cfg_clk root chain so that the cfg registers' mean arrival meets the core registers' at SS. In shift the ECO stage may put BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins, and the setup trim may add more there, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side (carob-jam specification, sections Repair after routing and Setup trim). The number of cells in each chain is set on the layout. R46 did not reach the top's tree stage, so it set none of them.
+The tree stage sizes the cfg_clk root chain so that the cfg registers' mean arrival meets the core registers' at SS. In shift the ECO stage may put BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins, and the setup trim may add more there, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side (carob-jam specification, sections Repair after routing and Setup trim). The number of cells in each chain is set on the layout. On R47's layout the tree stage put 16 delay cells at the cfg_clk root, the ECO stage put none on scan_clk, and the setup trim put two ahead of each of the core and cfg multiplexers.
 
 The chip delivers the clocks as follows.
 
@@ -150,35 +153,53 @@ A port whose rx_clk does not run stays in its flush after a core reset (STATUS b
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's clock report measures these on the routed top, through the hierarchy from the block's clock pins, with extracted parasitics. The limits are the specification's and apply at SS.
+The project's clock report measures these on the routed top, through the hierarchy from the block's clock pins, with extracted parasitics. The limits are the specification's and apply at SS. The figures are the report's at SS on R47's final layout.
 
-==================  ===========  =============  =======================================================================
-sinks               limit at SS  reported as    what the report gives
-==================  ===========  =============  =======================================================================
-core_clk, all       600, 100 ps  range, skew    every register and SRAM clock pin through the hierarchy
-core_clk, groups    none         range, skew    the top's registers, the SRAM clock pins and each partition
-TX launch           40 ps        spread         the 257 TX flops of every port, over all eight ports
-rx_clk0 to rx_clk7  350, 80 ps   range, skew    each port's registers on its rx_clk
-rx capture flops    none         range, skew    the 257 capture flops of each port
-==================  ===========  =============  =======================================================================
+==================  ===========  ==============================================  ===============================================
+sinks               limit at SS  what the report gives                           R47 at SS
+==================  ===========  ==============================================  ===============================================
+core_clk, all       600, 100 ps  every register and SRAM clock pin through the   506.1 to 595.1 ps, skew 89.0 ps (40,307 sinks)
+                                 hierarchy
+core_clk, top       none         the top's registers                             506.1 to 593.7 ps, skew 87.7 ps
+core_clk, SRAMs     none         the SRAM clock pins                             515.1 to 555.2 ps, skew 40.1 ps
+core_clk, ports     none         each partition's registers                      528.9 to 595.1 ps, skew 57.1 to 57.2 ps in each
+TX launch           40 ps        the 257 TX flops of every port, over all eight  528.9 to 552.1 ps, spread 23.3 ps (14.2 ps
+                                 ports                                           inside each port)
+rx_clk0 to rx_clk7  350, 80 ps   each port's registers on its rx_clk             259.7 to 298.1 ps, skew 26.6 to 26.7 ps
+rx capture flops    none         the 257 capture flops of each port              259.7 to 285.0 ps, skew 13.4 ps in each port
+==================  ===========  ==============================================  ===============================================
 
-The clock report has not been run on this layout, because R46 did not route the top. No report measures the insertion delay of cfg_clk or scan_clk from the pin to every sink.
+The latest core_clk sinks are the rule registers of partition 2 (``u_port2/u_port_regs.rule_value``), and the earliest are top registers of direction 7's flit buffer. The latest rx_clk sink is in port 6's buffer store. The setup trim brought the core_clk insertion under the limit on R47's layout by removing three tree delay cells ahead of late top leaves::
+
+    [INFO FLW-0245] 3 delay cells removed ahead of top leaves still past 595.0 ps: clock_delay_715 clock_delay_423 clock_delay_417
+    [INFO FLW-0224] 14 delay cells swapped to SLVT ahead of 14 top leaves with sinks past 595.0 ps; top's latest sink now 594.1 ps
+
+The clock report at FF has not been run on R47's layout, so no insertion, skew or TX launch spread at FF is given. No report measures the insertion delay of cfg_clk or scan_clk from the pin to every sink.
 
 The port budgets that are written against a mean arrival take these references. The partition's come from its timing views, the top's from the top's sign-off run, in which the top sees its partitions through their views.
 
-=========================================  ============  ============  ======
+=========================================  ============  ============  ==============
 mean clock arrival                         SS            FF            run
-=========================================  ============  ============  ======
-core_clk inside a partition, from its pin  214.4 ps      136.2 ps      R46
-rx_clk inside a partition, from its pin    196.6 ps      120.9 ps      R46
+=========================================  ============  ============  ==============
+core_clk inside a partition, from its pin  214.4 ps      136.2 ps      R47, views
+rx_clk inside a partition, from its pin    196.6 ps      120.9 ps      R47, views
+scan_clk at the top's registers, shift     545.9 ps      341.1 ps      R47, setup trim
 core_clk at the top's registers            not measured  not measured  -
 cfg_clk at the cfg registers               not measured  not measured  -
-scan_clk at the top's registers, shift     not measured  not measured  -
-=========================================  ============  ============  ======
+=========================================  ============  ============  ==============
 
-The partition's figures are those that its views state (3,599 core_clk and 4,391 rx_clk registers).
+The partition's figures are those that its views state (3,599 core_clk and 4,391 rx_clk registers), the same as on R46's layout. The scan_clk figures are the setup trim's own, over the top's 11,506 registers, on its own extraction after its last repair.
 
-Each partition's Gray write pointer (5 bits, rx_clk to core_clk) must keep its bits within 150 ps of each other and within 700 ps each. The project's Gray-bus report measures every copy in the routed top and the partition alone. It has not been run on this layout.
+Each partition's Gray write pointer (5 bits, rx_clk to core_clk) must keep its bits within 150 ps of each other and within 700 ps each. The project's Gray-bus report measures every copy in the routed top and the partition alone. On R47's layout every copy and the partition alone read the same figures.
+
+======  ==============================  ========  ======
+corner  late delay of each bit          spread    run
+======  ==============================  ========  ======
+SS      219.1, 222.4, 221.4, 222.1,     91.6 ps   R47
+        254.3 ps
+FF      99.5, 100.8, 100.4, 100.7,      38.0 ps   R47
+        117.2 ps
+======  ==============================  ========  ======
 
 Port timing
 -----------
@@ -198,7 +219,26 @@ rdi_rx, reg inputs       shift  input 0 to 4 ns        mean arrival of scan_clk
 rdi_tx, reg outputs      shift  output 0 to 4 ns       mean arrival of scan_clk
 =======================  =====  =====================  ==========================
 
-The slacks at the top's pins have not been measured on this layout, because R46 did not route the top. The RDI transmit slacks, setup at SS and hold at FF, give how far the PHY's clock may move from 450 ps after the edge at the block's core_clk pin, beyond the 30 ps and 8 ps of uncertainty already taken. The RDI receive slacks give how far the data may change before 250 ps and after 450 ps. A budget against a mean arrival moves, at the pins, by that arrival.
+The worst slacks at the top's pins on R47's layout are given below, from the timing of the top's release sign-off run, whose slack group passed all 39 items. An RDI input is timed to its partition's pin, through the partition's view.
+
+=======================  =====  ====================  ====================  ======
+ports                    mode   setup (corner)        hold (corner)         run
+=======================  =====  ====================  ====================  ======
+rdi_rx{p}_data, _valid   func   +381.8 ps (SS)        +185.0 ps (FF)        R47
+rdi_tx{p}_data, _valid   func   +16.1 ps (SS)         +39.7 ps (FF)         R47
+reg_* inputs             func   +4,431.5 ps (SS)      +10.6 ps (FF)         R47
+reg_ack, reg_rdata       func   +4,318.5 ps (SS)      +96.1 ps (FF)         R47
+scan_in                  shift  +5,005.5 ps (SS)      +19.6 ps (FF)         R47
+scan_out                 shift  +5,381.5 ps (SS)      +43.8 ps (FF)         R47
+rdi_rx inputs            shift  +5,486.5 ps (SS)      +16.8 ps (FF)         R47
+reg_* inputs             shift  +5,643.7 ps (SS)      +65.0 ps (FF)         R47
+rdi_tx outputs           shift  +5,558.7 ps (SS)      +196.4 ps (FF)        R47
+reg_ack, reg_rdata       shift  +5,638.1 ps (SS)      +37.9 ps (FF)         R47
+=======================  =====  ====================  ====================  ======
+
+The worst RDI transmit bit is ``rdi_tx2_data[193]`` for setup and ``rdi_tx5_data[34]`` for hold. The RDI transmit slacks give how far the PHY's clock may move from 450 ps after the edge at the block's core_clk pin, beyond the 30 ps and 8 ps of uncertainty already taken. The RDI receive slacks give how far the data may change before 250 ps and after 450 ps, as far as the partition's view sees it. A budget against a mean arrival moves, at the pins, by that arrival.
+
+Flat timing through the hierarchy, with each partition's own netlist and parasitics in place of its view, gave a setup WNS of +14.2 ps and a hold WNS of +17.8 ps at SS in ``func``, and a hold WNS of +3.2 ps at FF, with no negative slack (R47, the project's flat timing report). Flat timing at TT and in ``shift`` had not finished when these notes were written.
 
 In mission mode ``test_mode``, ``scan_en``, ``scan_in`` and scan_clk must be held low. The chain outputs are not timed in that mode.
 
@@ -220,7 +260,7 @@ rx_rst_n{p}  port p's row  two rx_clk stages,       after two rx_clk edges, and 
                            inside partition p
 ===========  ============  =======================  ============================================================================
 
-Each pin is bounded at 700 ps to its first stage and has no removal check. Inside the partition the rx reset's worst recovery slack is +660.5 ps at SS (R46, the partition's sign-off timing). The core reset's recovery at the top has not been measured on this layout.
+Each pin is bounded at 700 ps to its first stage and has no removal check. The worst recovery slack at SS is +495.9 ps for core_rst_n at the top (to direction 6's reset stage) and +660.5 ps for rx_rst_n inside the partition (R47, each level's sign-off timing).
 
 At power-up core_rst_n must be asserted while core_clk and every rx_clk run. In the first 10 core_clk cycles of the power-up reset ``rdi_tx{p}_valid`` may be high, with any data, because the transmit stage's state is random until its reset history has filled. The PHY must not pass rdi_tx on before. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the only power-up sequence that it runs. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10, 60 and 100 cycles (the 60-cycle reset with an acknowledged read held into it), a core reset of one scan_clk edge in test mode, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
 
@@ -250,11 +290,11 @@ chains         ports                         functional domain           flops p
 34             scan_in/out[34]               cfg_clk, top                84                R46
 =============  ============================  ==========================  ================  ======
 
-The chains hold 75,323 flops in all (R46). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those of the scan stage. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
+The chains hold 75,323 flops in all. The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those that R46's scan stages wrote. R47 kept the partition's, and its own scan stage of the top again put 11,491 flops into the top's chains and left 15 out, as R46's did, but the length of each top chain was not read again on R47's layout. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
 
 ``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk at the top's registers. The longest chain (32) takes 5,704 cycles, or 57.0 us, to load. The functional inputs are timed in shift too, against the same budget. The setup trim closes the RDI inputs' hold in shift by delaying scan_clk ahead of the core and cfg multiplexers (see Clocks).
 
-The shift simulation through every chain drives every data input at random around each scan_clk edge. It has not been run on R46's netlists, because R46 did not reach the top's final netlist.
+The shift simulation through every chain drives every data input at random around each scan_clk edge. It had not been run on R47's final netlists when these notes were written.
 
 Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side well after its rx side, partly through the delay that closes the RDI inputs' hold in shift. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, would then be live in a capture cycle, and they would miss hold. Flat timing in shift leaves those D pins, and the synchronisers' first stages, without a hold check, since in shift they time no path (Timing constraints, section Crossings and exceptions), so it reports no figure for them. That does not make a capture cycle safe.
 
@@ -263,19 +303,39 @@ Power
 
 The block has one supply, VDD and VSS, at 0.63 V at SS. The specification allows a static drop of 2.5% of each rail inside the block, from the bumps to every cell, and shares it between the levels because their drops add. The analysis feeds each rail at the bump points above as ideal sources, so any drop in the chip's package and bumps is outside these figures and must be budgeted by the chip.
 
-=======================================  ======  ============  ============
-level                                    limit   VDD           VSS
-=======================================  ======  ============  ============
-top, bumps to partition pins and cells   2.0%    not measured  not measured
-partition, inside                        0.5%    not measured  not measured
-=======================================  ======  ============  ============
+=======================================  ======  ======  ======  ======
+level                                    limit   VDD     VSS     run
+=======================================  ======  ======  ======  ======
+top, bumps to partition pins and cells   2.0%    1.54%   1.71%   R47
+partition, inside                        0.5%    0.20%   0.26%   R47
+=======================================  ======  ======  ======  ======
 
-The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic. R46 measured neither level's drop: the top was not routed, and the partition's sign-off run stopped before its drop analysis.
+The figures are those of each level's release sign-off on R47's layout. The top's worst drop is 9.67 mV on VDD and 10.8 mV on VSS, with 239.9 mW drawn. The partition's worst is 1.26 mV on VDD and 1.66 mV on VSS, both at a core_clk buffer (``clkbuf_2_1_0_core_clk_regs``), fed at its 16 M6 pin straps of each rail. The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
 
-The project's idle-ratio report gives the power of the standard cells alone at SS, from the testbench's workload run (sustained traffic) and idle run (all ports enabled, rules loaded, every clock running, no flits) on the final netlists with extracted parasitics, against a limit of 15% for the whole design. The SRAMs are left out of it. It has not been run on this layout, because it needs the top's final netlist.
+The sign-off's power analysis averages the whole workload run (9,499.6 ns) at SS, with activity from the run without cell delays.
 
-The sign-off run's power analysis averages the whole workload run at SS, the SRAMs included. The partition's analysis in R46 finished, but its run stopped before it wrote its figures, and the top's was not run. Supply planning should take the idle-ratio figures for the standard cells and add the SRAMs at their Liberty power.
+==============================  ==========  ======
+part                            power       run
+==============================  ==========  ======
+one partition                   5.09 mW     R47
+32 SRAMs, at Liberty power      187.3 mW    R47
+top's own standard cells        11.9 mW     R47
+whole block                     239.9 mW    R47
+==============================  ==========  ======
 
+The top's analysis counts each partition at the 5.088 mW of the partition's own run. Of the top's own cells, the clock network draws 6.3 mW, the registers 3.0 mW and the combinational cells 2.6 mW.
+
+The project's idle-ratio report gives the power of the standard cells alone at SS, from the testbench's workload run (sustained traffic) and idle run (all ports enabled, rules loaded, every clock running, no flits) on the final netlists with extracted parasitics, against a limit of 15% for the whole design. The SRAMs are left out of it. Its full-load figure is taken over 963.6 ns of sustained traffic and its idle figure over 1,927.2 ns of the idle run. These windows are not the sign-off's, so the two reports' figures are not to be compared.
+
+==========================  ==========  ==========  ======  ======
+level                       idle        full load   ratio   run
+==========================  ==========  ==========  ======  ======
+eight partitions            18.37 mW    170.62 mW   10.8%   R47
+top's own cells             6.27 mW     33.38 mW    18.8%   R47
+whole design                24.64 mW    204.00 mW   12.1%   R47
+==========================  ==========  ==========  ======  ======
+
+Supply planning should take the idle-ratio figures for the standard cells and add the SRAMs at their Liberty power.
 Views
 -----
 
@@ -284,22 +344,22 @@ Views
 ====================  ======================================  ==============================================================
 view                  jam_port                                carob_jam
 ====================  ======================================  ==============================================================
-GDS                   written (R46)                           not written by R46; SRAM cells empty (see Estimates)
-LEF abstract          written (R46)                           not written by R46
-Liberty SS, TT, FF    written (R46), one corner a session     not written by R46
-netlist               written (R46)                           not written by R46; jam_port left to its own netlist
-SPEF                  one file, extracted (R46)               not written by R46
+GDS                   written (R47)                           written (R47), SRAM cells empty (see Estimates)
+LEF abstract          written (R47)                           written (R47)
+Liberty SS, TT, FF    written (R47), one corner a session     written (R47), one corner a session
+netlist               written (R47)                           written (R47), jam_port left to its own netlist
+SPEF                  one file, extracted (R47)               one file, extracted (R47)
 SDC, func and shift   the committed constraints               the committed constraints
-Gray-bus report       in the top's report                     not written by R46
-idle-ratio report     in the top's report                     not written by R46
-file list             one list for both levels                not written by R46
+Gray-bus report       in the top's report                     written (R47), with its SS and FF tables
+idle-ratio report     in the top's report                     written (R47)
+file list             one list for both levels                written (R47), 24 files
 ====================  ======================================  ==============================================================
 
-``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R46 wrote the partition's views under build/flow/jam_port but did not reach ``make views``, so no views folder or file list of this layout exists. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
+``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R47's file list names run R47 and commit 30901c8, and it records that the checkout held uncommitted changes. Those changes are the setup trim's removal of tree delay cells ahead of late top leaves, which main carries as commit 7488c2e, and the figures that the sign-off's ``--record`` run wrote to runs/signoff.csv. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
 
-The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (574 input pins in each corner's view, R46). The top's repair and sign-off check its wires against that limit, and the chip must keep to it too wherever it drives a partition input itself.
+The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (574 input pins in each corner's view, R47). The top's repair and sign-off check its wires against that limit, and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). R46's partition stages took 95 minutes from synthesis to GDS on eight threads, on a machine shared with other jobs.
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). On a machine shared with other jobs, R46's partition stages took 95 minutes from synthesis to GDS on eight threads, and R47's top stages about 3.8 hours from floorplan to GDS (51 minutes of detailed routing, 68 of ECO and 61 of setup trim). The top's setup trim then ran again, after its change for late top leaves, in 73 minutes.
 
 ==================================  ========================================================================
 command                             result
@@ -309,8 +369,9 @@ command                             result
                                     list under build/views
 ``make gray-report idle-ratio``     the Gray-bus and idle-ratio reports under build/reports
 ``make bump-sources``               the bump feed points from the top's layout, for its [power] sources
-``make signoff``                    all of the above, the sign-off command on both levels (with
-                                    ``SIGNOFF_ARGS=--release``, its release runs) and every project report
+``make signoff``                    both levels to GDS, the views, the sign-off command on both levels
+                                    (with ``SIGNOFF_ARGS=--release``, its release runs) and every project
+                                    report, but not ``make bump-sources``
 ==================================  ========================================================================
 
 Estimates
