@@ -5,7 +5,7 @@ carob-jam integration notes
 
 The layout described here is that of run R47, built from the RTL on main, which carries the fixes of design review D24 to D28. Run R46 synthesised both levels from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``) and laid out the partition. R47 continued R46's build folder. It rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and it laid out the top from R46's synthesis through every stage to GDS, with the top as its own routed layout and no functional ECO. The partition's floorplan, pins, grid and scan chains are therefore those of R46's stages, and the top's stages of R47 gave the same outline, pins and grid as R46's. The flow is also main's, since its one later change, to the setup trim, acts at the top alone and ran there in R47. R47's sign-off runs used the testbench of commit 30901c8, which lacks the later bench run ``counter_carry`` and the later checks in the runs ``shift`` and ``resets``. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs. Figures that rest on estimates are listed under Estimates.
 
-The partition is signed off on R47's layout: its release run gave ``SIGNOFF PASS jam_port: 28 passed``. The top's layout is final, and its release sign-off run was in progress when these notes were written. Every group of that run that had finished had passed (slack in both modes at every corner, electrical, routing, IR drop, LVS, power, bench, coverage and mutants among them), and its DRC had not finished, so the top is not signed off. The top's figures below come from that run's finished groups, from a sign-off run of R47's top with ``--record`` (placement, size, routing, power and slack) and from the project's own reports on R47's layout. Whether each level is signed off is stated in the README.
+Both levels are signed off at release on R47's layout. The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed``, and the top's, which reads the partition's report, gave ``SIGNOFF PASS carob_jam: 30 passed``. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 250,616 markers in 18 rules that stock blocks break too. The top's figures below come from its release run and from the project's own reports on R47's layout. Those reports had not all finished when these notes were written, and each figure that they have not yet given is marked as not measured. Whether the design as a whole is signed off is stated in the README.
 
 ========================  ================================================================  ========
 item                      value                                                             run
@@ -25,7 +25,7 @@ throughput                2,045.5 Gb/s over eight ports, workload run on the RTL
                           (limit 2,000)
 ========================  ================================================================  ========
 
-The latency and throughput figures are those of the workload run in the partition's release sign-off.
+The latency and throughput figures are those of the workload run in the release sign-off of each level, which both read the same figures.
 
 Outline and pins
 ----------------
@@ -85,7 +85,7 @@ M9     power mesh only, the block's supply pins        not used                 
 
 (1) and one more pair of M5 straps just inside the central column's east row ends (VDD at x = 163.580 um, VSS at 163.388 um).
 
-The wiring is that of each level's sign-off on R47's final layout: 629,688 um at the top, the partitions not counted, and 217,183 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
+The wiring is that of each level's release sign-off on R47's final layout: 629,688 um at the top, the partitions not counted, and 217,183 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
 
 The partition's abstract blocks M1 to M6 over its outline, so the top routes over the partitions on M7 alone.
 
@@ -184,11 +184,11 @@ mean clock arrival                         SS            FF            run
 core_clk inside a partition, from its pin  214.4 ps      136.2 ps      R47, views
 rx_clk inside a partition, from its pin    196.6 ps      120.9 ps      R47, views
 scan_clk at the top's registers, shift     545.9 ps      341.1 ps      R47, setup trim
+cfg_clk at the register port's registers   449.4 ps      251.5 ps      R47, sign-off
 core_clk at the top's registers            not measured  not measured  -
-cfg_clk at the cfg registers               not measured  not measured  -
 =========================================  ============  ============  ==============
 
-The partition's figures are those that its views state (3,599 core_clk and 4,391 rx_clk registers), the same as on R46's layout. The scan_clk figures are the setup trim's own, over the top's 11,506 registers, on its own extraction after its last repair.
+The partition's figures are those that its views state (3,599 core_clk and 4,391 rx_clk registers), the same as on R46's layout. The scan_clk figures are the setup trim's own, over the top's 11,506 registers, on its own extraction after its last repair. The top's sign-off gives 545.9 ps at SS and 341.2 ps at FF over the 87 registers at the top's pins in shift. Its cfg_clk figures are over the 83 registers at the register port's pins.
 
 Each partition's Gray write pointer (5 bits, rx_clk to core_clk) must keep its bits within 150 ps of each other and within 700 ps each. The project's Gray-bus report measures every copy in the routed top and the partition alone. On R47's layout every copy and the partition alone read the same figures.
 
