@@ -25,7 +25,7 @@ throughput                2,045.5 Gb/s over eight ports, workload run on the RTL
                           (limit 2,000)
 ========================  ================================================================  ========
 
-The latency and throughput figures are those of the workload run in the release sign-off of each level, which both read the same figures.
+The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures.
 
 Outline and pins
 ----------------
@@ -284,13 +284,13 @@ The block has 35 scan chains, and no chain crosses a clock domain. Chain c of po
 =============  ============================  ==========================  ================  ======
 chains         ports                         functional domain           flops per chain   run
 =============  ============================  ==========================  ================  ======
-0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,796 and 1,796   R46
-2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R46
-32 and 33      scan_in/out[32], [33]         core_clk, top               5,704 and 5,703   R46
-34             scan_in/out[34]               cfg_clk, top                84                R46
+0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,796 and 1,796   R47
+2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R47
+32 and 33      scan_in/out[32], [33]         core_clk, top               5,704 and 5,703   R47
+34             scan_in/out[34]               cfg_clk, top                84                R47
 =============  ============================  ==========================  ================  ======
 
-The chains hold 75,323 flops in all. The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The chain lengths are those that R46's scan stages wrote. R47 kept the partition's, and its own scan stage of the top again put 11,491 flops into the top's chains and left 15 out, as R46's did, but the length of each top chain was not read again on R47's layout. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
+The chains hold 75,323 flops in all (R47). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The lengths are traced from each scan input to its scan output in R47's final databases of both levels. The partition's chains are those of R46's scan stage, which R47 kept. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
 
 ``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk at the top's registers. The longest chain (32) takes 5,704 cycles, or 57.0 us, to load. The functional inputs are timed in shift too, against the same budget. The setup trim closes the RDI inputs' hold in shift by delaying scan_clk ahead of the core and cfg multiplexers (see Clocks).
 
