@@ -310,7 +310,7 @@ top, bumps to partition pins and cells   2.0%    1.54%   1.71%   R47
 partition, inside                        0.5%    0.20%   0.26%   R47
 =======================================  ======  ======  ======  ======
 
-The figures are those of each level's release sign-off on R47's layout. The top's worst drop is 9.67 mV on VDD and 10.8 mV on VSS, with 239.9 mW drawn. The partition's worst is 1.26 mV on VDD and 1.66 mV on VSS, both at a core_clk buffer (``clkbuf_2_1_0_core_clk_regs``), fed at its 16 M6 pin straps of each rail. The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
+The figures are those of each level's release sign-off on R47's layout. The top's worst drop is 9.67 mV on VDD, at an SRAM of direction 1 (x = 120.2 um, y = 244.7 um), and 10.8 mV on VSS, at an SRAM of direction 6 (x = 179.7 um, y = 157.9 um), with 239.9 mW drawn. The partition's worst is 1.26 mV on VDD and 1.66 mV on VSS, both at a core_clk buffer (``clkbuf_2_1_0_core_clk_regs``), fed at its 16 M6 pin straps of each rail. The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
 
 The sign-off's power analysis averages the whole workload run (9,499.6 ns) at SS, with activity from the run without cell delays.
 
@@ -336,6 +336,7 @@ whole design                24.64 mW    204.00 mW   12.1%   R47
 ==========================  ==========  ==========  ======  ======
 
 Supply planning should take the idle-ratio figures for the standard cells and add the SRAMs at their Liberty power.
+
 Views
 -----
 
