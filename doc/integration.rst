@@ -153,28 +153,35 @@ A port whose rx_clk does not run stays in its flush after a core reset (STATUS b
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's clock report measures these on the routed top, through the hierarchy from the block's clock pins, with extracted parasitics. The limits are the specification's and apply at SS. The figures are the report's at SS on R47's final layout.
+The project's clock report measures these on the routed top, through the hierarchy from the block's clock pins, with extracted parasitics. The limits are the specification's and apply at SS. The figures are the report's on R47's final layout.
 
-==================  ===========  ==============================================  ===============================================
-sinks               limit at SS  what the report gives                           R47 at SS
-==================  ===========  ==============================================  ===============================================
-core_clk, all       600, 100 ps  every register and SRAM clock pin through the   506.1 to 595.1 ps, skew 89.0 ps (40,307 sinks)
-                                 hierarchy
-core_clk, top       none         the top's registers                             506.1 to 593.7 ps, skew 87.7 ps
-core_clk, SRAMs     none         the SRAM clock pins                             515.1 to 555.2 ps, skew 40.1 ps
-core_clk, ports     none         each partition's registers                      528.9 to 595.1 ps, skew 57.1 to 57.2 ps in each
-TX launch           40 ps        the 257 TX flops of every port, over all eight  528.9 to 552.1 ps, spread 23.3 ps (14.2 ps
-                                 ports                                           inside each port)
-rx_clk0 to rx_clk7  350, 80 ps   each port's registers on its rx_clk             259.7 to 298.1 ps, skew 26.6 to 26.7 ps
-rx capture flops    none         the 257 capture flops of each port              259.7 to 285.0 ps, skew 13.4 ps in each port
-==================  ===========  ==============================================  ===============================================
+==================  ===========  ==============================  ==========================  ==========================
+sinks               limit at SS  what the report gives           R47 at SS                   R47 at FF
+==================  ===========  ==============================  ==========================  ==========================
+core_clk, all       600, 100 ps  every register and SRAM clock   506.1 to 595.1 ps, skew     316.5 to 385.9 ps, skew
+                                 pin through the hierarchy       89.0 ps                     69.3 ps
+                                 (40,307 sinks)
+core_clk, top       none         the top's registers             506.1 to 593.7 ps, skew     316.5 to 375.3 ps, skew
+                                                                 87.7 ps                     58.8 ps
+core_clk, SRAMs     none         the SRAM clock pins             515.1 to 555.2 ps, skew     319.5 to 350.0 ps, skew
+                                                                 40.1 ps                     30.6 ps
+core_clk, ports     none         each partition's registers      528.9 to 595.1 ps, skew     353.9 to 385.9 ps, skew
+                                                                 57.2 ps at most in each     26.6 ps in each
+TX launch           40 ps        the 257 TX flops of every       528.9 to 552.1 ps, spread   356.1 to 373.2 ps, spread
+                                 port, over all eight ports      23.3 ps (14.2 ps in each    17.1 ps (11.7 ps in each
+                                                                 port)                       port)
+rx_clk0 to rx_clk7  350, 80 ps   each port's registers on its    259.7 to 298.1 ps, skew     153.2 to 173.9 ps, skew
+                                 rx_clk                          26.7 ps at most             16.9 ps
+rx capture flops    none         the 257 capture flops of each   259.7 to 285.0 ps, skew     153.9 to 171.4 ps, skew
+                                 port                            13.4 ps in each port        13.6 ps in each port
+==================  ===========  ==============================  ==========================  ==========================
 
 The latest core_clk sinks are the rule registers of partition 2 (``u_port2/u_port_regs.rule_value``), and the earliest are top registers of direction 7's flit buffer. The latest rx_clk sink is in port 6's buffer store. The setup trim brought the core_clk insertion under the limit on R47's layout by removing three tree delay cells ahead of late top leaves::
 
     [INFO FLW-0245] 3 delay cells removed ahead of top leaves still past 595.0 ps: clock_delay_715 clock_delay_423 clock_delay_417
     [INFO FLW-0224] 14 delay cells swapped to SLVT ahead of 14 top leaves with sinks past 595.0 ps; top's latest sink now 594.1 ps
 
-The clock report at FF has not been run on R47's layout, so no insertion, skew or TX launch spread at FF is given. No report measures the insertion delay of cfg_clk or scan_clk from the pin to every sink.
+No report measures the insertion delay of cfg_clk or scan_clk from the pin to every sink.
 
 The port budgets that are written against a mean arrival take these references. The partition's come from its timing views, the top's from the top's sign-off run, in which the top sees its partitions through their views.
 
