@@ -25,7 +25,7 @@ throughput                2,045.5 Gb/s over eight ports, workload run on the RTL
                           (limit 2,000)
 ========================  ================================================================  ========
 
-The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures.
+The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures. Through the hierarchy the block holds 265,401 logic cells, of which 13.9% are SLVT against the specification's 28% (14.4% in a partition, 11.4% of the top's own cells), from the project's SLVT share report on R47's layout. The project's cell-class report on that layout failed, because it puts the one slew split buffer that the setup trim added at each level (``slew_split_*``) in no class, so no breakdown by class is given here.
 
 Outline and pins
 ----------------
