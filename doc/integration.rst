@@ -312,7 +312,7 @@ The chains hold 75,323 flops in all (R47). The synchroniser and core reset stage
 
 ``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk at the top's registers. The longest chain (32) takes 5,704 cycles, or 57.0 us, to load. The functional inputs are timed in shift too, against the same budget. The setup trim closes the RDI inputs' hold in shift by delaying scan_clk ahead of the core and cfg multiplexers (see Clocks).
 
-The shift simulation through every chain drives every data input at random around each scan_clk edge. On R47's final netlist of the partition it passed, with its four chains at the lengths above and all 564 data inputs changed in every one of 4,451 shift cycles. Its run on the top's final netlist had not finished when these notes were written.
+The shift simulation through every chain drives every data input at random around each scan_clk edge. It passed on R47's final netlists of both levels, with every chain at the length above. The partition's run changed all 564 of its data inputs in every one of 4,451 shift cycles, and the top's run, with the partitions' netlists in place, all 2,106 in every one of 11,471 shift cycles, over all 75,323 scan flops.
 
 Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side well after its rx side, partly through the delay that closes the RDI inputs' hold in shift. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, would then be live in a capture cycle, and they would miss hold. Flat timing in shift leaves those D pins, and the synchronisers' first stages, without a hold check, since in shift they time no path (Timing constraints, section Crossings and exceptions), so it reports no figure for them. That does not make a capture cycle safe.
 
