@@ -138,7 +138,11 @@ Gray-bus delay, spread      256.4, 90.4 ps      254.3, 91.6 ps
 idle over full load         12.2%               12.1%
 ==========================  ==================  ==================
 
-Of the project's own reports, flat timing in func (setup +14.2 ps at SS, hold +3.2 ps at FF), the clock report at SS, the Gray-bus report and the idle ratio passed on this layout. The others had not finished when this record was written.
+The project's reports were run on this layout with ``make own-reports``, and the last ones, after that loop was stopped during a repeat of the Gray-bus report, with one ``make -k -j4`` of their targets. Flat timing passed in both modes at every corner (setup +14.2 ps at SS, hold +3.2 ps at FF in func and shift), as did the clock report at SS and FF, the Gray-bus report, the idle ratio, the SLVT share (13.9%), the scan shift and four-state simulations at both levels, the floorplan check (57.9% and 53.6% utilisation) and the negative cases. The cell-class report failed::
+
+    FAIL 1 cell of carob_jam of no class: slew_split_013648 (BUFx4_ASAP7_75t_L); jam_port: 1 cell of jam_port of no class: slew_split_06110 (BUFx4_ASAP7_75t_L)
+
+since the setup trim's slew-split buffers, new in this flow, matched no class. The report now counts them as repeaters, and run again it passed: 265,401 logic cells through the hierarchy, 187,822 of them synthesised logic (R42: 270,430 and 189,057).
 
 Not checked
 -----------

@@ -8,7 +8,7 @@ The picture is run R47's routed top (cell outlines, drawn by `make image-carob_j
 
 ## What is signed off, and what is not
 
-Both levels of the RTL on main are signed off on run R47's layout (runs/r46_new_rtl.rst). The partition's release run gave `SIGNOFF PASS jam_port: 28 passed`, and the top's `SIGNOFF PASS carob_jam: 30 passed`. Of the project's own reports on that layout, flat timing in func, the clock report at SS, the Gray-bus report and the idle ratio pass; the others had not finished when this was written. The files that R47 signed off are those of commit 7488c2e, with the record in runs/signoff.csv that R47 renewed. The bench checks added after it (`counter_carry` and two checks in the `shift` and `resets` runs, see Status) ran in CI only.
+Both levels of the RTL on main are signed off on run R47's layout (runs/r46_new_rtl.rst). The partition's release run gave `SIGNOFF PASS jam_port: 28 passed`, and the top's `SIGNOFF PASS carob_jam: 30 passed`. Every project report passes on that layout: flat timing in both modes at SS, TT and FF, the clock report, the Gray-bus report, the idle ratio, the SLVT share, the cell classes (after commit 0e2b12d taught it the setup trim's slew-split buffers, one at each level), the scan shift and four-state simulations, the floorplan check, and each report's negative case. The files that R47 signed off are those of commit 7488c2e, with the record in runs/signoff.csv that R47 renewed. The bench checks added after it (`counter_carry` and two checks in the `shift` and `resets` runs, see Status) ran in CI only.
 
 R47 is not one clean run, so no release is made from it yet. It continued R46's build folder over three sessions, the partition's setup trim was marked current by hand after a change to that stage that runs only at the top, and each level's release run was run on its own. Release 1.2 needs a clean `make signoff` that repeats R47. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and its RTL lacks the mends below.
 
@@ -27,27 +27,27 @@ The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 
 
 ## Targets
 
-Figures are release 1.1's (run R42, commit b81c95d), the last signed-off layout, whose RTL lacks the fixes of design review D24 to D28. The layout of the RTL on main has no figures yet.
+Figures are run R47's, on the layout of the RTL on main that both levels' release runs signed off (commit 7488c2e's files). Release 1.1's figures (run R42) are in runs/r42_release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core_clk period, setup at SS | 0.941 ns | partition met (+0.03 ps); top met (+26.6 ps); flat through the hierarchy +24.4 ps | R42 |
-| hold at SS and FF | 0 | partition met in both modes (+3.0 ps func, +4.5 ps shift at FF); top met in both modes (+3.0 ps at FF); flat: func +3.0 ps at FF, shift +11.0 ps at SS and +3.0 ps at FF | R42 |
-| throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R42 |
-| RX pin to partner TX pin | at most 33 core cycles | 28.02 cycles | R42 |
-| placed cells | about 201,000 | 270,430 logic cells after routing (partition 28,193, top 44,886), 189,057 of them synthesised logic; see the specification's sizes | R42 |
-| partition utilisation | 58% | 58.5% after routing (110.2 x 86.4 um) | R42 |
-| top utilisation | 52% | 53.6% after routing | R42 |
-| plain channels | at most 12 um | met (SRAM channel 2.16 um) | R42 |
-| outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R42 |
-| core_clk insertion and skew at SS | 600 ps, 100 ps | 593.3 ps, 91.6 ps (379.4 and 66.2 ps at FF) | R42 |
-| TX launch spread at SS | 40 ps | 25.4 ps (19.9 ps at FF) | R42 |
-| rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 296.4 ps and 43.0 ps for every port | R42 |
-| Gray-bus delay and skew | 700 ps, 150 ps | every copy 256.4 ps, 90.4 ps at SS (118.3 and 37.5 ps at FF) | R42 |
-| static IR drop | 2.0% top, 0.5% partition | partition 0.33%; top 1.54% VDD, 1.71% VSS with each SRAM at its Liberty power | R42 |
-| idle power over full load | at most 15% | 12.2% at SS on the final netlists (partitions 10.9%, the top's own cells 18.8%) | R42 |
-| SLVT share | at most 28% of cells | 15.5% through the hierarchy after routing | R42 |
-| DRC, LVS, routing | clean | clean at both levels | R42 |
+| core_clk period, setup at SS | 0.941 ns | partition met (+1.3 ps); top met (+16.1 ps); flat through the hierarchy +14.2 ps | R47 |
+| hold at SS and FF | 0 | partition met in both modes (+3.0 ps func, +5.4 ps shift at FF); top met in both modes (+3.2 ps at FF); flat: func and shift +3.2 ps at FF, +17.8 ps at SS | R47 |
+| throughput, workload run | at least 2,000 Gb/s | 2,045.5 Gb/s | R47 |
+| RX pin to partner TX pin | at most 33 core cycles | 28.02 cycles | R47 |
+| placed cells | about 201,000 | 265,401 logic cells after routing (partition 27,561, top 44,913), 187,822 of them synthesised logic; see the specification's sizes | R47 |
+| partition utilisation | 58% | 57.9% after routing (110.2 x 86.4 um) | R47 |
+| top utilisation | 52% | 53.6% after routing | R47 |
+| plain channels | at most 12 um | met | R47 |
+| outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R47 |
+| core_clk insertion and skew at SS | 600 ps, 100 ps | 595.1 ps, 89.0 ps (385.9 and 69.3 ps at FF) | R47 |
+| TX launch spread at SS | 40 ps | 23.3 ps (17.1 ps at FF) | R47 |
+| rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 298.1 ps and 26.7 ps for every port | R47 |
+| Gray-bus delay and skew | 700 ps, 150 ps | every copy 254.3 ps, 91.6 ps at SS (117.2 and 38.0 ps at FF) | R47 |
+| static IR drop | 2.0% top, 0.5% partition | partition 0.26%; top 1.54% VDD, 1.71% VSS with each SRAM at its Liberty power | R47 |
+| idle power over full load | at most 15% | 12.1% at SS on the final netlists (partitions 10.8%, the top's own cells 18.8%) | R47 |
+| SLVT share | at most 28% of cells | 13.9% through the hierarchy after routing | R47 |
+| DRC, LVS, routing | clean | clean at both levels | R47 |
 
 ## Status
 
@@ -57,7 +57,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 f
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open: a release of both levels of the RTL on main from one clean `make signoff` run (see above); the cell count, CELLS_R47 logic cells through the hierarchy against about 201,000 (run R47), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
+Open: a release of both levels of the RTL on main from one clean `make signoff` run (see above); the cell count, 265,401 logic cells through the hierarchy against about 201,000 (run R47), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. On the RTL on main the mutant check left four survivors at the top and two in the partition. Three are now caught by the bench, and three cannot be caught by it.
 
