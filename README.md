@@ -84,6 +84,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - Only the partition's run `counter_carry` carries a counter past its low 16 bits (FLITS_IN of port 0, FLITS_OUT of port 4 and FLITS_SENT of direction 0), and no run carries one past 2^17 events.
 - A served Nak's replay starts in the TX slot after the one that starts at phase 7 of the Nak's slot (a Nak in slot 112 is answered from TX slot 113). The bench's slot bounds still accept a start in either slot.
 - A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived shows that flit ready too late for the elastic buffer's depth, and it and the next two flits are written over before they are read (design review D29, found by a probe of the testbench; no run covers it and the RTL is not changed).
+- The top's detailed routing, ECO stage and setup trim each end with one router marker, a short on M6 between a top net (`buf_wr_data` of direction 2) and `u_port2`'s obstruction at that partition's east edge (R47). The sign-off's routing check, which runs the router's checker afresh, finds none, and DRC on the merged GDS is clean; the cause in the router was not looked into.
 - The pipeline model was cut from 8 to 7 slots to stay within five minutes, so it no longer covers a served Nak whose n+1 is 4 slots old or a replay of 4 flits.
 - A Nak that arrives while the last flit of a replay is decided is taken by the reference model as one that meets a replay in progress, while the RTL may serve it, since the tracker reads the replay list only after that flit has left. No flit is lost either way. The case was found by reading the code; no bench run produces it.
 - The replay run's BACKLOG read samples 5 or 6 slots after its Nak, inside a window of slots 4 to 8 in which the value holds. Which slot it samples depends on the register port's latency, which the specification leaves open, so a slower register port would fail a correct design.
