@@ -57,8 +57,11 @@ OP_RX_PULSE = 29
 OP_TIMED_WRITE = 30
 OP_LANDING_CHECK = 31
 OP_READ_TX_COUNT = 32
+OP_CONTROL_LATENCY = 33
+OP_REENABLE = 34
+OP_REENABLE_CHECK = 35
 
-MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY = 0, 1, 2, 3
+MODE_STREAM, MODE_SLOT, MODE_FOLLOW, MODE_SLOT_EARLY, MODE_TIMED = 0, 1, 2, 3, 4
 
 MARK_IDLE_FROM, MARK_IDLE_TO = 1, 2
 
@@ -1551,6 +1554,51 @@ def live_writes(case):
     case.read(rule_address(0, 0, 8), jm.ACTION_DROP)
 
 
+# re-enable of a port that receives back to back
+
+LATENCY_PROBES = 5
+REENABLE_OFFSETS = 16
+ROUND_FLITS = 32
+
+
+def re_enable(case):
+    # Port 0 is disabled and enabled again while its die sends without a gap, with the
+    # enabling write landing 0 to 15 core cycles after the RX pins took a flit's beat 7. The
+    # bench places each write at run time from the CONTROL latency that its probes measure,
+    # and it decides which flits of a round had to leave, so every flit here is optional.
+    flits = calibrate(case)
+    pass_calibration(case, flits)
+    case.barrier_all(3)
+    case.op(OP_GO, arg=3)
+    die = case.dies[0]
+    number = 1
+    first = die.next_index
+    for _ in range(LATENCY_PROBES):
+        flit = die.flit(jm.SEQ)
+        case.send(flit, MODE_TIMED, number)
+        case.pass_through(flit, jm.EXPECT_OPTIONAL)
+        number += 1
+    case.op(OP_CONTROL_LATENCY, arg=first, arg2=1, arg3=LATENCY_PROBES)
+
+    for offset in range(REENABLE_OFFSETS):
+        first = die.next_index
+        for index in range(ROUND_FLITS):
+            flit = die.flit(jm.SEQ)
+            if index == 0:
+                case.send(flit, MODE_TIMED, number)
+            else:
+                case.send(flit)
+            case.pass_through(flit, jm.EXPECT_OPTIONAL)
+        case.op(OP_REENABLE, data=first, arg=offset, arg2=number, arg3=ROUND_FLITS)
+        number += 1
+    drain(case)
+    case.op(OP_REENABLE_CHECK, arg=REENABLE_OFFSETS)
+    case.read(address(0, CONTROL), 0x3)
+    for name in (UNDERRUNS, CRC_ERRORS, FRAMING_ERRORS):
+        case.read(address(0, name), 0)
+    case.read(address(4, CRC_ERRORS), 0)
+
+
 # counter carry
 
 CARRY_FLITS = (1 << 16) + 64
@@ -1655,7 +1703,8 @@ def shift(case):
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
           "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21),
-          "live_writes": (live_writes, 22), "counter_carry": (counter_carry, 23)}
+          "live_writes": (live_writes, 22), "counter_carry": (counter_carry, 23),
+          "re_enable": (re_enable, 24)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 

@@ -39,9 +39,19 @@ module carob_jam_tb;
   localparam int OP_TIMED_WRITE = 30;
   localparam int OP_LANDING_CHECK = 31;
   localparam int OP_READ_TX_COUNT = 32;
+  localparam int OP_CONTROL_LATENCY = 33;
+  localparam int OP_REENABLE = 34;
+  localparam int OP_REENABLE_CHECK = 35;
 
   // release decision to beat 0 on the partner's TX pins at zero delay, in core cycles
   localparam int DECISION_TO_TX = 14;
+
+  // A write takes 7.5 cfg cycles from the posedge that takes it until reg_ack is seen low, and
+  // the next one must wait 3 more, so the enabling write of a re-enable round comes 11 cfg
+  // cycles after the disabling one.
+  localparam int ENABLE_GAP = 11;
+  localparam real ROUND_LEAD_NS = 50.0;
+  localparam int ROUNDS = 16;
 
   logic core_clk;
   logic cfg_clk;
@@ -78,6 +88,19 @@ module carob_jam_tb;
 
   longint idle_from_cycle = 0;
   logic [31:0] rising_last [logic [15:0]];
+
+  // CONTROL write latency from the first core edge after the cfg posedge, and the re-enable
+  // rounds: first flit, flit count, the flit whose beat 7 is the reference, planned offset,
+  // and both landing edges
+  int control_latency = -1;
+  int round_count = 0;
+  int round_first [ROUNDS];
+  int round_flits [ROUNDS];
+  int round_marked [ROUNDS];
+  int round_offset [ROUNDS];
+  real round_start_ns [ROUNDS];
+  real round_disable_ns [ROUNDS];
+  real round_enable_ns [ROUNDS];
 
   // clocks
   for (genvar p = 0; p < PORTS; p++) begin : g_rx_clock
@@ -539,6 +562,260 @@ module carob_jam_tb;
                      port));
   endtask
 
+  // The write goes up on the cfg negedge before the given posedge, which then takes it.
+  task automatic write_on_posedge(logic [15:0] addr, logic [31:0] data, real posedge_ns);
+    real half;
+    logic [31:0] ignored;
+    half = clock_period_ns[9] / 2.0;
+    if ($realtime + half > posedge_ns - 0.01)
+      fail($sformatf("the write to %04h for the cfg posedge at %0.3f ns comes too late", addr,
+                     posedge_ns));
+    do
+      @(negedge cfg_clk);
+    while ($realtime + half < posedge_ns - 0.01);
+    if ($realtime - u_reg.free_ns < 3.0 * clock_period_ns[9])
+      fail($sformatf("the write to %04h goes up %0.1f ns after the last access ended; the plan needs more room",
+                     addr, $realtime - u_reg.free_ns));
+    u_reg.access(1'b1, addr, data, ignored, 1'b1);
+    if (verbose)
+      $display("write to %04h on the cfg posedge at %0.3f ns done %0.1f ns later", addr,
+               posedge_ns, u_reg.free_ns - posedge_ns);
+  endtask
+
+  function automatic real rx_edge_ns(int port, longint count);
+    return clock_phase_ns[port] + real'(count) * clock_period_ns[port];
+  endfunction
+
+  function automatic real cfg_posedge_after(real time_ns);
+    return clock_phase_ns[9] + $ceil((time_ns - clock_phase_ns[9]) / clock_period_ns[9])
+           * clock_period_ns[9];
+  endfunction
+
+  // Bisection on the latency of a CONTROL write on port 0, each probe a lone flit released at
+  // a known decision cycle and a disabling write whose first core edge comes a chosen number
+  // of cycles before it. The flit is released when the write lands in the decision cycle or
+  // later, so the latency is the largest such distance. Start times and slots come from the
+  // slot calibration, which keeps each flit 4 cycles from a release boundary.
+  task automatic measure_latency(int first, int number, int probes);
+    int low;
+    int high;
+    int distance;
+    int index;
+    longint landing_cycle;
+    longint slot;
+    longint start_cycle;
+    real posedge_ns;
+    real landing_ns;
+    bit released;
+    string outcome;
+
+    low = 0;
+    high = (1 << probes) - 1;
+    for (int probe = 0; probe < probes; probe++) begin
+      distance = (low + high + 1) / 2;
+      index = first + probe;
+      posedge_ns = cfg_posedge_after($realtime + 20.0);
+      if (posedge_ns < u_reg.free_ns + 3.5 * clock_period_ns[9])
+        posedge_ns = cfg_posedge_after(u_reg.free_ns + 3.5 * clock_period_ns[9]);
+      forever begin
+        landing_ns = edge_after_ns(posedge_ns, 0.003);
+        if (landing_ns > 0.0) begin
+          landing_cycle = longint'($floor((landing_ns - cycle_ns(0)) / core_period_ns + 0.5));
+          slot = (landing_cycle + longint'(distance + DECISION_TO_TX - grid_phase)) / 8;
+          start_cycle = longint'(grid_phase) + 8 * (slot - longint'(calibration_latency[0]))
+                        + longint'(calibration_offset[0]);
+          if ((landing_cycle + longint'(distance + DECISION_TO_TX - grid_phase)) % 8 == 0
+              && cycle_ns(start_cycle) > $realtime + 2.0)
+            break;
+        end
+        posedge_ns = posedge_ns + clock_period_ns[9];
+      end
+      start_after_ns[0] = cycle_ns(start_cycle) + 0.002;
+      start_number[0] = number + probe;
+      write_on_posedge(16'h0000, 32'h2, posedge_ns);
+
+      wait_core_cycles(int'(longint'(grid_phase) + 8 * slot + 12 - core_cycle));
+      released = tx_slot_of[0][index] >= 0;
+      if (released && tx_slot_of[0][index] != slot)
+        fail($sformatf("latency probe flit %0d left in slot %0d, not %0d; the slot calibration does not hold",
+                       index, tx_slot_of[0][index], slot));
+      outcome = released ? "released" : "dropped";
+      $display("latency probe: decision %0d cycles after the first core edge that follows the cfg posedge, flit %0d %s",
+               distance, index, outcome);
+      if (released)
+        low = distance;
+      else
+        high = distance - 1;
+      write_register(16'h0000, 32'h3);
+    end
+    control_latency = low;
+    $display("CONTROL writes land %0d core cycles after the first core edge that follows their cfg posedge",
+             control_latency);
+    if (low == 0 || low == (1 << probes) - 1)
+      fail($sformatf("the CONTROL write latency of %0d cycles lies at the end of the probed range",
+                     low));
+  endtask
+
+  // One re-enable round on port 0: a back-to-back stream, CONTROL written 0x2 and then 0x3.
+  // An offset of d places the enabling write's landing d core edges after the first core edge
+  // that follows the capture of some flit's beat 7. The cfg posedges are chosen first, and the
+  // stream's start then places that beat 7.
+  task automatic reenable_round(int offset, int number, int first, int count);
+    real rx;
+    real disable_posedge;
+    real enable_posedge;
+    real disable_ns;
+    real enable_ns;
+    real beat7_ns;
+    real edge_ns;
+    real start_ns;
+    longint first_edge;
+    int marked;
+    bit found;
+
+    if (control_latency < 0) begin
+      fail("a re-enable round needs the CONTROL write latency");
+      return;
+    end
+    if (round_count == ROUNDS) begin
+      fail("too many re-enable rounds");
+      return;
+    end
+    rx = clock_period_ns[0];
+    disable_posedge = cfg_posedge_after($realtime + ROUND_LEAD_NS);
+    if (disable_posedge < u_reg.free_ns + 3.5 * clock_period_ns[9])
+      disable_posedge = cfg_posedge_after(u_reg.free_ns + 3.5 * clock_period_ns[9]);
+    found = 1'b0;
+    for (int attempt = 0; attempt < 40 && !found; attempt++) begin
+      enable_posedge = disable_posedge + real'(ENABLE_GAP) * clock_period_ns[9];
+      disable_ns = edge_after_ns(disable_posedge, 0.003);
+      enable_ns = edge_after_ns(enable_posedge, 0.003);
+      if (disable_ns > 0.0 && enable_ns > 0.0) begin
+        disable_ns = disable_ns + real'(control_latency) * core_period_ns;
+        enable_ns = enable_ns + real'(control_latency) * core_period_ns;
+        first_edge = longint'($floor((enable_ns - real'(offset + 2) * core_period_ns
+                                - clock_phase_ns[0]) / rx));
+        for (int step = 0; step < 5 && !found; step++) begin
+          beat7_ns = rx_edge_ns(0, first_edge + step);
+          edge_ns = edge_after_ns(beat7_ns, 0.003);
+          if (edge_ns > 0.0
+              && int'($floor((enable_ns - edge_ns) / core_period_ns + 0.5)) == offset)
+            found = 1'b1;
+        end
+      end
+      if (!found)
+        disable_posedge = disable_posedge + clock_period_ns[9];
+    end
+    if (!found) begin
+      fail($sformatf("no cfg posedge places the enabling write %0d cycles after a beat 7", offset));
+      return;
+    end
+
+    marked = int'($floor((beat7_ns - 7.0 * rx - $realtime - 3.0) / (8.0 * rx)));
+    if (marked < 3 || marked + 7 > count) begin
+      fail($sformatf("re-enable round %0d needs flit %0d of %0d as its reference; the plan needs more room",
+                     number, marked, count));
+      return;
+    end
+    start_ns = beat7_ns - 7.0 * rx - 8.0 * rx * real'(marked);
+    round_first[round_count] = first;
+    round_flits[round_count] = count;
+    round_marked[round_count] = marked;
+    round_offset[round_count] = offset;
+    round_start_ns[round_count] = start_ns;
+    round_disable_ns[round_count] = disable_ns;
+    round_enable_ns[round_count] = enable_ns;
+    round_count++;
+
+    // beat 0 goes out after the rx edge before its capture edge
+    start_after_ns[0] = start_ns - 1.5 * rx;
+    start_number[0] = number;
+    write_on_posedge(16'h0000, 32'h2, disable_posedge);
+    write_on_posedge(16'h0000, 32'h3, enable_posedge);
+    wait (die_index[0] >= first + count - 1);
+    wait_core_cycles(12);
+  endtask
+
+  // Flits fully inside the disabled stretch must be dropped, flits whose beat 0 is captured
+  // after the enabling write has landed must leave intact, and the flits around each write
+  // may leave whole or be lost. The scoreboard has already failed any flit that left damaged.
+  task automatic check_reenable(int rounds);
+    bit [ROUNDS-1:0] offsets_seen;
+    real rx;
+    real capture_ns;
+    real beat7_ns;
+    real edge_ns;
+    int index;
+    int offset;
+    int required;
+    int passed;
+    int optional_passed;
+    int optional_count;
+    bit left;
+
+    rx = clock_period_ns[0];
+    offsets_seen = '0;
+    if (round_count != rounds)
+      fail($sformatf("%0d re-enable rounds ran, %0d planned", round_count, rounds));
+    for (int round = 0; round < round_count; round++) begin
+      index = round_first[round];
+      if (rx_capture_ns[0][index] - round_start_ns[round] > 0.002
+          || round_start_ns[round] - rx_capture_ns[0][index] > 0.002)
+        fail($sformatf("re-enable round %0d started at %0.3f ns, planned %0.3f ns", round,
+                       rx_capture_ns[0][index], round_start_ns[round]));
+      beat7_ns = rx_capture_ns[0][index + round_marked[round]] + 7.0 * rx;
+      edge_ns = edge_after_ns(beat7_ns);
+      offset = -1;
+      if (edge_ns > 0.0)
+        offset = int'($floor((round_enable_ns[round] - edge_ns) / core_period_ns + 0.5));
+      if (offset < 0 || offset >= ROUNDS || offset != round_offset[round])
+        fail($sformatf("re-enable round %0d landed %0d cycles after beat 7, planned %0d", round,
+                       offset, round_offset[round]));
+      else
+        offsets_seen[offset] = 1'b1;
+
+      required = 0;
+      passed = 0;
+      optional_passed = 0;
+      optional_count = 0;
+      for (int flit = index; flit < index + round_flits[round]; flit++) begin
+        capture_ns = rx_capture_ns[0][flit];
+        left = tx_slot_of[0][flit] >= 0;
+        if (left)
+          passed++;
+        if (capture_ns + rx + 16.0 * core_period_ns <= round_disable_ns[round]) begin
+          required++;
+          if (!left)
+            fail($sformatf("re-enable round %0d: flit %0d, captured %0.2f cycles before the disabling write landed, never left",
+                           round, flit, (round_disable_ns[round] - capture_ns) / core_period_ns));
+        end
+        else if (capture_ns > round_enable_ns[round]) begin
+          required++;
+          if (!left)
+            fail($sformatf("re-enable round %0d: flit %0d, captured %0.2f cycles after the enabling write landed, never left",
+                           round, flit, (capture_ns - round_enable_ns[round]) / core_period_ns));
+        end
+        else if (capture_ns > round_disable_ns[round] + 2.0 * core_period_ns
+                 && capture_ns + 8.0 * rx + 4.0 * core_period_ns < round_enable_ns[round]) begin
+          if (left)
+            fail($sformatf("re-enable round %0d: flit %0d arrived while port 0 was disabled and left",
+                           round, flit));
+        end
+        else begin
+          optional_count++;
+          if (left)
+            optional_passed++;
+        end
+      end
+      $display("re-enable round %0d: enabling write landed %0d cycles after beat 7 of flit %0d on the RX pins; %0d of %0d flits left, %0d required, %0d of %0d near a write",
+               round, offset, index + round_marked[round], passed, round_flits[round], required,
+               optional_passed, optional_count);
+    end
+    for (int offset_index = 0; offset_index < ROUNDS; offset_index++)
+      if (!offsets_seen[offset_index])
+        fail($sformatf("no enabling write landed %0d cycles after a beat 7", offset_index));
+  endtask
+
   task automatic run_control(logic [191:0] record);
     int code;
     logic [15:0] addr;
@@ -748,6 +1025,9 @@ module carob_jam_tb;
         read_register(addr, value);
         compare(addr, value, 32'(tx_port_flits[arg]), 32'hFFFFFFFF);
       end
+      OP_CONTROL_LATENCY: measure_latency(int'(arg), int'(arg2), int'(arg3));
+      OP_REENABLE: reenable_round(int'(arg), int'(arg2), int'(data), int'(arg3));
+      OP_REENABLE_CHECK: check_reenable(int'(arg));
       OP_FIGURES: print_figures();
       default: fail($sformatf("unknown control operation %0d", code));
     endcase

@@ -99,6 +99,13 @@ module jam_die #(
         if (edge_ns > follow_ns + 0.001)
           fail($sformatf("die %0d missed its skewed start", PORT));
       end
+      MODE_TIMED: begin
+        wait_edge();
+        while (start_number[PORT] < timing || edge_ns < start_after_ns[PORT] - 0.001) begin
+          drive(1'b0, '0);
+          wait_edge();
+        end
+      end
       default: begin
         for (int cycle = 0; cycle < timing; cycle++)
           idle_cycle();

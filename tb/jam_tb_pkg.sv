@@ -32,6 +32,7 @@ package jam_tb_pkg;
   localparam int MODE_SLOT = 1;
   localparam int MODE_FOLLOW = 2;
   localparam int MODE_SLOT_EARLY = 3;
+  localparam int MODE_TIMED = 4;
   localparam int EARLY_CYCLES = 2;
 
   localparam logic [7:0] FLAG_BAD_CRC0 = 8'h01;
@@ -99,6 +100,11 @@ package jam_tb_pkg;
   int rx_release_count [PORTS] = '{default: 0};
   bit rx_resets_released = 1'b0;
   real first_drive_ns [PORTS] = '{default: -1.0};
+
+  // a timed start: the die's record of this number drives beat 0 after the first rx edge at
+  // or after the given time
+  int start_number [PORTS] = '{default: 0};
+  real start_after_ns [PORTS] = '{default: 0.0};
 
   // what was seen
   real rx_capture_ns [PORTS][FLITS_PER_PORT];
@@ -290,12 +296,12 @@ package jam_tb_pkg;
     return cycle_ns(longint'(grid_phase) + 8 * slot);
   endfunction
 
-  // the first core edge after a time, or -1 where the time is within 1 ps of an edge
-  function automatic real edge_after_ns(real time_ns);
+  // the first core edge after a time, or -1 where the time is within the guard of an edge
+  function automatic real edge_after_ns(real time_ns, real guard_ns = 0.001);
     real cycles;
     cycles = (time_ns - cycle_ns(0)) / core_period_ns;
-    if (cycles - $floor(cycles) < 0.001 / core_period_ns
-        || $ceil(cycles) - cycles < 0.001 / core_period_ns)
+    if (cycles - $floor(cycles) < guard_ns / core_period_ns
+        || $ceil(cycles) - cycles < guard_ns / core_period_ns)
       return -1.0;
     return cycle_ns(0) + $ceil(cycles) * core_period_ns;
   endfunction
