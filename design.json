@@ -166,6 +166,7 @@
       "+test=held_slot",
       "+test=flush_edge",
       "+test=live_writes",
+      "+test=re_enable",
       "+test=shift"
     ]
   },
