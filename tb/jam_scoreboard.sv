@@ -354,6 +354,10 @@ module jam_scoreboard #(
       else if (next_expected >= expected_count) begin
         fail($sformatf("TX%0d: unexpected flit: %s", PORT, received()));
       end
+      else if ((entry(window_end)[295:288] & EXPECT_OPTIONAL) != 0) begin
+        fail($sformatf("TX%0d: got %s, which is none of the optional flits from %s on", PORT,
+                       received(), describe(entry(next_expected))));
+      end
       else begin
         record = entry(window_end);
         fail($sformatf("TX%0d: expected %s; got %s; beats differing:%s", PORT, describe(record),
