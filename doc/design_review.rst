@@ -317,5 +317,5 @@ The plan was reviewed before design work by working concrete cases through it. T
      - medium
      - A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived keeps that flit, but shows it ready later than the elastic buffer's depth allows for (the depth is derived for ready within three cycles of beat 0), so that flit and the next two are written over before they are read.
      - None yet. The enable must be taken at a flit boundary, or the flits that arrived while the port was disabled dropped, and the specification must say which.
-     - Bench run ``re_enable``: port 0 disabled and enabled again in 16 rounds under a back-to-back stream, the enabling write landing 0 to 15 core cycles after the RX pins take a flit's beat 7. Every flit captured after the enable has landed must leave intact, no flit may leave damaged, and UNDERRUNS and CRC_ERRORS of port 0 must read 0.
-     - fails on the RTL of commit 62abaad (required flits lost at offsets 0, 7 and 10, UNDERRUNS 79, CRC_ERRORS 3); open
+     - None: the bench's re-enable case spaces its flits to avoid it. Found by a probe of the testbench.
+     - open

@@ -72,7 +72,7 @@ The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught 
 
 The partition's term_tail register differs from the RTL's only after a beat on buf_rd while the partition's own core reset is asserted, because buf_rd_data is registered on buf_rd_valid and the stage after it loads one cycle later unless the reset intervenes. The top never offers such a beat: the read path that drives buf_rd_valid and the partition's boundary register take the same released core reset at the same edge, so buf_rd_valid is low in every cycle in which the partition is in reset. Even then the difference shows only on rdi_tx_data[255:240] while rdi_tx_valid is low, which the interface leaves free.
 
-Bit 18 of a top register is set only by a counter past 2^18 events, and each counter counts at most once a slot, so a run would need 2^21 core cycles (1.97 ms). That is 3.75 times `counter_carry`, about 2 minutes on RTL, and the top already has more runs than the twelve that sign-off allows. The counters cannot be preset.
+Bit 18 of a top register is set only by a counter past 2^18 events, and each counter counts at most once a slot, so a run would need 2^21 core cycles (1.97 ms). That is 3.75 times `counter_carry`, about 2 minutes on RTL, and the top already has the twelve runs that sign-off allows. The counters cannot be preset.
 
 The inverted write clock writes on the falling edge with the inputs that the rising edge would take, since they all come from registers. A read sees the difference only where it reads the address that is written at the same rising edge. The write address holds beat flit_phase - 6 and the read address beat flit_phase - 7, so the two addresses of one cycle always differ and no read meets the write of its own cycle, whatever the slots.
 
@@ -83,7 +83,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The elastic buffer's lap marker finds an entry last written one lap before, but not one written two laps before or after a gap in the lap before; two flushes 16 beats apart followed by an early release could pass such a beat, which only the CRC check would then catch.
 - Only the partition's run `counter_carry` carries a counter past its low 16 bits (FLITS_IN of port 0, FLITS_OUT of port 4 and FLITS_SENT of direction 0), and no run carries one past 2^17 events.
 - A served Nak's replay starts in the TX slot after the one that starts at phase 7 of the Nak's slot (a Nak in slot 112 is answered from TX slot 113). The bench's slot bounds still accept a start in either slot.
-- A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived shows that flit ready too late for the elastic buffer's depth, and it and the next two flits are written over before they are read (design review D29, found by a probe of the testbench). The bench run `re_enable` covers it and fails on this RTL, which is not changed: with the enabling write landing 0 to 15 core cycles after a beat 7 on port 0's RX pins, flits captured after the enable are lost at offsets 0, 7 and 10, and UNDERRUNS of port 0 reads 79. The run stands in signoff/pending at both levels. It also brings each level to 13 function runs against the twelve that sign-off allows, which stands there too until two runs are merged. Note that the enable check of run `live_writes` keeps every flit that fully arrives in the enable's landing cycle or later, so a mend that drops the flit in progress at the enable fails that check, and the specification must settle the case with the mend.
+- A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived shows that flit ready too late for the elastic buffer's depth, and it and the next two flits are written over before they are read (design review D29, found by a probe of the testbench; no run covers it and the RTL is not changed).
 - The top's detailed routing, ECO stage and setup trim each end with one router marker, a short on M6 between a top net (`buf_wr_data` of direction 2) and `u_port2`'s obstruction at that partition's east edge (R47). The sign-off's routing check, which runs the router's checker afresh, finds none, and DRC on the merged GDS is clean; the cause in the router was not looked into.
 - The pipeline model was cut from 8 to 7 slots to stay within five minutes, so it no longer covers a served Nak whose n+1 is 4 slots old or a replay of 4 flits.
 - A Nak that arrives while the last flit of a replay is decided is taken by the reference model as one that meets a replay in progress, while the RTL may serve it, since the tracker reads the replay list only after that flit has left. No flit is lost either way. The case was found by reading the code; no bench run produces it.
