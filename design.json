@@ -166,7 +166,6 @@
       "+test=held_slot",
       "+test=flush_edge",
       "+test=live_writes",
-      "+test=re_enable",
       "+test=shift"
     ]
   },

@@ -80,7 +80,6 @@
       "+test=held_slot",
       "+test=flush_edge",
       "+test=live_writes",
-      "+test=re_enable",
       "+test=counter_carry"
     ],
     "instance": "dut.u_port0"

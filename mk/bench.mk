@@ -1,7 +1,7 @@
 # top-level testbench: vectors from the reference model, Verilator runs
 BENCH_DIR := $(BUILD)/bench
 BENCH_TESTS := workload idle errors delay replay skew resets registers held_slot flush_edge \
-	live_writes re_enable counter_carry
+	live_writes counter_carry
 BENCH_SHIFT_TESTS := shift
 BENCH_PERIOD_NS := 0.941
 BENCH_TB ?= tb/jam_tb_pkg.sv tb/jam_clock.sv tb/jam_die.sv tb/jam_scoreboard.sv \

@@ -1496,6 +1496,9 @@ ENABLE_BURST = 4
 ENABLE_WINDOW_PS = -13000
 ACTION_WRITES = (3, 2, 0, 2, 3, 2)
 RULE_FLITS = 96
+LATENCY_PROBES = 5
+REENABLE_OFFSETS = 16
+ROUND_FLITS = 32
 
 
 def live_writes(case):
@@ -1553,24 +1556,20 @@ def live_writes(case):
     case.read_counters(0, ("drops", "rewrites"))
     case.read(rule_address(0, 0, 8), jm.ACTION_DROP)
 
-
-# re-enable of a port that receives back to back
-
-LATENCY_PROBES = 5
-REENABLE_OFFSETS = 16
-ROUND_FLITS = 32
-
-
-def re_enable(case):
-    # Port 0 is disabled and enabled again while its die sends without a gap, with the
-    # enabling write landing 0 to 15 core cycles after the RX pins took a flit's beat 7. The
-    # bench places each write at run time from the CONTROL latency that its probes measure,
-    # and it decides which flits of a round had to leave, so every flit here is optional.
-    flits = calibrate(case)
-    pass_calibration(case, flits)
-    case.barrier_all(3)
-    case.op(OP_GO, arg=3)
-    die = case.dies[0]
+    # Re-enable under a back-to-back stream, with the enabling write landing 0 to 15 core
+    # cycles after the RX pins took a flit's beat 7. The bench places each write at run time
+    # from the CONTROL latency that its probes measure, and it decides which flits of a round
+    # had to leave, so every flit here is optional. The rules are switched off and the error
+    # counters cleared first, so that the reads at the end judge these rounds alone.
+    for rule in (0, 1):
+        case.write_rule(0, rule, jm.Rule())
+    cleared = ((0, UNDERRUNS, "underruns"), (0, CRC_ERRORS, "crc_errors"),
+               (0, FRAMING_ERRORS, "framing_errors"), (4, CRC_ERRORS, "crc_errors"))
+    for port, offset, name in cleared:
+        case.write(address(port, offset), 0)
+        setattr(case.counters[port], name, 0)
+    case.barrier_all(6)
+    case.op(OP_GO, arg=6)
     number = 1
     first = die.next_index
     for _ in range(LATENCY_PROBES):
@@ -1597,6 +1596,8 @@ def re_enable(case):
     for name in (UNDERRUNS, CRC_ERRORS, FRAMING_ERRORS):
         case.read(address(0, name), 0)
     case.read(address(4, CRC_ERRORS), 0)
+
+
 
 
 # counter carry
@@ -1703,8 +1704,7 @@ def shift(case):
 SIMPLE = {"workload": (workload, 11), "idle": (idle, 12), "errors": (errors, 13),
           "skew": (skew, 16), "resets": (resets, 17), "registers": (registers, 18),
           "shift": (shift, 19), "held_slot": (held_slot, 20), "flush_edge": (flush_edge, 21),
-          "live_writes": (live_writes, 22), "counter_carry": (counter_carry, 23),
-          "re_enable": (re_enable, 24)}
+          "live_writes": (live_writes, 22), "counter_carry": (counter_carry, 23)}
 SLOTTED = {"delay": (delay_slots, 14), "replay": (replay_slots, 15)}
 
 
