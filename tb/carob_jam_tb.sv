@@ -441,9 +441,12 @@ module carob_jam_tb;
   // before that decision, since the write count shows on the synchroniser's output from the
   // second core edge after the write, so the flit was ready and fully arrived.
   // Such a landing also gives the register port's latency in whole cycles from the first core
-  // edge after the cfg posedge. Enabling writes: from that latency each one's landing cycle is
-  // known, and a flit must be dropped when it fully arrived before that cycle and kept when
-  // it fully arrived in it or later.
+  // edge after the cfg posedge. Enabling writes: from that latency each one's landing cycle L
+  // is known. A flit must be kept when its beat 0 was captured at or after L, and dropped
+  // when it fully arrived before L or when its beat 0 was captured more than four cycles
+  // before L. Beat 0 is written one rx cycle after its capture and crosses one to three core
+  // edges later, so a flit captured within the four cycles before L may go either way, and
+  // the scoreboard holds it to leaving whole or not at all.
   task automatic check_landings(int port, int disable_burst, int enable_burst);
     int points [TIMED_WRITES];
     int passed [TIMED_WRITES];
@@ -455,12 +458,17 @@ module carob_jam_tb;
     int landed;
     int latency;
     int equal;
+    int required;
+    int straddled;
+    int either;
+    int either_kept;
     bit latency_known;
     bit kept;
     real decision_ns;
     real written_ns;
     real landing_ns;
     real arrived_ns;
+    real lead;
 
     count = 0;
     for (int i = 0; i < timed_count; i++) begin
@@ -533,6 +541,10 @@ module carob_jam_tb;
     end
 
     equal = 0;
+    required = 0;
+    straddled = 0;
+    either = 0;
+    either_kept = 0;
     for (int i = 0; i < timed_count; i++) begin
       if (!timed_enable[i])
         continue;
@@ -547,14 +559,36 @@ module carob_jam_tb;
           continue;
         arrived_ns = arrived_ns + core_period_ns;
         index = int'($floor((arrived_ns - landing_ns) / core_period_ns + 0.5));
+        lead = (landing_ns - rx_capture_ns[port][flit]) / core_period_ns;
         kept = tx_slot_of[port][flit] >= 0;
         if (index == 0)
           equal++;
-        if (kept != (index >= 0))
-          fail($sformatf("port %0d: flit %0d fully arrived %0d cycles after the enable landed and was %s",
-                         port, flit, index, kept ? "kept" : "dropped"));
+        if (lead <= 0.0) begin
+          required++;
+          if (!kept)
+            fail($sformatf("port %0d: flit %0d, beat 0 captured %0.2f cycles after the enable landed, was dropped",
+                           port, flit, -lead));
+        end
+        else if (index < 0) begin
+          if (kept)
+            fail($sformatf("port %0d: flit %0d fully arrived %0d cycles before the enable landed and was kept",
+                           port, flit, -index));
+        end
+        else if (lead <= 4.0) begin
+          either++;
+          if (kept)
+            either_kept++;
+        end
+        else begin
+          straddled++;
+          if (kept)
+            fail($sformatf("port %0d: flit %0d, beat 0 captured %0.2f cycles before the enable landed and fully arrived %0d cycles after it, was kept",
+                           port, flit, lead, index));
+        end
       end
     end
+    $display("port %0d: after the enabling writes %0d flits had to be kept, %0d arriving at the landing had to be dropped, %0d of %0d near it were kept",
+             port, required, straddled, either_kept, either);
     $display("port %0d: %0d enabling writes landed in the cycle in which a flit fully arrived", port,
              equal);
     if (equal == 0)
