@@ -770,9 +770,11 @@ module carob_jam_tb;
     wait_core_cycles(12);
   endtask
 
-  // Flits fully inside the disabled stretch must be dropped, flits whose beat 0 is captured
-  // after the enabling write has landed must leave intact, and the flits around each write
-  // may leave whole or be lost. The scoreboard has already failed any flit that left damaged.
+  // Flits fully inside the disabled stretch must be dropped, and so must a flit still arriving
+  // when the enabling write lands whose beat 0 was captured more than four cycles before it.
+  // Flits whose beat 0 is captured after the enabling write has landed must leave intact, and
+  // the flits around each write may leave whole or be lost. The scoreboard has already failed
+  // any flit that left damaged.
   task automatic check_reenable(int rounds);
     bit [ROUNDS-1:0] offsets_seen;
     real rx;
@@ -785,6 +787,7 @@ module carob_jam_tb;
     int passed;
     int optional_passed;
     int optional_count;
+    int straddled;
     bit left;
 
     rx = clock_period_ns[0];
@@ -809,6 +812,7 @@ module carob_jam_tb;
         offsets_seen[offset] = 1'b1;
 
       required = 0;
+      straddled = 0;
       passed = 0;
       optional_passed = 0;
       optional_count = 0;
@@ -835,15 +839,22 @@ module carob_jam_tb;
             fail($sformatf("re-enable round %0d: flit %0d arrived while port 0 was disabled and left",
                            round, flit));
         end
+        else if (capture_ns > round_disable_ns[round] + 2.0 * core_period_ns
+                 && capture_ns + 4.0 * core_period_ns < round_enable_ns[round]) begin
+          straddled++;
+          if (left)
+            fail($sformatf("re-enable round %0d: flit %0d, beat 0 captured %0.2f cycles before the enabling write landed, left",
+                           round, flit, (round_enable_ns[round] - capture_ns) / core_period_ns));
+        end
         else begin
           optional_count++;
           if (left)
             optional_passed++;
         end
       end
-      $display("re-enable round %0d: enabling write landed %0d cycles after beat 7 of flit %0d on the RX pins; %0d of %0d flits left, %0d required, %0d of %0d near a write",
+      $display("re-enable round %0d: enabling write landed %0d cycles after beat 7 of flit %0d on the RX pins; %0d of %0d flits left, %0d required, %0d in progress at the enable dropped, %0d of %0d near a write",
                round, offset, index + round_marked[round], passed, round_flits[round], required,
-               optional_passed, optional_count);
+               straddled, optional_passed, optional_count);
     end
     for (int offset_index = 0; offset_index < ROUNDS; offset_index++)
       if (!offsets_seen[offset_index])
