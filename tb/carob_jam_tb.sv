@@ -852,7 +852,7 @@ module carob_jam_tb;
             optional_passed++;
         end
       end
-      $display("re-enable round %0d: enabling write landed %0d cycles after beat 7 of flit %0d on the RX pins; %0d of %0d flits left, %0d required, %0d in progress at the enable dropped, %0d of %0d near a write",
+      $display("re-enable round %0d: enabling write landed %0d cycles after beat 7 of flit %0d on the RX pins; %0d of %0d flits left, %0d required, %0d to be dropped while still arriving, %0d of %0d near a write",
                round, offset, index + round_marked[round], passed, round_flits[round], required,
                straddled, optional_passed, optional_count);
     end
