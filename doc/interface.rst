@@ -136,6 +136,7 @@ Nak arriving while a replay runs in its direction         passes unchanged, coun
 Nak arriving while a flit of its direction is due         with REPLAY_CONTROL bit 0 set and the Nak's flit not known bad at beat 0, the TX slot that starts at phase 7 of the Nak's slot sends no new flit, whether the Nak is served or not, except the flit whose buffer slot the next slot writes again, which is sent there, and the Nak is then not served. Any other due flit leaves in a later slot, after the replay when the Nak is served. The held slot still drops due IDLE flits, and alone it is not counted in PACE_STALLS. No flit is overwritten before it is sent
 ports ready within 4 cycles of their group's first ready  released in the same slot as the first ready port
 CONTROL bit 0 cleared while the port shows a flit ready    rx_flit_ready falls one cycle later. A flit shown ready until then may still be released, and is read in full. Every later flit is dropped once it has fully arrived
+CONTROL bit 0 set while flits arrive                      every flit whose beat 0 reaches the rx pins after the write takes effect is released and read in full. The flit in progress then, whose beat 0 has crossed into core_clk, is dropped whole, even when its last beats arrive after the write. A flit whose beat 0 reached the pins up to about three cycles before the write and crossed after it is released and read in full
 ========================================================  ===================================================================================================================================================================================
 
 Partition ports

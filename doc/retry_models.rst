@@ -160,7 +160,8 @@ The specification is silent on these points, and the models use the choices give
 * A reply flit that is known bad at its beat 0 (forced bad after a flush) is passed on without acting on its Ack or Nak. A reply that proves bad later has been acted on.
 * A flit that is being read when a flush starts is finished bad, so only a flit released after the flush can end the numbers-unknown state.
 * The Nak is judged at phase 5 and its replay starts in the TX slot after the one that starts at phase 7 of the same period, as in the RTL, whose scheduler decides that slot three cycles before the tracker's serve decision. That slot carries no new flit for any Nak that the tracker judges, served or not, because a new flit there would go ahead of the replay and die B would drop it as a gap. The flit at the end of the buffer is the exception and is still sent, since its slot is written again in the next period. A Nak that meets it is never served: flits are sent in slot order, so every sent flit is older and has already left the buffer. The pipeline model checks both the held slot and this exception. The earlier model took the replay in the Nak's own slot and checked the later start with the slot left empty only for a served Nak.
-* A flit's age counts the periods since it was written, at the Nak's beat 0. The backlog is the age of the oldest unsent flit less the delay.
+* A flit's age counts the periods since it was written, at the Nak's beat 0.
+* The backlog is the model's own simplification of the specification's count of slots due but not yet sent: the age of the oldest unsent flit less the delay, after the period's decision. It also counts the empty slots that lie among the unsent flits, which the RTL's count of written, due and unsent flits leaves out, so it is zero when that count is zero and larger where such slots lie, and it makes condition 4 only stricter. The run with the backlog counted in flits (see Results) checked the other choice.
 * The pacing debt is compared with its limit before the flit is added, and 1025 is taken off at the end of every slot.
 * In one TX slot the scheduler passes over any number of empty slots and, with a backlog, any number of due IDLE flits. An IDLE flit at the due point with no backlog is sent.
 * A DELAY write takes effect at the next slot. The flits that a lower delay makes due leave paced and in order.

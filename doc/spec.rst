@@ -78,7 +78,7 @@ Elastic buffer
 
 The store holds 16 entries of 257 bits in flops: 256 data bits and a lap marker. Entry w mod 16 receives beat k of a flit where w is the write count, so beat k of a flit always lands in entry 8s+k for some s, and a flit starts at entry 0 or 8. The write pointer is a 5-bit count, sent to the core domain in Gray code through a two-flop synchroniser. The lap marker of an entry is bit 4 of the write count that wrote it. The read side expects bit 4 of its own count, so an entry last written one lap before (a stale entry) is detected on read, and its half is forced bad. A one-bit marker cannot tell an entry written two laps before, or one written after a gap in the lap before (whose marker is inverted), from a fresh one. Such entries are left to the CRC check. The rx side never reads the core side's pointer.
 
-The core side holds the base of the next flit (a multiple of 8). ``rx_flit_ready`` is asserted while the synchronised write count is between 1 and 16 entries past the base, the port is enabled and no flush is in progress. It is driven from the synchroniser and base registers through the compare alone, so the top sees it in the cycle after the pointer settles. The enable reaches it through a register, so it falls one cycle after CONTROL bit 0 is cleared. While the port is disabled it releases no flit and drops each flit once all eight of its beats have been written and ``rx_flit_ready`` has fallen. A flit shown ready in the cycle in which the enable falls can therefore still be released, and is then read in full.
+The core side holds the base of the next flit (a multiple of 8). ``rx_flit_ready`` is asserted while the synchronised write count is between 1 and 16 entries past the base, the port is enabled and no flush is in progress. It is driven from the synchroniser and base registers through the compare alone, so the top sees it in the cycle after the pointer settles. The enable reaches it through a register, so it falls one cycle after CONTROL bit 0 is cleared. While the port is disabled it releases no flit and drops each flit once all eight of its beats have been written and ``rx_flit_ready`` has fallen. A flit shown ready in the cycle in which the enable falls can therefore still be released, and is then read in full. In the first cycle in which the port is enabled again, the flit at the base is dropped if its beat 0 has crossed, whether or not all its beats have arrived, because it could be shown ready only later than the depth derivation below allows. Every flit whose beat 0 crosses later is released, so every flit whose beat 0 reaches the rx pins after the enabling write takes effect leaves the port. At the end of a flush the enable's register rises together with the run state, because the first beat after the flush can be written one rx cycle after ``flush_req`` falls, and the first flit is then shown ready within three core cycles of its beat 0 being written.
 
 Release. ``rx_flit_release`` is a one-cycle pulse from the top in a cycle in which ``flit_phase`` is 0. The partition reads beat 0 of the flit at its base in that cycle and beat k in the k-th cycle after it, and always reads all eight beats. The base then moves on by 8.
 
@@ -163,7 +163,7 @@ The tracker for direction p to q reads the headers of flits arriving on port q. 
 2. Every payload flit from n+1 through the newest payload flit sent to port q has a known number and is not known to have arrived bad. A flit whose eight beats have not all arrived counts as not known bad.
 3. The oldest flit to replay is read before its slot is written again: its age in slots plus r + 2 is at most 15, where r is the number of flits to replay and the 2 covers the slot in progress and one pacing stall.
 4. The replay leaves room for every queued flit: d plus the current backlog plus r + 2 is at most 15.
-5. Replay is enabled for the direction, and no replay is in progress. A replay is in progress until its last flit has been decided.
+5. Replay is enabled for the direction, and no replay is in progress. A replay is in progress until its last flit has been decided. A Nak whose beat 0 passes in the slot in which a replay's last flit is decided may be served or passed on.
 
 At the specified phases every flit sent to port q has its CRC result known when a Nak's beat 0 passes, so condition 2 judges every flit in the range. Condition 4 follows from condition 3, because every sent flit is older than every unsent one, and it is kept as a cross-check.
 

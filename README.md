@@ -8,18 +8,19 @@ The picture is run R47's routed top (cell outlines, drawn by `make image-carob_j
 
 ## What is signed off, and what is not
 
-Both levels of the RTL on main are signed off on run R47's layout (runs/r46_new_rtl.rst). The partition's release run gave `SIGNOFF PASS jam_port: 28 passed`, and the top's `SIGNOFF PASS carob_jam: 30 passed`. Every project report passes on that layout: flat timing in both modes at SS, TT and FF, the clock report, the Gray-bus report, the idle ratio, the SLVT share, the cell classes (after commit 0e2b12d taught it the setup trim's slew-split buffers, one at each level), the scan shift and four-state simulations, the floorplan check, and each report's negative case. The files that R47 signed off are those of commit 7488c2e, with the record in runs/signoff.csv that R47 renewed. The bench checks added after it (`counter_carry` and two checks in the `shift` and `resets` runs, see Status) ran in CI only.
+Run R47's layout is signed off at both levels (runs/r46_new_rtl.rst). It is the layout of the RTL before the mend of design review D29, which changes the partition's elastic buffer, so the RTL on main has no signed-off layout yet. The partition's release run gave `SIGNOFF PASS jam_port: 28 passed`, and the top's `SIGNOFF PASS carob_jam: 30 passed`. Every project report passes on that layout: flat timing in both modes at SS, TT and FF, the clock report, the Gray-bus report, the idle ratio, the SLVT share, the cell classes (after commit 0e2b12d taught it the setup trim's slew-split buffers, one at each level), the scan shift and four-state simulations, the floorplan check, and each report's negative case. The files that R47 signed off are those of commit 7488c2e, with the record in runs/signoff.csv that R47 renewed. The bench checks added after it (`counter_carry` and two checks in the `shift` and `resets` runs, see Status) ran in CI only.
 
-R47 is not one clean run, so no release is made from it yet. It continued R46's build folder over three sessions, the partition's setup trim was marked current by hand after a change to that stage that runs only at the top, and each level's release run was run on its own. Release 1.2 needs a clean `make signoff` that repeats R47. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and its RTL lacks the mends below.
+Run R48 lays out the RTL on main, with the D29 mend, from an empty build folder with one `make` of both levels' flow, and it has not yet reached sign-off (runs/r48_reenable.rst). R47 is not one clean run, so no release was made from it. It continued R46's build folder over three sessions, the partition's setup trim was marked current by hand after a change to that stage that runs only at the top, and each level's release run was run on its own. Release 1.2 needs a clean `make signoff` of the RTL on main, which R48 is to give. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and its RTL lacks the mends below.
 
 Since commit 0ae04a5 rtl/ carries the TX slot fix of design review D24, and since b40622a four more mends (design review D25 to D28):
 
 - a held TX slot still sends the flit at the end of the buffer, so no flit is overwritten before it is sent (D25, top: TX scheduler);
 - a flush clears the CRC check's SEQ mark of a flit read before it, so only a flit read after the flush ends the numbers-unknown state (D26, partition: CRC check);
 - a disabled port drops a flit only once `rx_flit_ready` has fallen, so a flit shown ready is released and read in full (D27, partition: elastic buffer read side);
-- the matcher takes each rule's action with its compare, so one header's outcome comes from one cycle (D28, partition: matcher).
+- the matcher takes each rule's action with its compare, so one header's outcome comes from one cycle (D28, partition: matcher);
+- a port enabled again drops the flit at the base in the enable's first cycle if its beat 0 has crossed, and the ready register rises with the run state at the end of a flush, so every flit is shown ready within the three cycles that the buffer's depth allows (D29, partition: elastic buffer read side).
 
-The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after, and they pass in both levels' release runs of R47.
+The bench runs `held_slot`, `flush_edge` and `live_writes` fail on the RTL before the mends and pass on it after. Their checks of D25 to D28 pass in both levels' release runs of R47. For D29, `live_writes` re-enables port 0 under a back-to-back stream with the enabling write landing 0 to 15 core cycles after a beat 7 on the rx pins. On the RTL before the mend it fails with 54 checks (required flits lost, 11 flits damaged on port 4, UNDERRUNS 75), and on the mended RTL it passes from every start.
 
 Run R46 started the layout of this RTL from a clean checkout of commit 0c53f74, on a machine that runs the flow about three times slower than R42's. Its partition missed sign-off on slew at FF on 12 loads of one repair buffer, the TX window's setup at SS on one bit (-0.6 ps) and hold at SS on that flop's scan path (-2.4 ps), so the setup trim now repairs slew and hold on the routed layout at both levels, splits a net that stays over its slew limit on the extracted wires, and makes a delay cell of a TX bit that misses setup smaller. R47 continued R46's build folder with that flow. The partition's release run failed only the record (power 5.09 mW against 5.21 mW, since the RTL changed), and after a record run of its own a second release run passed. The top's first layout then failed the clock report (core_clk insertion 614.6 ps against 600 at SS) at direction 5's counters, whose clock gate had four tree delay cells up to 30 um apart in the central column. The setup trim now removes delay cells ahead of a top leaf that SLVT swaps leave late, and with three removed the insertion is 595.1 ps and the skew 89.0 ps. The top's figures were renewed with a record run of its own (each had moved by less than 2%), and its release run passed.
 
@@ -27,7 +28,7 @@ The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 
 
 ## Targets
 
-Figures are run R47's, on the layout of the RTL on main that both levels' release runs signed off (commit 7488c2e's files). Release 1.1's figures (run R42) are in runs/r42_release.rst.
+Figures are run R47's, on the layout that both levels' release runs signed off (commit 7488c2e's files), whose RTL lacks the D29 mend. Release 1.1's figures (run R42) are in runs/r42_release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +42,7 @@ Figures are run R47's, on the layout of the RTL on main that both levels' releas
 | plain channels | at most 12 um | met | R47 |
 | outline, height over width | about 1.2 | 1.167 (299.8 x 349.9 um) | R47 |
 | core_clk insertion and skew at SS | 600 ps, 100 ps | 595.1 ps, 89.0 ps (385.9 and 69.3 ps at FF) | R47 |
-| TX launch spread at SS | 40 ps | 23.3 ps (17.1 ps at FF) | R47 |
+| TX launch spread at SS | 40 ps | 23.3 ps, of which at most 14.2 ps inside a partition against its 15 ps share (17.1 ps at FF) | R47 |
 | rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 298.1 ps and 26.7 ps for every port | R47 |
 | Gray-bus delay and skew | 700 ps, 150 ps | every copy 254.3 ps, 91.6 ps at SS (117.2 and 38.0 ps at FF) | R47 |
 | static IR drop | 2.0% top, 0.5% partition | partition 0.26%; top 1.54% VDD, 1.71% VSS with each SRAM at its Liberty power | R47 |
@@ -57,7 +58,7 @@ RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 f
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
-Open: a release of both levels of the RTL on main from one clean `make signoff` run (see above); the cell count, 265,401 logic cells through the hierarchy against about 201,000 (run R47), for the causes that the specification's sizes give (signoff/pending, cell_count); and design review D29 (below).
+Open: a release of both levels of the RTL on main from one clean `make signoff` run (see above); the cell count, 265,401 logic cells through the hierarchy against about 201,000 (run R47), for the causes that the specification's sizes give (signoff/pending, cell_count); and the layout and sign-off of the D29 mend (run R48).
 
 The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught by the design's own bench (83.3% against 85%). The bench now catches three of those five survivors: test_mode is driven at run time from the test's name, so the shift run (`+test=shift`) joins the design's own bench and catches the rx reset synchroniser's test-mode bypass (rtl/jam_reset_sync.sv line 22) and a clock multiplexer's test-mode select (rtl/jam_clock_mux.sv line 16), and the replay run reads each direction's BACKLOG register while seven new flits queue behind a served replay, which catches the TX scheduler's queue condition (rtl/jam_tx_scheduler.sv line 272). R34's release run counts 28 of 30 (93.3%) and 18 of 20 control mutants (90.0%), and R42's the same. The line numbers in this paragraph are those of release 1.1's RTL. On the RTL on main the mutant check left four survivors at the top and two in the partition. Three are now caught by the bench, and three cannot be caught by it.
 
@@ -83,10 +84,8 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The elastic buffer's lap marker finds an entry last written one lap before, but not one written two laps before or after a gap in the lap before; two flushes 16 beats apart followed by an early release could pass such a beat, which only the CRC check would then catch.
 - Only the partition's run `counter_carry` carries a counter past its low 16 bits (FLITS_IN of port 0, FLITS_OUT of port 4 and FLITS_SENT of direction 0), and no run carries one past 2^17 events.
 - A served Nak's replay starts in the TX slot after the one that starts at phase 7 of the Nak's slot (a Nak in slot 112 is answered from TX slot 113). The bench's slot bounds still accept a start in either slot.
-- A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived shows that flit ready too late for the elastic buffer's depth, and it and the next two flits are written over before they are read (design review D29, found by a probe of the testbench; no run covers it and the RTL is not changed).
 - The top's detailed routing, ECO stage and setup trim each end with one router marker, a short on M6 between a top net (`buf_wr_data` of direction 2) and `u_port2`'s obstruction at that partition's east edge (R47). The sign-off's routing check, which runs the router's checker afresh, finds none, and DRC on the merged GDS is clean; the cause in the router was not looked into.
 - The pipeline model was cut from 8 to 7 slots to stay within five minutes, so it no longer covers a served Nak whose n+1 is 4 slots old or a replay of 4 flits.
-- A Nak that arrives while the last flit of a replay is decided is taken by the reference model as one that meets a replay in progress, while the RTL may serve it, since the tracker reads the replay list only after that flit has left. No flit is lost either way. The case was found by reading the code; no bench run produces it.
 - The replay run's BACKLOG read samples 5 or 6 slots after its Nak, inside a window of slots 4 to 8 in which the value holds. Which slot it samples depends on the register port's latency, which the specification leaves open, so a slower register port would fail a correct design.
 - test_mode driven at run time keeps the test clock multiplexers in every clock path of the simulation, which costs the functional runs about a quarter of their time on RTL and about a sixth on the netlists.
 - The message model's liveness with two faults per run did not finish in 25 minutes.
@@ -98,7 +97,6 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The shift-mode clocking of the tree stage (scan_clk branches, cfg root delay) is balanced at SS against placed estimates only.
 - OpenROAD's multi-mode scenes (define_scene with both modes' constraints) would let every repair see both modes at once; in this OpenROAD build a session with both modes crashed on the shift constraints' reference-pin input delays, so the modes are repaired one session at a time.
 - The top's clock balance still puts about 1,400 BUFx2 delay cells on core_clk, most of them ahead of clock gates, because the tree builder, confined to the taps, does not balance gated against free branches; it is set at SS only, so at FF the top's chains run faster against the partitions' trees and the top carries about 3,000 hold buffers at the partitions' inputs. A chain ahead of each row's gated tap took 250 cells off but left one large gate 24 ps late, for a cause not found (R27).
-- Inside each partition the TX launch flops' clocks spread by 19.9 ps at SS, against the 15 ps that the specification gives the partition of the 40 ps TX launch spread (R26).
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
 - In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers. The top's shift hold repair takes the flat mean from the views' register counts and mean latencies, an estimate that left 2.1 ps between the two on R37's layout and is given 3 ps; R41's layout passes flat shift timing with 3.4 ps at SS and 3.0 ps at FF.
 - A capture cycle on scan_clk is not a specified mode, and flat shift timing leaves the deselected D pins and the synchronisers' first stages without a hold check; in such a cycle the rx-to-core paths inside the partitions would be live (see the integration notes).
