@@ -52,9 +52,9 @@ Figures are run R47's, on the layout that both levels' release runs signed off (
 
 ## Status
 
-Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout), and of both levels of the mended RTL on R47's layout; every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
+Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels; the testbench with coverage of 100% of lines and branches at both levels, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim stage on the routed layout that repairs slew and hold in both modes after routing, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; the top's utilisation; a deterministic flow (R32 rebuilt R31's partition database exactly, and R33's reruns of the partition's setup trim gave the same database and views); the sign-off of both levels at release (R34 and R42: SIGNOFF PASS at both levels from a clean checkout), and of both levels of the RTL with the D24 to D28 mends on R47's layout; every sign-off check of the top met in R33, R34 and R42 (slack and electrical in both modes at every corner, DRC, LVS, IR drop), with its figures recorded in runs/signoff.csv; core_clk insertion, skew and TX launch spread through the hierarchy, and flat timing in both modes, met at release (R42); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
-RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports; run R47 laid out and signed off that RTL at both levels. On that RTL the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition), and the mutants are caught at 28 of 30 and 20 of 20 control mutants at the top and at 30 of 30 and 19 of 20 in the partition (CI's signoff runs with `--only lock,design,bench,coverage,mutants` on commit 8789ab6, with the checks below). R47's release runs, without those checks, caught 28 of 30 and 18 of 20 at the top and 29 of 30 and 19 of 20 in the partition.
+RTL freeze: the RTL was frozen at commit a6cd6c0 and changed at commit 3bdda28 for a reason from a report (review case D2: a reset stage for each region, so the whole design leaves reset one core_clk cycle later). It changed again at 0ae04a5 (design review D24) and b40622a (D25 to D28), each for faults found at the ports, and run R47 laid out and signed off that RTL at both levels. It changed at 8569f8a for D29, also found at the ports. On the RTL on main the bench from every start passes, coverage reaches 100% of lines and branches at the top (99.6% of branches in the partition by the design's own bench), and the mutants are caught at 28 of 30 and 19 of 20 control mutants at the top and at 30 of 30 and 19 of 20 in the partition (CI's signoff runs with `--only lock,design,bench,coverage,mutants` on commit d0f6cbf). R47's release runs, on the RTL before D29 and without the checks below, caught 28 of 30 and 18 of 20 at the top and 29 of 30 and 19 of 20 in the partition.
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The top's cells are sized at 1.24 times their synthesised area over 0.52, which narrowed the central column from 31.36 to 27.90 um against R26; the partition's outline and the rows are unchanged.
 
@@ -70,10 +70,13 @@ The top's release run at 2ac9dcb (R33) was held by its mutants, 25 of 30 caught 
 | partition 94 | rtl/jam_crc_regen.sv line 56: term_tail loads in every cycle | none |
 | top 2 | rtl/jam_top_regs.sv line 158: bit 18 of direction 2's read data stuck at 0 | none within the bench's length |
 | top 18 | rtl/jam_sram_128x64.sv line 11: SRAM write clock inverted | none |
+| top 97 (after the D29 mend) | rtl/jam_elastic_read.sv line 125: enable_seen leaves its reset at 1 | none |
 
 The partition's term_tail register differs from the RTL's only after a beat on buf_rd while the partition's own core reset is asserted, because buf_rd_data is registered on buf_rd_valid and the stage after it loads one cycle later unless the reset intervenes. The top never offers such a beat: the read path that drives buf_rd_valid and the partition's boundary register take the same released core reset at the same edge, so buf_rd_valid is low in every cycle in which the partition is in reset. Even then the difference shows only on rdi_tx_data[255:240] while rdi_tx_valid is low, which the interface leaves free.
 
 Bit 18 of a top register is set only by a counter past 2^18 events, and each counter counts at most once a slot, so a run would need 2^21 core cycles (1.97 ms). That is 3.75 times `counter_carry`, about 2 minutes on RTL, and the top already has the twelve runs that sign-off allows. The counters cannot be preset.
+
+The D29 mend added enable_seen, and the draw of the RTL at commit d0f6cbf takes its reset value as control mutant 97. The base moves only in the run state, which the read side reaches at least eight cycles after its reset, and enable_seen follows port_enable, whose reset value is 1, from the first cycle after the reset, so the mutant's flop holds the same value as the RTL's in every cycle that can move the base.
 
 The inverted write clock writes on the falling edge with the inputs that the rising edge would take, since they all come from registers. A read sees the difference only where it reads the address that is written at the same rising edge. The write address holds beat flit_phase - 6 and the read address beat flit_phase - 7, so the two addresses of one cycle always differ and no read meets the write of its own cycle, whatever the slots.
 
