@@ -4,6 +4,7 @@ export PARTITION_UTILIZATION = 0.58
 export TOP_UTILIZATION = 0.52
 export PORTS_PER_SIDE = 4
 export PARTITION_MARGIN = 1.08
+export PARTITION_WIDTH = 110.16
 
 # cell area from the scanned synthesis to the routed layout, in run R10:
 # the clock trees, timing repair and hold delay (the TX window's buffers and

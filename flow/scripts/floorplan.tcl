@@ -114,10 +114,14 @@ if { $::env(DESIGN_NAME) == "jam_port" } {
     set top_height [expr { $aspect * ($top_width + 2 * $top_margin) - 2 * $top_margin }]
     set height [expr { floor($top_height / $ports_per_side / $macro_pitch_y) * $macro_pitch_y }]
     set core_height [expr { $height - 2 * $margin }]
-    set width [snap [expr { $core_area / $core_height + 2 * $margin }] $macro_pitch_x]
+    set sized_width [snap [expr { $core_area / $core_height + 2 * $margin }] $macro_pitch_x]
+    set width $::env(PARTITION_WIDTH)
     set core_width [expr { $width - 2 * $margin }]
     set partition_area [expr { $width * $height }]
   }
+  # The width is frozen with the RTL, since the partition's area goal and the
+  # top's outline rest on it. The cell area alone would give sized_width.
+  puts [format "partition width %.3f um, %.3f um from the cell area" $width $sized_width]
   if { $height < 2 * $sram_height } {
     utl::error FLW 101 "partition height $height um cannot hold two SRAMs"
   }
