@@ -337,7 +337,7 @@ The floorplan, clock tree and power grid follow the plan's floorplan: each row h
 
 The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps every 5.4 um, and its supply pins are its M6 straps. The top's grid has its own rails and M5 and M6 straps where it has rows, M7 straps every 10.8 um that join the partitions' M6 pins, and M8 and M9 straps of 2 um for each rail every 6 um over the whole die. Power enters on M9 from the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The block assumes the array placed so that its VDD rows lie 12.5 um and its VSS rows 37.5 um above the die's bottom edge, which puts a row of each rail within 12.5 um of the top edge over the SRAMs of the top row, and each bump feeds the grid as its 16 um pad, on every M9 strap of its rail under it. The SRAMs draw most of the current, and it reaches the central column sideways on M8 from the bumps over the partitions, so M8 and M9 are as wide and as dense as the rules allow (2 um at most, 1 um apart). Each SRAM's M4 rails take M5 straps every 2.16 um. The SRAM grid has no halo above and below a macro, so that the core straps reach the rail of the row along a block's edge, which holds the SRAMs' input hold cells. The central column's rows end beside the SRAM blocks, and the SRAM clock buffers stand at those ends; where an end lies farther than half the pitch from a core strap (the east ends, 4.6 um on the 5.4 um pitch from the core's edge), a strap pair stands 0.25 um inside it, because the bare M1 and M2 rail beyond the last strap would otherwise carry the current of the clock buffers there and add to the static drop at the row end.
 
-Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis. Each outline is sized for the routed area. The clock trees, timing repair and hold delay grow the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. The top's own cells are sized at 1.24 times theirs over 0.52. They are placed at a density of 0.70, because at 0.62 detailed placement cannot legalise the central column's cells (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900 (run R05), so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells.
+Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis. Each outline is sized for the routed area. The clock trees, timing repair and hold delay grow the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. That sizing gave the outline of 110.16 x 86.40 um, which is frozen with the RTL and set as the partition's width in the flow's settings, so that a later change of a few cells leaves the outline and the top's floorplan alone. The top's own cells are sized at 1.24 times theirs over 0.52. They are placed at a density of 0.70, because at 0.62 detailed placement cannot legalise the central column's cells (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900 (run R05), so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells.
 
 The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. After routing, ``make cell-classes`` counted 265,401 logic cells through the hierarchy in run R47, by class:
 

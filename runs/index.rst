@@ -71,5 +71,6 @@ R46  jam_port   b40622a      sign-off FAIL        -0.6    -0.001  -2.4     0    
 R46  carob_jam  b40622a      detailed placement   -       -       -        -         -    stopped; outline as R42                      r46_new_rtl
 R47  jam_port   b40622a      signed off, PASS     +1.3    0       +3.0     0         0    27,561 placed, 58.3%; record renewed         r46_new_rtl
 R47  carob_jam  b40622a      signed off, PASS     +16.1   0       +3.2     0         0    44,913 placed; core_clk 595.1 ps at SS       r46_new_rtl
-R48  jam_port   8569f8a      ECO stage            -4.1    -       +3.2     0         -    in progress; 12 threads                      r48_reenable
+R48  jam_port   8569f8a      sign-off FAIL        0.0     0       +3.0     0         0    110.592 um wide, area goal and power record  r48_reenable
+R48  carob_jam  8569f8a      detailed routing     -       -       -        -         -    stopped; floorplan on the wider partition    r48_reenable
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

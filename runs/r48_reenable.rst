@@ -6,7 +6,7 @@ R48 lays out the RTL of commit 8569f8a, which mends design review D29 in the par
 Partition
 ---------
 
-Stage times at 12 threads, from the stage log's elapsed times:
+Stage times of the first partition layout at 12 threads, from the stage log's elapsed times:
 
 ==================  ==========  ==========
 stage               R48         R47 (8)
@@ -26,7 +26,30 @@ The ECO stage's last reports give -4.14 ps of setup and +3.15 ps of hold, and th
     worst slack max -4.14
     worst slack min 3.15
 
+First partition sign-off
+------------------------
+
+The partition's setup trim closed setup (0.00 ps at SS) with +2.99 ps of hold. ``make -k -j3 signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` was then started in the same clone at commit a00bb99, which left every flow stage current, and its partition release run failed two of its checks::
+
+    FAIL  goals        0 of 1 items passed, 0 s
+            fail die_area_um2: 9555.1 (at most 9520)
+    FAIL  record       18 of 19 items passed, 0 s
+            fail power_mw: 5.24, recorded as 5.0882 (within 0.102)
+    SIGNOFF FAIL jam_port (not signed off): 26 passed; failed: goals, record; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Every other check passed, slack, electrical, DRC, LVS, IR drop, gate-level simulation (24 of 24) and mutants among them. The mend added 13.7 um2 to the partition's scanned synthesis area (4,391.4 to 4,405.1 um2), which moved the width that the floorplan derives from it one macro pitch, from 110.160 to 110.592 um, past the outline that the partition's area goal holds::
+
+    cell area 4405.1 um2 with 7989 flops at their scan twins
+    die 110.592 x 86.400 um, aspect 0.781
+
+Commit 62d3c92 sets the partition's width in the flow's settings (``PARTITION_WIDTH``, 110.16 um, the outline frozen with the RTL), and the floorplan only reports the width that the cell area gives. The record's power moved by 3.0%, since the netlist changed. It must be renewed by a record run of its own on the final partition, before the release run that ``make signoff`` makes.
+
+The top had reached its detailed routing (global routing 22.8 minutes beside the partition's sign-off) and was stopped, since its floorplan rests on the partition's outline. The same ``make signoff`` was started again at 62d3c92, and both levels were laid out again from their floorplans, with synthesis current::
+
+    partition width 110.160 um, 110.592 um from the cell area
+    die 110.160 x 86.400 um, aspect 0.784
+
 Not yet run
 -----------
 
-At the time of this record the partition is in its setup trim. Its final views, the top's whole flow, both levels' sign-off and the project's reports have not run, and nothing of R48 is signed off.
+At the time of this record the partition is being laid out again. Its final views, the top's flow, both levels' sign-off and the project's reports have not run on the frozen outline, and nothing of R48 is signed off.
