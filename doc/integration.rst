@@ -3,7 +3,7 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-The layout described here is that of run R47, built from the RTL on main, which carries the fixes of design review D24 to D28. Run R46 synthesised both levels from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``) and laid out the partition. R47 continued R46's build folder. It rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and it laid out the top from R46's synthesis through every stage to GDS, with the top as its own routed layout and no functional ECO. The partition's floorplan, pins, grid and scan chains are therefore those of R46's stages, and the top's stages of R47 gave the same outline, pins and grid as R46's. The flow is also main's, since its one later change, to the setup trim, acts at the top alone and ran there in R47. R47's sign-off runs used the testbench of commit 30901c8, which lacks the later bench run ``counter_carry`` and the later checks in the runs ``shift`` and ``resets``. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs. Figures that rest on estimates are listed under Estimates.
+The layout described here is that of run R47, built from the RTL with the fixes of design review D24 to D28. The RTL on main also carries the fix of D29 in the partition's elastic buffer, which changes how a port takes flits after CONTROL bit 0 is set again (carob-jam interface, Requests that meet). R47's layout lacks it, and its layout, run R48, is not yet signed off. Run R46 synthesised both levels from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``) and laid out the partition. R47 continued R46's build folder. It rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and it laid out the top from R46's synthesis through every stage to GDS, with the top as its own routed layout and no functional ECO. The partition's floorplan, pins, grid and scan chains are therefore those of R46's stages, and the top's stages of R47 gave the same outline, pins and grid as R46's. The flow is also main's, since its one later change, to the setup trim, acts at the top alone and ran there in R47. R47's sign-off runs used the testbench of commit 30901c8, which lacks the later bench run ``counter_carry`` and the later checks in the runs ``shift`` and ``resets``. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs. Figures that rest on estimates are listed under Estimates.
 
 Both levels are signed off at release on R47's layout. The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed``, and the top's, which reads the partition's report, gave ``SIGNOFF PASS carob_jam: 30 passed``. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 250,616 markers in 18 rules that stock blocks break too. The top's figures below come from its release run and from the project's own reports on R47's layout. Those reports had not all finished when these notes were written, and each figure that they have not yet given is marked as not measured. Whether the design as a whole is signed off is stated in the README.
 
