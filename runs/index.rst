@@ -73,4 +73,5 @@ R47  jam_port   b40622a      signed off, PASS     +1.3    0       +3.0     0    
 R47  carob_jam  b40622a      signed off, PASS     +16.1   0       +3.2     0         0    44,913 placed; core_clk 595.1 ps at SS       r46_new_rtl
 R48  jam_port   8569f8a      sign-off FAIL        0.0     0       +3.0     0         0    110.592 um wide, area goal and power record  r48_reenable
 R48  carob_jam  8569f8a      detailed routing     -       -       -        -         -    stopped; floorplan on the wider partition    r48_reenable
+R48  jam_port   8569f8a      sign-off FAIL        +2.2    0       +3.2     0         0    28,068 placed; only the power record         r48_reenable
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

@@ -45,7 +45,7 @@ jam_port,exceptions,12
 jam_port,hold_slack_ns,0.00302
 jam_port,max_delays_ns,0.7
 jam_port,period_ns,0.941
-jam_port,power_mw,5.08816
+jam_port,power_mw,5.25681
 jam_port,setup_slack_ns,0.0013
 jam_port,synth_cells,20855
 jam_port,timed_endpoints,33174

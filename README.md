@@ -10,7 +10,7 @@ The picture is run R47's routed top (cell outlines, drawn by `make image-carob_j
 
 Run R47's layout is signed off at both levels (runs/r46_new_rtl.rst). It is the layout of the RTL before the mend of design review D29, which changes the partition's elastic buffer, so the RTL on main has no signed-off layout yet. The partition's release run gave `SIGNOFF PASS jam_port: 28 passed`, and the top's `SIGNOFF PASS carob_jam: 30 passed`. Every project report passes on that layout: flat timing in both modes at SS, TT and FF, the clock report, the Gray-bus report, the idle ratio, the SLVT share, the cell classes (after commit 0e2b12d taught it the setup trim's slew-split buffers, one at each level), the scan shift and four-state simulations, the floorplan check, and each report's negative case. The files that R47 signed off are those of commit 7488c2e, with the record in runs/signoff.csv that R47 renewed. The bench checks added after it (`counter_carry` and two checks in the `shift` and `resets` runs, see Status) ran in CI only.
 
-Run R48 lays out the RTL on main, with the D29 mend, from an empty build folder (runs/r48_reenable.rst). Its first partition layout grew one macro pitch wider than the frozen outline and failed the partition's area goal, so the flow now sets the partition's width, and both levels are being laid out again by one `make signoff` at commit 62d3c92. Nothing of R48 is signed off yet. R47 is not one clean run, so no release was made from it. It continued R46's build folder over three sessions, the partition's setup trim was marked current by hand after a change to that stage that runs only at the top, and each level's release run was run on its own. Release 1.2 needs a clean `make signoff` of the RTL on main, which R48 is to give. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and its RTL lacks the mends below.
+Run R48 lays out the RTL on main, with the D29 mend, from an empty build folder (runs/r48_reenable.rst). Its first partition layout grew one macro pitch wider than the frozen outline and failed the partition's area goal, so the flow now sets the partition's width, and both levels are being laid out again by one `make signoff` at commit 62d3c92. On that outline the partition's release run passed every check but the record, whose power had moved by 3.3%, and a record run renewed it. The top's layout and both levels' release runs inside `make signoff` have not yet run, so nothing of R48 is signed off yet. R47 is not one clean run, so no release was made from it. It continued R46's build folder over three sessions, the partition's setup trim was marked current by hand after a change to that stage that runs only at the top, and each level's release run was run on its own. Release 1.2 needs a clean `make signoff` of the RTL on main, which R48 is to give. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and its RTL lacks the mends below.
 
 Since commit 0ae04a5 rtl/ carries the TX slot fix of design review D24, and since b40622a four more mends (design review D25 to D28):
 
