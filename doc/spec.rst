@@ -330,6 +330,11 @@ The stage then swaps each cell on a path that misses setup at SS to the next fas
 
 At the top the same stage then repairs slew and hold on the routed layout, since the ECO's routing again takes back some of both (design review D13 to D15). Slew is repaired first by swapping a driver to a faster threshold voltage and then by buffers. Hold is repaired in ``func`` and then in ``shift``, one corner a session, because with both corners loaded the mean clock arrival that the tester's timing refers to is that of neither corner. A partition whose rx_clk pin takes scan_clk more than 10 ps after the median of the eight gets its scan branch buffer and rx multiplexer in SLVT. Delay buffers ahead of the scan inputs of the core and cfg multiplexers then move the top's registers, and with them the tester's reference, later against the partitions' rx side, to close hold at the RDI inputs in shift. Only the new and resized cells are legalised, with every other cell locked, and only the nets with a pin on them are routed again, in routing sessions of their own. A session that stops on a pin without an access point (DRT-1231) clears that net as well and routes again, at most four times.
 
+Leaf trim
+~~~~~~~~~
+
+At the top a last stage before the final views, the leaf trim, measures the core_clk sinks again on a new extraction of the setup trim's layout. The setup trim pads early leaves on the ECO's parasitics, and a padded leaf loads its driver less than before, so the unpadded leaves beside it arrive earlier (run R48: two leaves behind one clock gate at 482.7 and 488.7 ps at SS, against the latest sink at 590.9 ps). Each top leaf with a sink more than 94 ps before the design's latest sink is swapped to the next slower threshold voltage, and then the buffers that drive it, up to the clock gate or the trunk and at most four cells, while every sink below a swapped cell stays 2 ps inside the latest sink and setup at SS loses nothing below zero. The flavours share footprint and pins, so no wire moves. Hold is then repaired in every mode on the layout extracted again, as after the setup trim, and the nets of any new hold cells are routed. The partition's final views are written from its setup trim.
+
 Floorplan, power and sizes
 --------------------------
 

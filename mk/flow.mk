@@ -45,7 +45,7 @@ SCAN_SETTINGS := SCAN_CHAINS
 DETAIL_PLACE_SETTINGS := ROW_MIN_WIDTH IO_STRIP
 CTS_SETTINGS := ADDITIONAL_LIBS PARTITION_LIBS
 ROUTE_SETTINGS := MIN_ROUTING_LAYER MAX_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT ROUTING_LAYER_OVERRIDES
-FINAL_SETTINGS := FILL_CELLS TAP_CELL_NAME
+FINAL_SETTINGS := FILL_CELLS TAP_CELL_NAME FINAL_SOURCE
 
 # stage runs
 # A stage reruns only when the content of one of its inputs or the value of
@@ -100,7 +100,7 @@ $(eval $(call stage,$(1),10_detail_route,$(FLOW_DIR)/$(1)/9_global_route.odb $(F
 $(eval $(call stage,$(1),11_eco,$(FLOW_DIR)/$(1)/10_detail_route.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl $(FLOW_SCRIPTS)/eco_shift.tcl $(FLOW_SCRIPTS)/post_route.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),eco,$(ROUTE_SETTINGS)))
 $(eval $(call stage,$(1),12_setup_trim,$(FLOW_DIR)/$(1)/11_eco.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl \
 	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/hold_session.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/$(1).shift.sdc $(5),setup_trim,$(ROUTE_SETTINGS)))
-$(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/12_setup_trim.odb $(FLOW_SCRIPTS)/corners.tcl $(5),final,$(FINAL_SETTINGS)))
+$(eval $(call stage,$(1),6_final,$(FLOW_DIR)/$(1)/$(FINAL_SOURCE_$(1)).odb $(FLOW_SCRIPTS)/corners.tcl $(5),final,$(FINAL_SETTINGS)))
 
 # The GDS is merged by the flow's own stream-out from the final DEF.
 $(FLOW_DIR)/$(1)/6_final.gds: $(FLOW_DIR)/$(1)/6_final.odb $(4)
@@ -153,11 +153,18 @@ $(PARTITION_VIEWS) &: $(FLOW_DIR)/jam_port/abstract.inputs
 .PHONY: abstract-jam_port
 abstract-jam_port: $(PARTITION_VIEWS)
 
+# The top's final stage opens the leaf trim's database, the partition's the
+# setup trim's (FINAL_SOURCE in each level's configuration).
+FINAL_SOURCE_jam_port := 12_setup_trim
+FINAL_SOURCE_carob_jam := 13_leaf_trim
+
 # The partition's outline is sized with the top's synthesised area in view.
 # Every stage of the top after its floorplan loads the partition's views, so
 # they are among its inputs.
 $(eval $(call level,jam_port,$(FLOW_DIR)/carob_jam/1_2_yosys.v,,))
 $(eval $(call level,carob_jam,$(PARTITION_VIEWS),$(PARTITION_VIEWS) $(FLOW_SCRIPTS)/clock_trunk.tcl,$(FLOW_DIR)/jam_port/6_final.gds $(FLOW_DIR)/jam_port/jam_port.lef,$(PARTITION_VIEWS)))
+$(eval $(call stage,carob_jam,13_leaf_trim,$(FLOW_DIR)/carob_jam/12_setup_trim.odb $(FLOW_SCRIPTS)/corners.tcl $(FLOW_SCRIPTS)/extract.tcl \
+	$(FLOW_SCRIPTS)/post_route.tcl $(FLOW_SCRIPTS)/hold_session.tcl $(FLOW_SCRIPTS)/route_eco.tcl $(CONSTRAINTS_DIR)/carob_jam.shift.sdc $(PARTITION_VIEWS),leaf_trim,$(ROUTE_SETTINGS)))
 
 .PHONY: synth place final images
 synth: synth-jam_port synth-carob_jam

@@ -66,3 +66,7 @@ export GLOBAL_PLACEMENT_ARGS = -skip_initial_place
 
 # scan
 export SCAN_CHAINS = core_clk {32 33} cfg_clk {34}
+
+# final
+# The final views are written from the leaf trim, which runs at the top only.
+export FINAL_SOURCE = 13_leaf_trim

@@ -40,3 +40,6 @@ export PLACE_DENSITY = 0.68
 
 # scan
 export SCAN_CHAINS = core_clk {0 1} rx_clk {2 3}
+
+# final
+export FINAL_SOURCE = 12_setup_trim

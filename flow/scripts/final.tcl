@@ -1,6 +1,6 @@
 source [file dirname [info script]]/open.tcl
 source [file dirname [info script]]/corners.tcl
-open_corners 12_setup_trim
+open_corners $::env(FINAL_SOURCE)
 set_propagated_clock [all_clocks]
 
 # hand-off views
