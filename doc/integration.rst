@@ -3,42 +3,42 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-The layout described here is that of run R47, built from the RTL with the fixes of design review D24 to D28. The RTL on main also carries the fix of D29 in the partition's elastic buffer, which changes how a port takes flits after CONTROL bit 0 is set again (carob-jam interface, Requests that meet). R47's layout lacks it, and its layout, run R48, is not yet signed off. Run R46 synthesised both levels from a clean checkout of commit 0c53f74 with an empty build folder (``make signoff``) and laid out the partition. R47 continued R46's build folder. It rebuilt the partition from R46's ECO database with the setup trim's repair after routing, and it laid out the top from R46's synthesis through every stage to GDS, with the top as its own routed layout and no functional ECO. The partition's floorplan, pins, grid and scan chains are therefore those of R46's stages, and the top's stages of R47 gave the same outline, pins and grid as R46's. The flow is also main's, since its one later change, to the setup trim, acts at the top alone and ran there in R47. R47's sign-off runs used the testbench of commit 30901c8, which lacks the later bench run ``counter_carry`` and the later checks in the runs ``shift`` and ``resets``. Earlier runs' figures are not used, because both levels' RTL and layouts differ from theirs. Figures that rest on estimates are listed under Estimates.
+The layout described here is that of run R48, of the RTL on main with the fixes of design review D24 to D29. Both levels were built by one ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim). Figures that rest on estimates are listed under Estimates.
 
-Both levels are signed off at release on R47's layout. The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed``, and the top's, which reads the partition's report, gave ``SIGNOFF PASS carob_jam: 30 passed``. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 250,616 markers in 18 rules that stock blocks break too. The top's figures below come from its release run and from the project's own reports on R47's layout. Those reports had not all finished when these notes were written, and each figure that they have not yet given is marked as not measured. Whether the design as a whole is signed off is stated in the README.
+The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``. The top's release run, which reads the partition's report, gave ``SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults``, so the top is not signed off on R48's layout. Its electrical check found three pins of direction 4's read path over the 320 ps slew limit at SS, in both modes. They are the input of the slew split buffer ``slew_split_013728`` (421.2 ps) and the pins ``g_direction[4].u_read_path.central_inverted[221]`` SI and ``central_inverted[215]`` QN (401.3 ps). Slew is met at TT and FF, and every other check of the top passed, slack and IR drop among them. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 249,541 markers in 18 rules that stock blocks break too. The top's figures below come from its release run and from the project's own reports on R48's layout. ``make signoff`` was terminated while it ran those reports, after the flat timing, clock and Gray-bus reports and during a second run of the idle-ratio report, whose figures are therefore those of the run that ``make views`` made on the same final netlists. The SLVT share, the cell classes, the scan shift and four-state simulations and the floorplan check did not run, so their figures are not measured on R48's layout. Whether the design as a whole is signed off is stated in the README.
 
 ========================  ================================================================  ========
 item                      value                                                             run
 ========================  ================================================================  ========
-outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R47
-core                      2.16 um inside the outline on every side                          R47
-partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R47
-cells of a partition      27,561 in its final database, taps, fillers and decaps left out   R47
-cells of the top          44,913 in its final database, partitions, SRAMs, taps, fillers    R47
+outline                   299.808 x 349.920 um (104,909 um2), height over width 1.167       R48
+core                      2.16 um inside the outline on every side                          R48
+partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R48
+cells of a partition      28,068 in its final database, taps, fillers and decaps left out   R48
+cells of the top          45,081 in its final database, partitions, SRAMs, taps, fillers    R48
                           and decaps left out
-macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R47
-signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R47
+macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R48
+signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R48
 ``MATCH_RULES``           4                                                                 setting
-RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33),   R47
+RX pin to partner TX pin  28.02 core cycles worst case, zero delay, no replay (limit 33),   R48
                           workload run on the RTL
-throughput                2,045.5 Gb/s over eight ports, workload run on the RTL            R47
+throughput                2,045.5 Gb/s over eight ports, workload run on the RTL            R48
                           (limit 2,000)
 ========================  ================================================================  ========
 
-The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures. Through the hierarchy the block holds 265,401 logic cells, of which 13.9% are SLVT against the specification's 28% (14.4% in a partition, 11.4% of the top's own cells), from the project's SLVT share report on R47's layout. The project's cell-class report on that layout failed, because it puts the one slew split buffer that the setup trim added at each level (``slew_split_*``) in no class, so no breakdown by class is given here.
+The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures. Through the hierarchy the block holds 269,625 logic cells (the top's 45,081 and eight times the partition's 28,068, as the sign-off counts them). The project's SLVT share and cell-class reports did not run on R48's layout, so the share of SLVT cells against the specification's 28% and the breakdown by class are not measured on R48's layout.
 
 Outline and pins
 ----------------
 
-The origin is the outline's lower left corner, with the block in orientation R0. Each of the four rows holds one partner pair: partition p at the west edge, its 2 x 2 SRAM block, the central column, the partner's SRAM block and the mirrored partition p+4 at the east edge. Ports 0 and 4 are in the north row, ports 3 and 7 in the south row. The central column is 27.93 um wide between the SRAM halos (x = 135.962 to 163.890 um), and an io strip of 2.592 um along the west and east edges holds the top's port buffers and the rx clock entries. The positions in this section are read from R47's final database of the top.
+The origin is the outline's lower left corner, with the block in orientation R0. Each of the four rows holds one partner pair: partition p at the west edge, its 2 x 2 SRAM block, the central column, the partner's SRAM block and the mirrored partition p+4 at the east edge. Ports 0 and 4 are in the north row, ports 3 and 7 in the south row. The central column is 27.93 um wide between the SRAM halos (x = 135.962 to 163.890 um), and an io strip of 2.592 um along the west and east edges holds the top's port buffers and the rx clock entries. The positions in this section are read from R48's final database of the top.
 
 ==========  =====================  ==========================================  ======
 ports       row (y, um)            partitions (x, um)                          run
 ==========  =====================  ==========================================  ======
-0 and 4     261.36 to 347.76       4.752 to 114.912 and 184.896 to 295.056     R47
-1 and 5     174.96 to 261.36       as above                                    R47
-2 and 6     88.56 to 174.96        as above                                    R47
-3 and 7     2.16 to 88.56          as above                                    R47
+0 and 4     261.36 to 347.76       4.752 to 114.912 and 184.896 to 295.056     R48
+1 and 5     174.96 to 261.36       as above                                    R48
+2 and 6     88.56 to 174.96        as above                                    R48
+3 and 7     2.16 to 88.56          as above                                    R48
 ==========  =====================  ==========================================  ======
 
 Pin sides and order
@@ -70,22 +70,22 @@ The block uses every layer from M1 to M9 over its whole area and leaves none fre
 
 =====  ==============================================  ============================  ============  ============
 layer  top                                             partition                     top wiring    partition
-                                                                                     (R47)         wiring (R47)
+                                                                                     (R48)         wiring (R48)
 =====  ==============================================  ============================  ============  ============
 M1     cell pins and rails                             cell pins and rails           0 um          0 um
-M2     signals and rails                               signals and rails             59,400 um     44,115 um
-M3     signals                                         signals                       159,392 um    77,823 um
-M4     signals, west and east pins                     signals, pins                 103,748 um    68,185 um
-M5     signals, north pins, straps every 5.4 um (1)    signals, straps every 5.4 um  111,405 um    15,329 um
-M6     signals, straps every 5.4 um                    signals, straps as its pins   129,200 um    11,732 um
-M7     signals, straps every 10.8 um                   not used                      66,543 um     0 um
+M2     signals and rails                               signals and rails             57,413 um     42,352 um
+M3     signals                                         signals                       153,884 um    76,097 um
+M4     signals, west and east pins                     signals, pins                 101,792 um    70,450 um
+M5     signals, north pins, straps every 5.4 um (1)    signals, straps every 5.4 um  111,862 um    16,296 um
+M6     signals, straps every 5.4 um                    signals, straps as its pins   133,119 um    11,882 um
+M7     signals, straps every 10.8 um                   not used                      67,437 um     0 um
 M8     power mesh only                                 not used                      0 um          0 um
 M9     power mesh only, the block's supply pins        not used                      0 um          0 um
 =====  ==============================================  ============================  ============  ============
 
 (1) and one more pair of M5 straps just inside the central column's east row ends (VDD at x = 163.580 um, VSS at 163.388 um).
 
-The wiring is that of each level's release sign-off on R47's final layout: 629,688 um at the top, the partitions not counted, and 217,183 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
+The wiring is that of each level's release sign-off on R48's final layout: 625,507 um at the top, the partitions not counted, and 217,078 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
 
 The partition's abstract blocks M1 to M6 over its outline, so the top routes over the partitions on M7 alone.
 
@@ -97,14 +97,14 @@ M8 and M9 carry a mesh of 2 um straps at 1 um spacing, one strap of each rail ev
 =====  ==========  ========  ================================  ================================  ======
 layer  direction   width     VDD strap centres                 VSS strap centres                 run
 =====  ==========  ========  ================================  ================================  ======
-M9     vertical    2 um      x = 6.16 + 6k um, 49 straps       x = 3.16 + 6k um, 50 straps       R47
-M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um, 57 straps       R47
-M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R47
+M9     vertical    2 um      x = 6.16 + 6k um, 49 straps       x = 3.16 + 6k um, 50 straps       R48
+M8     horizontal  2 um      y = 10.16 + 6k um, 57 straps      y = 7.16 + 6k um, 57 straps       R48
+M7     vertical    0.544 um  every 10.8 um, 29 straps          every 10.8 um, 28 straps          R48
 =====  ==========  ========  ================================  ================================  ======
 
-The straps are read from R47's final database of the top. No stage after the grid stage changes them. Inside the partition the M5 straps (0.12 um) and the M6 straps (0.288 um, the partition's supply pins) stand every 5.4 um, 20 of each rail on M5 and 16 on M6 (R46's grid stage, kept by R47).
+The straps are read from R48's final database of the top. No stage after the grid stage changes them. Inside the partition the M5 straps (0.12 um) and the M6 straps (0.288 um, the partition's supply pins) stand every 5.4 um, 20 of each rail on M5 and 16 on M6 (R48's final database of the partition).
 
-The static drop is analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout, and the top's sign-off configurations hold them as their [power] sources in signoff/carob_jam.common.toml. R47's sign-off fed the grid at the 560 VDD points and 490 VSS points held there. ``make signoff`` does not run ``make bump-sources``, so the points were not written again from R47's layout, whose M9 straps are those listed above.
+The static drop is analysed with the supply fed at the chip's bumps, 50 um apart for each rail, with VSS offset from VDD by half a pitch in both directions. The bump array is assumed placed against the block as in the table below, which gives the bump centres from the block's origin. Each bump feeds the grid as its 16 um pad, at five points 4 um apart along every M9 strap of its own rail under the pad (two or three straps). ``make bump-sources`` writes the points from the top's final layout, and the top's sign-off configurations hold them as their [power] sources in signoff/carob_jam.common.toml. R48's sign-off fed the grid at the 560 VDD points and 490 VSS points held there. ``make signoff`` does not run ``make bump-sources``, so the points were not written again from R48's layout, whose M9 straps are those listed above.
 
 ====  =====  ================================  ======================================
 rail  bumps  x (um)                            y (um)
@@ -121,7 +121,7 @@ Clocks
 Every clock enters through a test clock multiplexer, which passes the functional clock while ``test_mode`` is low and scan_clk while it is high. The multiplexers are plain and-or gates, so ``test_mode`` must change only while the clocks that they switch are held low. No two clocks are timed against each other. Every crossing is bounded at 700 ps and passes a synchroniser or is qualified by one (Timing constraints, section Crossings and exceptions).
 
 ==========  ============================  ==============================================  =========  ==================
-clock       pin (R47)                     entry in the block                              period     uncertainty
+clock       pin (R48)                     entry in the block                              period     uncertainty
 ==========  ============================  ==============================================  =========  ==================
 core_clk    north, x = 145.596 um         multiplexer, entry buffer, spine buffer at      0.941 ns   30 ps setup, 8 ps
                                           the die's centre, a buffer for each pair of
@@ -139,7 +139,7 @@ scan_clk    north, x = 153.756 um         entry buffer, spine buffer, a branch b
                                           any BUFx2 delay cells put ahead of them
 ==========  ============================  ==============================================  =========  ==================
 
-The tree stage sizes the cfg_clk root chain so that the cfg registers' mean arrival meets the core registers' at SS. In shift the ECO stage may put BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins, and the setup trim may add more there, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side (carob-jam specification, sections Repair after routing and Setup trim). The number of cells in each chain is set on the layout. On R47's layout the tree stage put 16 delay cells at the cfg_clk root, the ECO stage put none on scan_clk, and the setup trim put two ahead of each of the core and cfg multiplexers.
+The tree stage sizes the cfg_clk root chain so that the cfg registers' mean arrival meets the core registers' at SS. In shift the ECO stage may put BUFx2 delay cells on scan_clk ahead of the core and cfg multiplexers (``u_core_clock_mux.u_select`` and ``u_cfg_clock_mux.u_select``), so that the partitions' core_clk pins do not take scan_clk earlier than their rx_clk pins, and the setup trim may add more there, so that the top's registers, to which the tester's timing is referred, do not take scan_clk earlier than the partitions' rx side (carob-jam specification, sections Repair after routing and Setup trim). The number of cells in each chain is set on the layout. On R48's layout the tree stage put 16 delay cells at the cfg_clk root, the ECO stage put two on scan_clk ahead of each of the core and cfg multiplexers, and the setup trim added none.
 
 The chip delivers the clocks as follows.
 
@@ -153,33 +153,35 @@ A port whose rx_clk does not run stays in its flush after a core reset (STATUS b
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The project's clock report measures these on the routed top, through the hierarchy from the block's clock pins, with extracted parasitics. The limits are the specification's and apply at SS. The figures are the report's on R47's final layout.
+The project's clock report measures these on the routed top, through the hierarchy from the block's clock pins, with extracted parasitics. The limits are the specification's and apply at SS. The figures are the report's on R48's final layout.
 
 ==================  ===========  ==============================  ==========================  ==========================
-sinks               limit at SS  what the report gives           R47 at SS                   R47 at FF
+sinks               limit at SS  what the report gives           R48 at SS                   R48 at FF
 ==================  ===========  ==============================  ==========================  ==========================
-core_clk, all       600, 100 ps  every register and SRAM clock   506.1 to 595.1 ps, skew     316.5 to 385.9 ps, skew
-                                 pin through the hierarchy       89.0 ps                     69.3 ps
-                                 (40,307 sinks)
-core_clk, top       none         the top's registers             506.1 to 593.7 ps, skew     316.5 to 375.3 ps, skew
-                                                                 87.7 ps                     58.8 ps
-core_clk, SRAMs     none         the SRAM clock pins             515.1 to 555.2 ps, skew     319.5 to 350.0 ps, skew
-                                                                 40.1 ps                     30.6 ps
-core_clk, ports     none         each partition's registers      528.9 to 595.1 ps, skew     353.9 to 385.9 ps, skew
-                                                                 57.2 ps at most in each     26.6 ps in each
-TX launch           40 ps        the 257 TX flops of every       528.9 to 552.1 ps, spread   356.1 to 373.2 ps, spread
-                                 port, over all eight ports      23.3 ps (14.2 ps in each    17.1 ps (11.7 ps in each
+core_clk, all       600, 100 ps  every register and SRAM clock   498.1 to 590.9 ps, skew     308.9 to 368.1 ps, skew
+                                 pin through the hierarchy       92.8 ps                     59.1 ps
+                                 (40,315 sinks)
+core_clk, top       none         the top's registers             498.1 to 590.9 ps, skew     308.9 to 368.1 ps, skew
+                                                                 92.8 ps                     59.1 ps
+core_clk, SRAMs     none         the SRAM clock pins             505.2 to 550.1 ps, skew     312.5 to 357.5 ps, skew
+                                                                 44.9 ps                     44.9 ps
+core_clk, ports     none         each partition's registers      498.6 to 559.6 ps, skew     332.6 to 363.4 ps, skew
+                                                                 53.7 ps at most in each     26.3 ps in each
+TX launch           40 ps        the 257 TX flops of every       498.6 to 522.7 ps, spread   337.9 to 359.8 ps, spread
+                                 port, over all eight ports      24.0 ps (16.8 ps in each    21.9 ps (17.2 ps in each
                                                                  port)                       port)
-rx_clk0 to rx_clk7  350, 80 ps   each port's registers on its    259.7 to 298.1 ps, skew     153.2 to 173.9 ps, skew
-                                 rx_clk                          26.7 ps at most             16.9 ps
-rx capture flops    none         the 257 capture flops of each   259.7 to 285.0 ps, skew     153.9 to 171.4 ps, skew
-                                 port                            13.4 ps in each port        13.6 ps in each port
+rx_clk0 to rx_clk7  350, 80 ps   each port's registers on its    233.9 to 296.3 ps, skew     139.9 to 174.0 ps, skew
+                                 rx_clk                          51.5 ps at most             30.8 ps at most
+rx capture flops    none         the 257 capture flops of each   233.9 to 288.5 ps, skew     141.4 to 174.0 ps, skew
+                                 port                            43.5 ps in each port        29.2 ps in each port
 ==================  ===========  ==============================  ==========================  ==========================
 
-The latest core_clk sinks are the rule registers of partition 2 (``u_port2/u_port_regs.rule_value``), and the earliest are top registers of direction 7's flit buffer. The latest rx_clk sink is in port 6's buffer store. The setup trim brought the core_clk insertion under the limit on R47's layout by removing three tree delay cells ahead of late top leaves::
+The latest core_clk sink is a counter register of direction 5 at the top (``g_direction[5].u_regs.counter``), and the earliest are top registers of direction 7's flit buffer. The partitions' latest sinks, their rule registers, reach at most 559.6 ps (partition 3). The latest rx_clk sink is in port 6's buffer store. On R48's layout the setup trim removed no tree delay cell and swapped three to SLVT ahead of two late top leaves. On a new extraction of its layout the leaf trim found the top's earliest sink 108.2 ps before the latest (482.7 ps against 590.9 ps at SS). It swapped four clock buffers above the early leaves to a slower threshold voltage, which brought the skew to 92.8 ps::
 
-    [INFO FLW-0245] 3 delay cells removed ahead of top leaves still past 595.0 ps: clock_delay_715 clock_delay_423 clock_delay_417
-    [INFO FLW-0224] 14 delay cells swapped to SLVT ahead of 14 top leaves with sinks past 595.0 ps; top's latest sink now 594.1 ps
+    [INFO FLW-0245] 0 delay cells removed ahead of top leaves still past 595.0 ps:
+    [INFO FLW-0224] 3 delay cells swapped to SLVT ahead of 2 top leaves with sinks past 595.0 ps; top's latest sink now 593.2 ps
+    [INFO FLW-0249] core_clk latest sink 590.9 ps at SS, top's earliest 482.7 ps, floor 496.9 ps
+    [INFO FLW-0251] 4 clock buffers swapped to a slower threshold voltage: clkbuf_leaf_6__21048_ clkbuf_4_14_0__21046_ clkbuf_0__21046_ clkbuf_4_5_0__21046_; top's earliest sink now 498.1 ps
 
 No report measures the insertion delay of cfg_clk or scan_clk from the pin to every sink.
 
@@ -188,24 +190,24 @@ The port budgets that are written against a mean arrival take these references. 
 =========================================  ============  ============  ==============
 mean clock arrival                         SS            FF            run
 =========================================  ============  ============  ==============
-core_clk inside a partition, from its pin  214.4 ps      136.2 ps      R47, views
-rx_clk inside a partition, from its pin    196.6 ps      120.9 ps      R47, views
-scan_clk at the top's registers, shift     545.9 ps      341.1 ps      R47, setup trim
-cfg_clk at the register port's registers   449.4 ps      251.5 ps      R47, sign-off
+core_clk inside a partition, from its pin  214.58 ps     136.74 ps     R48, views
+rx_clk inside a partition, from its pin    196.46 ps     121.05 ps     R48, views
+scan_clk at the top's registers, shift     539.0 ps      335.1 ps      R48, leaf trim
+cfg_clk at the register port's registers   445.5 ps      250.0 ps      R48, sign-off
 core_clk at the top's registers            not measured  not measured  -
 =========================================  ============  ============  ==============
 
-The partition's figures are those that its views state (3,599 core_clk and 4,391 rx_clk registers), the same as on R46's layout. The scan_clk figures are the setup trim's own, over the top's 11,506 registers, on its own extraction after its last repair. The top's sign-off gives 545.9 ps at SS and 341.2 ps at FF over the 87 registers at the top's pins in shift. Its cfg_clk figures are over the 83 registers at the register port's pins.
+The partition's figures are those that its views state (3,600 core_clk and 4,391 rx_clk registers). The scan_clk figures are the leaf trim's own, over the top's 11,506 registers, on its last extraction. The top's sign-off gives 539.0 ps at SS and 335.1 ps at FF over the 87 registers at the top's pins in shift. Its cfg_clk figures are over the 83 registers at the register port's pins.
 
-Each partition's Gray write pointer (5 bits, rx_clk to core_clk) must keep its bits within 150 ps of each other and within 700 ps each. The project's Gray-bus report measures every copy in the routed top and the partition alone. On R47's layout every copy and the partition alone read the same figures.
+Each partition's Gray write pointer (5 bits, rx_clk to core_clk) must keep its bits within 150 ps of each other and within 700 ps each. The project's Gray-bus report measures every copy in the routed top and the partition alone. On R48's layout every copy and the partition alone read the same figures.
 
 ======  ==============================  ========  ======
 corner  late delay of each bit          spread    run
 ======  ==============================  ========  ======
-SS      219.1, 222.4, 221.4, 222.1,     91.6 ps   R47
-        254.3 ps
-FF      99.5, 100.8, 100.4, 100.7,      38.0 ps   R47
-        117.2 ps
+SS      221.1, 221.3, 221.1, 224.9,     92.5 ps   R48
+        256.8 ps
+FF      100.3, 100.4, 100.3, 101.9,     38.5 ps   R48
+        118.4 ps
 ======  ==============================  ========  ======
 
 Port timing
@@ -226,36 +228,36 @@ rdi_rx, reg inputs       shift  input 0 to 4 ns        mean arrival of scan_clk
 rdi_tx, reg outputs      shift  output 0 to 4 ns       mean arrival of scan_clk
 =======================  =====  =====================  ==========================
 
-The worst slacks at the top's pins on R47's layout are given below, from the timing of the top's release sign-off run, whose slack group passed all 39 items. An RDI input is timed to its partition's pin, through the partition's view.
+The worst slacks at the top's pins on R48's layout are given below, from the timing of the top's release sign-off run, whose slack group passed all 39 items. An RDI input is timed to its partition's pin, through the partition's view.
 
 =======================  =====  ====================  ====================  ======
 ports                    mode   setup (corner)        hold (corner)         run
 =======================  =====  ====================  ====================  ======
-rdi_rx{p}_data, _valid   func   +381.8 ps (SS)        +185.0 ps (FF)        R47
-rdi_tx{p}_data, _valid   func   +16.1 ps (SS)         +39.7 ps (FF)         R47
-reg_* inputs             func   +4,431.5 ps (SS)      +10.6 ps (FF)         R47
-reg_ack, reg_rdata       func   +4,318.5 ps (SS)      +96.1 ps (FF)         R47
-scan_in                  shift  +5,005.5 ps (SS)      +19.6 ps (FF)         R47
-scan_out                 shift  +5,381.5 ps (SS)      +43.8 ps (FF)         R47
-rdi_rx inputs            shift  +5,486.5 ps (SS)      +16.8 ps (FF)         R47
-reg_* inputs             shift  +5,643.7 ps (SS)      +65.0 ps (FF)         R47
-rdi_tx outputs           shift  +5,558.7 ps (SS)      +196.4 ps (FF)        R47
-reg_ack, reg_rdata       shift  +5,638.1 ps (SS)      +37.9 ps (FF)         R47
+rdi_rx{p}_data, _valid   func   +392.0 ps (SS)        +166.5 ps (SS)        R48
+rdi_tx{p}_data, _valid   func   +54.5 ps (SS)         +20.5 ps (FF)         R48
+reg_* inputs             func   +4,437.2 ps (SS)      +9.5 ps (FF)          R48
+reg_ack, reg_rdata       func   +4,387.6 ps (SS)      +67.3 ps (FF)         R48
+scan_in                  shift  +4,986.6 ps (SS)      +34.0 ps (FF)         R48
+scan_out                 shift  +5,397.2 ps (SS)      +49.1 ps (FF)         R48
+rdi_rx inputs            shift  +5,486.0 ps (SS)      +14.1 ps (FF)         R48
+reg_* inputs             shift  +5,650.3 ps (SS)      +61.4 ps (FF)         R48
+rdi_tx outputs           shift  +5,589.8 ps (SS)      +182.2 ps (FF)        R48
+reg_ack, reg_rdata       shift  +5,706.4 ps (SS)      +11.5 ps (FF)         R48
 =======================  =====  ====================  ====================  ======
 
-The worst RDI transmit bit is ``rdi_tx2_data[193]`` for setup and ``rdi_tx5_data[34]`` for hold. The RDI transmit slacks give how far the PHY's clock may move from 450 ps after the edge at the block's core_clk pin, beyond the 30 ps and 8 ps of uncertainty already taken. The RDI receive slacks give how far the data may change before 250 ps and after 450 ps, as far as the partition's view sees it. A budget against a mean arrival moves, at the pins, by that arrival.
+The worst RDI transmit bit is ``rdi_tx3_data[136]`` for setup and ``rdi_tx7_data[219]`` for hold. The RDI transmit slacks give how far the PHY's clock may move from 450 ps after the edge at the block's core_clk pin, beyond the 30 ps and 8 ps of uncertainty already taken. The RDI receive slacks give how far the data may change before 250 ps and after 450 ps, as far as the partition's view sees it. A budget against a mean arrival moves, at the pins, by that arrival.
 
-The project's flat timing report times the whole hierarchy with each partition's own netlist and parasitics in place of its view. On R47's layout it found no negative slack in either mode at any corner, and every one of its six runs passed.
+The project's flat timing report times the whole hierarchy with each partition's own netlist and parasitics in place of its view. On R48's layout it found no negative slack in either mode at any corner, and every one of its six runs passed. Its worst path in func at SS, from ``u_port7/u_elastic_read.base[0]`` to ``u_release.g_group[1].age[0]``, meets setup with 0.0 ps to spare.
 
 =====  ======  ============  ============  ======
 mode   corner  setup WNS     hold WNS      run
 =====  ======  ============  ============  ======
-func   SS      +14.2 ps      +17.8 ps      R47
-func   TT      +244.4 ps     +10.4 ps      R47
-func   FF      +371.2 ps     +3.2 ps       R47
-shift  SS      +1,691.1 ps   +17.8 ps      R47
-shift  TT      +2,768.0 ps   +10.4 ps      R47
-shift  FF      +3,365.5 ps   +3.2 ps       R47
+func   SS      +0.0 ps       +20.5 ps      R48
+func   TT      +274.1 ps     +10.9 ps      R48
+func   FF      +393.5 ps     +1.4 ps       R48
+shift  SS      +1,284.0 ps   +20.5 ps      R48
+shift  TT      +2,502.9 ps   +10.9 ps      R48
+shift  FF      +3,177.4 ps   +1.4 ps       R48
 =====  ======  ============  ============  ======
 
 In mission mode ``test_mode``, ``scan_en``, ``scan_in`` and scan_clk must be held low. The chain outputs are not timed in that mode.
@@ -278,7 +280,7 @@ rx_rst_n{p}  port p's row  two rx_clk stages,       after two rx_clk edges, and 
                            inside partition p
 ===========  ============  =======================  ============================================================================
 
-Each pin is bounded at 700 ps to its first stage and has no removal check. The worst recovery slack at SS is +495.9 ps for core_rst_n at the top (to direction 6's reset stage) and +660.5 ps for rx_rst_n inside the partition (R47, each level's sign-off timing).
+Each pin is bounded at 700 ps to its first stage and has no removal check. The worst recovery slack at SS is +494.6 ps for core_rst_n at the top (to direction 7's reset stage) and +654.8 ps for rx_rst_n inside the partition (R48, each level's sign-off timing).
 
 At power-up core_rst_n must be asserted while core_clk and every rx_clk run. In the first 10 core_clk cycles of the power-up reset ``rdi_tx{p}_valid`` may be high, with any data, because the transmit stage's state is random until its reset history has filled. The PHY must not pass rdi_tx on before. The write side of each elastic buffer has no reset of its own and takes its first known state from the core reset, through a synchroniser. The testbench powers up as follows, and this is the only power-up sequence that it runs. Every reset is held low with every clock running for 50 ns, cfg_rst_n is released, each rx_rst_n is released at its next rx_clk edge, and core_rst_n is released about 20 ns later. The first flits arrive at least 40 core cycles after that. The bench also exercises core resets of 4, 10, 60 and 100 cycles (the 60-cycle reset with an acknowledged read held into it), a core reset of one scan_clk edge in test mode, rx resets of 12 rx cycles in the middle of a flit and a cfg reset during a write. The specification sets no other order between the domains.
 
@@ -302,19 +304,19 @@ The block has 35 scan chains, and no chain crosses a clock domain. Chain c of po
 =============  ============================  ==========================  ================  ======
 chains         ports                         functional domain           flops per chain   run
 =============  ============================  ==========================  ================  ======
-0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,796 and 1,796   R47
-2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R47
-32 and 33      scan_in/out[32], [33]         core_clk, top               5,704 and 5,703   R47
-34             scan_in/out[34]               cfg_clk, top                84                R47
+0 and 1 of p   scan_in/out[4p], [4p+1]       core_clk, in partition p    1,797 and 1,796   R48
+2 and 3 of p   scan_in/out[4p+2], [4p+3]     rx_clk{p}, in partition p   2,194 and 2,193   R48
+32 and 33      scan_in/out[32], [33]         core_clk, top               5,704 and 5,703   R48
+34             scan_in/out[34]               cfg_clk, top                84                R48
 =============  ============================  ==========================  ================  ======
 
-The chains hold 75,323 flops in all (R47). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The lengths are traced from each scan input to its scan output in R47's final databases of both levels. The partition's chains are those of R46's scan stage, which R47 kept. Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
+The chains hold 75,331 flops in all (R48). The synchroniser and core reset stages stay out of the chains (15 flops at the top and 11 in each partition). The lengths are traced from each scan input to its scan output, through the buffers and hold cells on the way, in R48's final netlists of both levels, and they add up to the scan stage's counts (7,980 flops in a partition, 11,491 at the top). Each flop's scan input is fed from the previous flop's inverted output (QN), so data is inverted at every stage of a chain.
 
-``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk at the top's registers. The longest chain (32) takes 5,704 cycles, or 57.0 us, to load. The functional inputs are timed in shift too, against the same budget. The setup trim closes the RDI inputs' hold in shift by delaying scan_clk ahead of the core and cfg multiplexers (see Clocks).
+``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk at the top's registers. The longest chain (32) takes 5,704 cycles, or 57.0 us, to load. The functional inputs are timed in shift too, against the same budget. The ECO stage and the setup trim may delay scan_clk ahead of the core and cfg multiplexers for hold in shift (see Clocks).
 
-The shift simulation through every chain drives every data input at random around each scan_clk edge. It passed on R47's final netlists of both levels, with every chain at the length above. The partition's run changed all 564 of its data inputs in every one of 4,451 shift cycles, and the top's run, with the partitions' netlists in place, all 2,106 in every one of 11,471 shift cycles, over all 75,323 scan flops.
+The shift simulation through every chain drives every data input at random around each scan_clk edge. Neither it nor the four-state simulation ran on R48's layout, so no figure of theirs is given here.
 
-Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side well after its rx side, partly through the delay that closes the RDI inputs' hold in shift. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, would then be live in a capture cycle, and they would miss hold. Flat timing in shift leaves those D pins, and the synchronisers' first stages, without a hold check, since in shift they time no path (Timing constraints, section Crossings and exceptions), so it reports no figure for them. That does not make a capture cycle safe.
+Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side after its rx side, partly through the delay cells ahead of the core multiplexer. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, would then be live in a capture cycle, and they would miss hold. Flat timing in shift leaves those D pins, and the synchronisers' first stages, without a hold check, since in shift they time no path (Timing constraints, section Crossings and exceptions), so it reports no figure for them. That does not make a capture cycle safe.
 
 Power
 -----
@@ -324,33 +326,33 @@ The block has one supply, VDD and VSS, at 0.63 V at SS. The specification allows
 =======================================  ======  ======  ======  ======
 level                                    limit   VDD     VSS     run
 =======================================  ======  ======  ======  ======
-top, bumps to partition pins and cells   2.0%    1.54%   1.71%   R47
-partition, inside                        0.5%    0.20%   0.26%   R47
+top, bumps to partition pins and cells   2.0%    1.54%   1.71%   R48
+partition, inside                        0.5%    0.21%   0.23%   R48
 =======================================  ======  ======  ======  ======
 
-The figures are those of each level's release sign-off on R47's layout. The top's worst drop is 9.67 mV on VDD, at an SRAM of direction 1 (x = 120.2 um, y = 244.7 um), and 10.8 mV on VSS, at an SRAM of direction 6 (x = 179.7 um, y = 157.9 um), with 239.9 mW drawn. The partition's worst is 1.26 mV on VDD and 1.66 mV on VSS, both at a core_clk buffer (``clkbuf_2_1_0_core_clk_regs``), fed at its 16 M6 pin straps of each rail. The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
+The figures are those of each level's release sign-off on R48's layout. The top's worst drop is 9.67 mV on VDD, at an SRAM of direction 1 (x = 120.2 um, y = 244.7 um), and 10.8 mV on VSS, at an SRAM of direction 6 (x = 179.7 um, y = 157.9 um), with 241.3 mW drawn. The partition's worst is 1.31 mV on VDD, at a core_clk leaf buffer (``clkbuf_leaf_29_core_clk_regs``), and 1.46 mV on VSS, at a core_clk delay buffer (``delaybuf_17_core_clk``), fed at its 16 M6 pin straps of each rail. The sign-off takes each SRAM at its Liberty power, 5.86 mW at the core clock, where the specification takes 1.2 mW, so the top's figures are pessimistic.
 
 The sign-off's power analysis averages the whole workload run (9,499.6 ns) at SS, with activity from the run without cell delays.
 
 ==============================  ==========  ======
 part                            power       run
 ==============================  ==========  ======
-one partition                   5.09 mW     R47
-32 SRAMs, at Liberty power      187.3 mW    R47
-top's own standard cells        11.9 mW     R47
-whole block                     239.9 mW    R47
+one partition                   5.26 mW     R48
+32 SRAMs, at Liberty power      187.3 mW    R48
+top's own standard cells        12.0 mW     R48
+whole block                     241.3 mW    R48
 ==============================  ==========  ======
 
-The top's analysis counts each partition at the 5.088 mW of the partition's own run. Of the top's own cells, the clock network draws 6.3 mW, the registers 3.0 mW and the combinational cells 2.6 mW.
+The top's analysis counts each partition at the 5.257 mW of the partition's own run. Of the top's own cells, the clock network draws 6.3 mW, the registers 3.0 mW and the combinational cells 2.6 mW.
 
 The project's idle-ratio report gives the power of the standard cells alone at SS, from the testbench's workload run (sustained traffic) and idle run (all ports enabled, rules loaded, every clock running, no flits) on the final netlists with extracted parasitics, against a limit of 15% for the whole design. The SRAMs are left out of it. Its full-load figure is taken over 963.6 ns of sustained traffic and its idle figure over 1,927.2 ns of the idle run. These windows are not the sign-off's, so the two reports' figures are not to be compared.
 
 ==========================  ==========  ==========  ======  ======
 level                       idle        full load   ratio   run
 ==========================  ==========  ==========  ======  ======
-eight partitions            18.37 mW    170.62 mW   10.8%   R47
-top's own cells             6.27 mW     33.38 mW    18.8%   R47
-whole design                24.64 mW    204.00 mW   12.1%   R47
+eight partitions            19.26 mW    177.04 mW   10.9%   R48
+top's own cells             6.26 mW     33.58 mW    18.7%   R48
+whole design                25.52 mW    210.62 mW   12.1%   R48
 ==========================  ==========  ==========  ======  ======
 
 Supply planning should take the idle-ratio figures for the standard cells and add the SRAMs at their Liberty power.
@@ -363,22 +365,22 @@ Views
 ====================  ======================================  ==============================================================
 view                  jam_port                                carob_jam
 ====================  ======================================  ==============================================================
-GDS                   written (R47)                           written (R47), SRAM cells empty (see Estimates)
-LEF abstract          written (R47)                           written (R47)
-Liberty SS, TT, FF    written (R47), one corner a session     written (R47), one corner a session
-netlist               written (R47)                           written (R47), jam_port left to its own netlist
-SPEF                  one file, extracted (R47)               one file, extracted (R47)
+GDS                   written (R48)                           written (R48), SRAM cells empty (see Estimates)
+LEF abstract          written (R48)                           written (R48)
+Liberty SS, TT, FF    written (R48), one corner a session     written (R48), one corner a session
+netlist               written (R48)                           written (R48), jam_port left to its own netlist
+SPEF                  one file, extracted (R48)               one file, extracted (R48)
 SDC, func and shift   the committed constraints               the committed constraints
-Gray-bus report       in the top's report                     written (R47), with its SS and FF tables
-idle-ratio report     in the top's report                     written (R47)
-file list             one list for both levels                written (R47), 24 files
+Gray-bus report       in the top's report                     written (R48), with its SS and FF tables
+idle-ratio report     in the top's report                     written (R48)
+file list             one list for both levels                written (R48), 24 files
 ====================  ======================================  ==============================================================
 
-``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R47's file list names run R47 and commit 30901c8, and it records that the checkout held uncommitted changes. Those changes are the setup trim's removal of tree delay cells ahead of late top leaves, which main carries as commit 7488c2e, and the figures that the sign-off's ``--record`` run wrote to runs/signoff.csv. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
+``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R48's file list names run R48 and commit 9dc9a71, and it records that the checkout held uncommitted changes. Those changes were to documents alone (the README, the design review table and R48's run record), which no flow stage reads. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
 
-The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (574 input pins in each corner's view, R47). The top's repair and sign-off check its wires against that limit, and the chip must keep to it too wherever it drives a partition input itself.
+The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (574 input pins in each corner's view, R48). The top's repair and sign-off check its wires against that limit, and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). On a machine shared with other jobs, R46's partition stages took 95 minutes from synthesis to GDS on eight threads, and R47's top stages about 3.8 hours from floorplan to GDS (51 minutes of detailed routing, 68 of ECO and 61 of setup trim). The top's setup trim then ran again, after its change for late top leaves, in 73 minutes.
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). On 12 threads, with the partition's sign-off running beside the top's stages, R48's partition took 87 minutes from synthesis to GDS and its top about 3.5 hours from floorplan to GDS (46 minutes of detailed routing, 49 of ECO, 62 of setup trim and 9 of leaf trim).
 
 ==================================  ========================================================================
 command                             result
@@ -403,6 +405,6 @@ These figures rest on the typical-only SRAM view or on other estimates.
 * The kit has no layout for the SRAM, so the merged GDS holds an empty cell at each of the 32 SRAM places, and the top's DRC sees no SRAM geometry.
 * Activity comes from simulation without cell delays, so glitch power is left out.
 * One set of RC rules serves the slow and the fast corner, and one SPEF is handed off for each level.
-* The top's clock balance is set at SS only. The scan_clk branches and the cfg root delay are set on placed estimates. On the routed layout the ECO stage's shift session balances scan_clk at the partitions' pins, and the setup trim then delays scan_clk ahead of the core and cfg multiplexers for the RDI inputs' hold in shift.
+* The top's clock balance is set at SS only. The scan_clk branches and the cfg root delay are set on placed estimates. On the routed layout the ECO stage's shift session balances scan_clk at the partitions' pins, and the setup trim may then delay scan_clk further ahead of the core and cfg multiplexers for the RDI inputs' hold in shift (on R48's layout it added no cell there).
 * The partition's views are written without driving cells. The partition is closed alone with every input driven by ``BUFx4_ASAP7_75t_R``, and its views limit the top's wires to 250 ps of slew at its inputs, so only flat timing shows what the top's actual slews cost.
 * The partition's receive and transmit budgets rest on estimated io strip delays (Timing constraints, section Partition budgets).
