@@ -333,7 +333,7 @@ At the top the same stage then repairs slew and hold on the routed layout, since
 Leaf trim
 ~~~~~~~~~
 
-At the top a last stage before the final views, the leaf trim, measures the core_clk sinks again on a new extraction of the setup trim's layout. The setup trim pads early leaves on the ECO's parasitics, and a padded leaf loads its driver less than before, so the unpadded leaves beside it arrive earlier (run R48: two leaves behind one clock gate at 482.7 and 488.7 ps at SS, against the latest sink at 590.9 ps). Each top leaf with a sink more than 94 ps before the design's latest sink is swapped to the next slower threshold voltage, and then the buffers that drive it, up to the clock gate or the trunk and at most four cells, while every sink below a swapped cell stays 2 ps inside the latest sink and setup at SS loses nothing below zero. The flavours share footprint and pins, so no wire moves. Hold is then repaired in every mode on the layout extracted again, as after the setup trim, and the nets of any new hold cells are routed. The partition's final views are written from its setup trim.
+At the top a last stage before the final views, the leaf trim, measures the core_clk sinks again on a new extraction of the setup trim's layout. The setup trim pads early leaves on the ECO's parasitics, and a padded leaf loads its driver less than before, so the unpadded leaves beside it arrive earlier (run R48: two leaves behind one clock gate at 482.7 and 488.7 ps at SS, against the latest sink at 590.9 ps). Each top leaf with a sink more than 94 ps before the design's latest sink is swapped to the next slower threshold voltage, and then the buffers that drive it, up to the clock gate or the trunk and at most four cells, while every sink below a swapped cell stays 2 ps inside the latest sink and setup at SS loses nothing below zero. The flavours share footprint and pins, so no wire moves. A net with a pin still over its slew limit then gets a BUFx4 beside its driver for the loads more than 10 um from it, since the setup trim's buffer at the far loads' centre leaves the driver the whole wire up to that buffer (run R48: an SDFHx1 read flop drove 135 um of ``buf_rd_data[215]`` to 421 ps against 320). The new buffers are legalised with every other cell locked and their nets routed. Hold is then repaired in every mode on the layout extracted again, as after the setup trim, and the nets of any new hold cells are routed. The partition's final views are written from its setup trim.
 
 Floorplan, power and sizes
 --------------------------

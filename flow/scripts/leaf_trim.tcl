@@ -141,5 +141,64 @@ dict for {leaf pins} $leaves {
 utl::info FLW 251 [format "%d clock buffers swapped to a slower threshold voltage: %s; top's earliest sink now %.1f ps" \
   [llength $swaps] [join $swaps] $top_earliest]
 
-write_db $::env(RESULTS_DIR)/$stage.odb
+# slew on the setup trim's last routing
+# The setup trim gives a net that stays over its slew limit a buffer at its
+# far loads' centre, which leaves the whole wire to that buffer on the
+# driver: in run R48 an SDFHx1 read flop in the central column drove
+# buf_rd_data[215] 135 um to u_port0's edge, 421 ps at the new buffer
+# against 320. A net with a pin still over its limit gets a BUFx4 beside its
+# driver for the loads more than 10 um away, legalised with every other cell
+# locked, and its nets are routed again.
+proc slew_violations { } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if { [regexp {^\s*(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set placed [dict create]
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set nets [lsort -unique [lmap pin [slew_violations] { get_full_name [get_nets -of_objects [get_pins $pin]] }]]
+set buffered 0
+foreach name $nets {
+  set net [get_nets $name]
+  set driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if { [llength $driver_pin] != 1 } {
+    utl::warn FLW 252 "$name: no single driver, left over its slew limit"
+    continue
+  }
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver_pin]] getLocation] driver_x driver_y
+  set far {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] load_x load_y
+    if { [um [expr { abs($load_x - $driver_x) + abs($load_y - $driver_y) }]] > 10.0 } {
+      lappend far $load
+    }
+  }
+  if { [llength $far] == 0 } {
+    utl::warn FLW 253 "$name: no load farther than 10 um from its driver, left over its slew limit"
+    continue
+  }
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $far \
+    -location [list [um $driver_x] [um $driver_y]] -buffer_name slew_split_ -net_name slew_split_net_
+  incr buffered
+}
+utl::info FLW 254 "$buffered nets over their slew limit buffered beside their drivers, [llength [slew_violations]] pins left over their limit"
+
+if { $buffered > 0 } {
+  remove_fillers
+  place_changed $placed
+  set repair_db $::env(RESULTS_DIR)/${stage}_repair.odb
+  write_db $repair_db
+  route_in_sessions $repair_db $stage
+} else {
+  write_db $::env(RESULTS_DIR)/$stage.odb
+}
 hold_after_routing $::env(RESULTS_DIR)/$stage.odb
