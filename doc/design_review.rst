@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D23 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, D20 to D22 in runs R39 and R40, D23 in run R41, and the others in runs R26 to R29. Case D24 was found in the RTL at commit 9d6fdff. Cases D25 to D28 were found at the ports of both levels with the D24 change applied, and D29 by a probe of the testbench written for them. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), or for D16 to D23 in release 1.1's build, run R42, or for D24 to D28 in the sign-off runs of run R47's layout, or for D29 in CI, and of the Murphi models at commit 0de47c6, whose models are unchanged since.
+The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D23 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, D20 to D22 in runs R39 and R40, D23 in run R41, D30 in run R48, and the others in runs R26 to R29. Case D24 was found in the RTL at commit 9d6fdff. Cases D25 to D28 were found at the ports of both levels with the D24 change applied, and D29 by a probe of the testbench written for them. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), or for D16 to D23 in release 1.1's build, run R42, or for D24 to D28 in the sign-off runs of run R47's layout, or for D29 and D30 in run R48, and of the Murphi models at commit 0de47c6, whose models are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -318,4 +318,10 @@ The plan was reviewed before design work by working concrete cases through it. T
      - A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived keeps that flit, but shows it ready later than the elastic buffer's depth allows for (the depth is derived for ready within three cycles of beat 0), so that flit and the next two are written over before they are read.
      - In the first cycle of an enable the flit at the base is dropped whole if its beat 0 has crossed, so every flit that is released was shown ready within three cycles of its beat 0. The ready register also rises with the run state at the end of a flush, for the first flit after it.
      - Bench run ``live_writes``: under a back-to-back stream, CONTROL of port 0 cleared and set again with the enabling write landing 0 to 15 core cycles after a beat 7 on the rx pins. Every flit whose beat 0 is captured after the enable must leave port 4 intact, no flit may leave damaged, and UNDERRUNS must read 0.
-     - bench passes on 8569f8a and fails on the RTL of 62abaad; its layout (run R48) not yet signed off
+     - bench passes on 8569f8a and fails on the RTL of 62abaad; passes in the partition's release run of R48's layout and in the top's release run before the leaf trim's slew step; not yet in a release
+   * - D30
+     - medium
+     - The setup trim pads early top leaves with delay cells on the ECO's parasitics. A padded leaf loads its driver less than before, so the leaves beside it that got no cell arrive earlier than measured. On R48's routed top two leaves behind one clock gate of direction 7's flit buffer ended at 482.7 and 488.7 ps at SS against the latest sink's 590.9 ps, a core_clk skew of 108.2 ps through the hierarchy against 100.
+     - A leaf trim at the top after the setup trim measures the sinks on a new extraction and swaps each leaf with a sink more than 94 ps before the latest, and then its drivers, to the next slower threshold voltage, while the sinks below each swapped cell stay 2 ps inside the latest. Hold is then repaired in every mode. The flavours share footprint and pins, so no wire moves.
+     - The project's clock report on the final top.
+     - passes on R48's final top: core_clk 498.1 to 590.9 ps at SS, skew 92.8 ps (108.2 ps before the leaf trim)

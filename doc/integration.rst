@@ -3,9 +3,9 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-The layout described here is that of run R48, of the RTL on main with the fixes of design review D24 to D29. Both levels were built by one ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim). Figures that rest on estimates are listed under Estimates.
+The layout described here is run R48's final layout, of the RTL on main with the fixes of design review D24 to D29. Both levels were built by ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim), which ran last in a second clone with a copy of that build folder. Figures that rest on estimates are listed under Estimates.
 
-The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``. The top's release run, which reads the partition's report, gave ``SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults``, so the top is not signed off on R48's layout. Its electrical check found three pins of direction 4's read path over the 320 ps slew limit at SS, in both modes. They are the input of the slew split buffer ``slew_split_013728`` (421.2 ps) and the pins ``g_direction[4].u_read_path.central_inverted[221]`` SI and ``central_inverted[215]`` QN (401.3 ps). Slew is met at TT and FF, and every other check of the top passed, slack and IR drop among them. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 249,541 markers in 18 rules that stock blocks break too. The top's figures below come from its release run and from the project's own reports on R48's layout. ``make signoff`` was terminated while it ran those reports, after the flat timing, clock and Gray-bus reports and during a second run of the idle-ratio report, whose figures are therefore those of the run that ``make views`` made on the same final netlists. The SLVT share, the cell classes, the scan shift and four-state simulations and the floorplan check did not run, so their figures are not measured on R48's layout. Whether the design as a whole is signed off is stated in the README.
+The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``. The top is not yet signed off at release on its final layout. Its release run on the layout before the leaf trim's slew step, which reads the partition's report, gave ``SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults``, for three pins of ``buf_rd_data[215]`` over the 320 ps slew limit at SS (421.2 ps at the input of ``slew_split_013728``). The final layout buffers that net beside its driver, one BUFx4 and two nets apart from that layout, and on it sign-off's electrical and slack groups pass in a run of their own (setup +3.9 ps at SS, hold +1.4 ps at FF). The top's DRC on the earlier layout found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 249,541 markers in 18 rules that stock blocks break too. The top's sign-off figures below (wiring, slacks at the pins, recovery, IR drop, power) come from that release run. The project's reports below ran on the final layout. Whether the design as a whole is signed off is stated in the README.
 
 ========================  ================================================================  ========
 item                      value                                                             run
@@ -14,7 +14,7 @@ outline                   299.808 x 349.920 um (104,909 um2), height over width 
 core                      2.16 um inside the outline on every side                          R48
 partition ``jam_port``    110.16 x 86.40 um, eight copies, ports 4-7 mirrored (MY)          R48
 cells of a partition      28,068 in its final database, taps, fillers and decaps left out   R48
-cells of the top          45,081 in its final database, partitions, SRAMs, taps, fillers    R48
+cells of the top          45,082 in its final database, partitions, SRAMs, taps, fillers    R48
                           and decaps left out
 macros                    32 ``fakeregfile_128x64`` two-port SRAMs, four for each port      R48
 signal pins               4,288 (4,112 RDI, 16 rx clock and reset, 160 on the north edge)   R48
@@ -25,7 +25,7 @@ throughput                2,045.5 Gb/s over eight ports, workload run on the RTL
                           (limit 2,000)
 ========================  ================================================================  ========
 
-The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures. Through the hierarchy the block holds 269,625 logic cells (the top's 45,081 and eight times the partition's 28,068, as the sign-off counts them). The project's SLVT share and cell-class reports did not run on R48's layout, so the share of SLVT cells against the specification's 28% and the breakdown by class are not measured on R48's layout.
+The latency and throughput figures come from the workload run of each level's release sign-off, and both runs gave the same figures. Through the hierarchy the final layout holds 269,626 logic cells (the top's 45,082 and eight times the partition's 28,068), of which 16.0% are SLVT against the specification's 28% (16.9% in a partition, 11.3% of the top's own cells), from the project's SLVT share and cell-class reports. The classes are given in the carob-jam specification, section Floorplan, power and sizes.
 
 Outline and pins
 ----------------
@@ -314,7 +314,7 @@ The chains hold 75,331 flops in all (R48). The synchroniser and core reset stage
 
 ``test_mode`` is static for the whole test. It selects scan_clk at every clock entry and makes every reset synchroniser and core reset stage pass its pin straight through, so the tester holds the resets, released (high) while it shifts. ``scan_en`` high selects the scan input of every scan flop and opens every clock gate through its test enable, so every register is clocked in shift. scan_clk runs at 100 MHz at most, with scan_in driven 0 to 4 ns and scan_out sampled 0 to 4 ns after the mean arrival of scan_clk at the top's registers. The longest chain (32) takes 5,704 cycles, or 57.0 us, to load. The functional inputs are timed in shift too, against the same budget. The ECO stage and the setup trim may delay scan_clk ahead of the core and cfg multiplexers for hold in shift (see Clocks).
 
-The shift simulation through every chain drives every data input at random around each scan_clk edge. Neither it nor the four-state simulation ran on R48's layout, so no figure of theirs is given here.
+The shift simulation through every chain drives every data input at random around each scan_clk edge. It passed on R48's final netlists of both levels, with every chain at the length above. The partition's run changed all 564 of its data inputs in every one of 4,451 shift cycles, and the top's run, with the partitions' netlists in place, all 2,106 in every one of 11,471 shift cycles, over all 75,331 scan flops. The four-state simulation found every control output known after reset at both levels.
 
 Capture is not a specified mode. A capture cycle on scan_clk (``test_mode`` high, ``scan_en`` low) is not constrained. The bench's ``shift`` run operates the design in that state, on RTL and on the netlists without delays, which checks its function but not its timing, so the chip's test engineer cannot rely on a capture cycle as built. At the top, scan_clk reaches a partition's core side after its rx side, partly through the delay cells ahead of the core multiplexer. The paths from the rx side's ``store_data`` to the core side's ``read_data``, which scan_en deselects in shift, would then be live in a capture cycle, and they would miss hold. Flat timing in shift leaves those D pins, and the synchronisers' first stages, without a hold check, since in shift they time no path (Timing constraints, section Crossings and exceptions), so it reports no figure for them. That does not make a capture cycle safe.
 

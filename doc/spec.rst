@@ -344,24 +344,24 @@ The partition's grid has M1 and M2 rails along its rows and M5 and M6 straps eve
 
 Sizes and the choice of ``MATCH_RULES`` are derived from the first synthesis. Each outline is sized for the routed area. The clock trees, timing repair and hold delay grow the partition's cell area 1.16 times from placement to the tree stage alone (run R11), so the partition is sized at 1.20 times its scanned synthesis area over 0.58. That sizing gave the outline of 110.16 x 86.40 um, which is frozen with the RTL and set as the partition's width in the flow's settings, so that a later change of a few cells leaves the outline and the top's floorplan alone. The top's own cells are sized at 1.24 times theirs over 0.52. They are placed at a density of 0.70, because at 0.62 detailed placement cannot legalise the central column's cells (DPL-0036). A rule costs about 1,050 cells in each partition. With flat synthesis, 8 rules give about 230,700 cells before placement and 4 rules about 198,900 (run R05), so ``MATCH_RULES`` is 4, the lowest setting that the specification accepts and the nearest to the planned 201,000 placed cells.
 
-The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. After routing, ``make cell-classes`` counted 265,401 logic cells through the hierarchy in run R47, by class:
+The plan's 201,000 placed cells counted the synthesised logic and a share for placement and the clock trees. After routing, ``make cell-classes`` counted 269,626 logic cells through the hierarchy in run R48, by class:
 
 =====================================  ========  =========  ===========================
 class                                  jam_port  carob_jam  carob_jam and 8 x jam_port
 =====================================  ========  =========  ===========================
-synthesised logic                        19,830     29,182                      187,822
+synthesised logic                        20,086     29,182                      189,870
 tie cells                                     1         45                           53
 port buffers                              1,123      4,274                       13,258
-repeaters                                 1,273      3,301                       13,485
-clock tree cells                          2,506      2,814                       22,862
-clock delay cells                            24      1,540                        1,732
-hold cells                                1,028      2,971                       11,195
-TX delay cells                            1,516          0                       12,128
-ECO cells                                   260        786                        2,866
-logic cells                              27,561     44,913                      265,401
+repeaters                                 1,180      3,288                       12,728
+clock tree cells                          2,503      2,830                       22,854
+clock delay cells                            26      1,545                        1,753
+hold cells                                1,221      3,162                       12,930
+TX delay cells                            1,510          0                       12,080
+ECO cells                                   418        756                        4,100
+logic cells                              28,068     45,082                      269,626
 =====================================  ========  =========  ===========================
 
-The synthesised logic, 187,822 cells, is close to the plan. The rest comes from what the interfaces and the closure need: a buffer at every port of both levels (13,258), the clock trees (22,862), the TX window's SLVT delay cells in every partition (12,128), the hold cells (11,195) and the top's 1,540 clock delay cells, which balance the top's registers and SRAM clock pins to the partitions' own leaves. Taps, end caps, fillers and decaps are not counted.
+The synthesised logic, 189,870 cells, is close to the plan. The rest comes from what the interfaces and the closure need: a buffer at every port of both levels (13,258), the clock trees (22,854), the TX window's SLVT delay cells in every partition (12,080), the hold cells (12,930) and the top's 1,545 clock delay cells, which balance the top's registers and SRAM clock pins to the partitions' own leaves. Taps, end caps, fillers and decaps are not counted.
 
 Retry models
 ------------

@@ -74,4 +74,7 @@ R47  carob_jam  b40622a      signed off, PASS     +16.1   0       +3.2     0    
 R48  jam_port   8569f8a      sign-off FAIL        0.0     0       +3.0     0         0    110.592 um wide, area goal and power record  r48_reenable
 R48  carob_jam  8569f8a      detailed routing     -       -       -        -         -    stopped; floorplan on the wider partition    r48_reenable
 R48  jam_port   8569f8a      sign-off FAIL        +2.2    0       +3.2     0         0    28,068 placed; only the power record         r48_reenable
+R48  jam_port   8569f8a      signed off, PASS     +2.2    0       +3.2     0         0    28,068 placed, 58.3%; record renewed         r48_reenable
+R48  carob_jam  8569f8a      sign-off FAIL        +3.9    0       +1.4     0         0    electrical only: 3 pins over slew at SS      r48_reenable
+R48  carob_jam  8569f8a      leaf trim, partial   +3.9    0       +1.4     0         -    45,082 placed; electrical and slack PASS     r48_reenable
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================
