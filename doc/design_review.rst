@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D23 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, D20 to D22 in runs R39 and R40, D23 in run R41, D30 in run R48, and the others in runs R26 to R29. Case D24 was found in the RTL at commit 9d6fdff. Cases D25 to D28 were found at the ports of both levels with the D24 change applied, and D29 by a probe of the testbench written for them. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), or for D16 to D23 in release 1.1's build, run R42, or for D24 to D28 in the sign-off runs of run R47's layout, or for D29 and D30 in run R48, and of the Murphi models at commit 0de47c6, whose models are unchanged since.
+The plan was reviewed before design work by working concrete cases through it. The review had three parts, each hunting one kind of failure across the design: ordinary operation, limits, errors and mode changes, and the budgets. The part on limits, errors and mode changes was cut off after its third finding, so it is incomplete and any later findings of it are not recorded. Each finding below has a failing case, a fix in the specification or a reason for none, and the test or run that covers it. Cases A1 to A5 come from a second reading of the plan, cases B1 and B2 were found while the specification's buffer derivations were written, and cases C1 to C4 were found by the retry models and the testbench against the first specification. Cases D1 to D23 were found in the layout, by the sign-off runs and the project's reports, D7 in run R17, D13 to D15 in run R32, D16 in runs R33 to R36, D17 in run R38, D18 and D19 in runs R37 and R39, D20 to D22 in runs R39 and R40, D23 in run R41, D30 in run R48, and the others in runs R26 to R29. Case D24 was found in the RTL at commit 9d6fdff. Cases D25 to D28 were found at the ports of both levels with the D24 change applied, and D29 by a probe of the testbench written for them. The last column gives the result of the covering tests in the release build, run R33 (the partition's sign-off and release in R32, and its release run again in R33 on the same database), or for D16 to D23 in release 1.1's build, run R42, or for D24 to D28 in the sign-off runs of run R47's layout and release 1.2's build, run R48, or for D29 and D30 in release 1.2's build, run R48, and of the Murphi models at commit 0de47c6, whose models are unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -288,40 +288,40 @@ The plan was reviewed before design work by working concrete cases through it. T
      - The scheduler decides the TX slot that starts at phase 7 of a Nak's slot in the cycle in which the tracker sees the Nak's beat 0, and the serve decision follows three cycles later, so a served replay starts one TX slot later. A flit due in the Nak's slot was sent there, ahead of the replay and off its list (after Nak(20), flit 24 left ahead of the replayed 21 to 23), and the receiving die drops it as a gap. The bench never met the case, since its case generator refused a flit due in a Nak's slot. Found by reading the scheduler and tracker and by a traced bench run.
      - The TX slot of every Nak that the tracker judges carries no new flit of the direction; a replay in progress still takes it, and the due flit leaves in a later slot in the normal order. The specification states the later start, which the retry models checked with that slot left empty.
      - Bench run ``replay``, whose second phase puts a flit due in a served Nak's slot on every direction and checks that the flits toward the Nak's sender are n+1, n+2 and so on with none newer ahead.
-     - in rtl/ since commit 0ae04a5; bench, coverage and mutants pass (the replay run fails on release 1.1's RTL); passes in both levels' sign-off of run R47's layout, not yet in a release
+     - in rtl/ since commit 0ae04a5; bench, coverage and mutants pass (the replay run fails on release 1.1's RTL); passes in both levels' sign-off of run R47's layout and in both levels' release runs of R48's final layout (release 1.2)
    * - D25
      - high
      - The tracker held the TX slot of every Nak that it judged, served or not, and nothing kept a flit from leaving the buffer unsent in the slot in which its entry is written again. At DELAY 15 every flit is due in its last slot, so one unservable Nak lost the flit due in its held slot; at DELAY 0 with full-rate input and an unservable Nak every eighth flit, 31 of 700 flits were overwritten before they were sent. The reference model held the slot in the same way, so the bench passed while flits were lost.
      - The held slot still sends the flit at the end of the buffer, whose entry the next slot writes again; that Nak cannot be served, because flits leave in slot order and every sent flit is older and has left the buffer.
      - Bench run ``held_slot`` (one unservable Nak at DELAY 15, and an unservable Nak every eighth flit at DELAY 0 and full input rate), the reference model's check that no payload flit is written over unsent, and the scoreboard's check that every flit of a direction leaves in order; the pipeline model's invariant that no flit is overwritten before it is sent (``make model``, with ``make model-broken`` failing on the rule before the fix).
-     - bench passes on the RTL of commit b40622a and fails on 0ae04a5's (30 of 700 flits lost); pipeline model passes (3,029,082 states); bench passes in both levels' sign-off of run R47's layout, not yet in a release
+     - bench passes on the RTL of commit b40622a and fails on 0ae04a5's (30 of 700 flits lost); pipeline model passes (3,029,082 states); bench passes in both levels' sign-off of run R47's layout and in both levels' release runs of R48's final layout (release 1.2)
    * - D26
      - high
      - A SEQ flit whose last beat was read before the core side saw ``flush_req``, but whose CRC result came after, ended the numbers-unknown state that the flush set, so the first ACK flit after a flush that lost a flit left good and was numbered as the lost flit.
      - The flush clears the CRC check's SEQ mark of a flit in its pipeline, so only a SEQ flit read after the flush is seen can end the state.
      - Bench run ``flush_edge``: rx_rst_n for 3 ns at 80 offsets in 100 ps steps across the end of a SEQ flit, then ACK flits that must leave bad.
-     - bench passes on b40622a and fails at 7 of 80 offsets on 0ae04a5; passes in both levels' sign-off of run R47's layout, not yet in a release
+     - bench passes on b40622a and fails at 7 of 80 offsets on 0ae04a5; passes in both levels' sign-off of run R47's layout and in both levels' release runs of R48's final layout (release 1.2)
    * - D27
      - medium
      - A port disabled in a decision cycle in which it showed a flit ready still showed ready, because the enable reached ``rx_flit_ready`` through a register, while the drop of a disabled port's flits took the enable at once. The release in the next cycle found no flit and produced no beat, and the top sent that buffer slot with both halves forced bad, or read the next flit although the port was disabled.
      - A disabled port drops a flit only once ``rx_flit_ready`` has fallen, a cycle after the enable, so a flit shown ready is released and read in full.
      - Bench run ``live_writes``: a timed CONTROL write swept over bursts, which must find a decision cycle with a fully arrived flit, and a timed re-enable.
-     - bench passes on b40622a and fails on 0ae04a5; passes in both levels' sign-off of run R47's layout, not yet in a release
+     - bench passes on b40622a and fails on 0ae04a5; passes in both levels' sign-off of run R47's layout and in both levels' release runs of R48's final layout (release 1.2)
    * - D28
      - medium
      - The matcher took a rule's action at the compare and again a cycle later, so a rule whose ACTION was written between the two won the priority and applied no action: with two rules that both drop a header, writing the first one's ACTION to 3 or 0 let one header through unchanged and uncounted.
      - The matcher registers each rule's action with its compare, so one header's match, mask and action come from one cycle.
      - Bench run ``live_writes``: rule 0's ACTION written six times while flits with the dropped header in all twelve slots flow, at ``MATCH_RULES`` = 4 with rules 0 and 1.
-     - bench passes on b40622a and fails on 0ae04a5 (DROPS short by 6); passes in both levels' sign-off of run R47's layout, not yet in a release
+     - bench passes on b40622a and fails on 0ae04a5 (DROPS short by 6); passes in both levels' sign-off of run R47's layout and in both levels' release runs of R48's final layout (release 1.2)
    * - D29
      - medium
      - A port enabled again in the cycle in which a flit of a back-to-back stream has fully arrived keeps that flit, but shows it ready later than the elastic buffer's depth allows for (the depth is derived for ready within three cycles of beat 0), so that flit and the next two are written over before they are read.
      - In the first cycle of an enable the flit at the base is dropped whole if its beat 0 has crossed, so every flit that is released was shown ready within three cycles of its beat 0. The ready register also rises with the run state at the end of a flush, for the first flit after it.
      - Bench run ``live_writes``: under a back-to-back stream, CONTROL of port 0 cleared and set again with the enabling write landing 0 to 15 core cycles after a beat 7 on the rx pins. Every flit whose beat 0 is captured after the enable must leave port 4 intact, no flit may leave damaged, and UNDERRUNS must read 0.
-     - bench passes on 8569f8a and fails on the RTL of 62abaad; passes in the partition's release run of R48's layout and in the top's release run before the leaf trim's slew step; not yet in a release
+     - bench passes on 8569f8a and fails on the RTL of 62abaad; passes in both levels' release runs of R48's final layout (release 1.2)
    * - D30
      - medium
      - The setup trim pads early top leaves with delay cells on the ECO's parasitics. A padded leaf loads its driver less than before, so the leaves beside it that got no cell arrive earlier than measured. On R48's routed top two leaves behind one clock gate of direction 7's flit buffer ended at 482.7 and 488.7 ps at SS against the latest sink's 590.9 ps, a core_clk skew of 108.2 ps through the hierarchy against 100.
      - A leaf trim at the top after the setup trim measures the sinks on a new extraction and swaps each leaf with a sink more than 94 ps before the latest, and then its drivers, to the next slower threshold voltage, while the sinks below each swapped cell stay 2 ps inside the latest. Hold is then repaired in every mode. The flavours share footprint and pins, so no wire moves.
      - The project's clock report on the final top.
-     - passes on R48's final top: core_clk 498.1 to 590.9 ps at SS, skew 92.8 ps (108.2 ps before the leaf trim)
+     - passes on R48's final top: core_clk 498.1 to 590.9 ps at SS, skew 92.8 ps (108.2 ps before the leaf trim) in the last ``make signoff`` of release 1.2

@@ -3,9 +3,9 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-The layout described here is run R48's final layout, of the RTL on main with the fixes of design review D24 to D29. Both levels were built by ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim), which ran last in a second clone with a copy of that build folder. Figures that rest on estimates are listed under Estimates.
+The layout described here is run R48's final layout, of the RTL on main with the fixes of design review D24 to D29; it is release 1.2. Both levels were built by ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim), which ran last in a second clone with a copy of that build folder. A last ``make signoff`` in a new clone on that folder found every stage current, ran both levels' release sign-off and the project's reports, and passed. Figures that rest on estimates are listed under Estimates.
 
-The partition's release run gave ``SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults``. The top is not yet signed off at release on its final layout. Its release run on the layout before the leaf trim's slew step, which reads the partition's report, gave ``SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults``, for three pins of ``buf_rd_data[215]`` over the 320 ps slew limit at SS (421.2 ps at the input of ``slew_split_013728``). The final layout buffers that net beside its driver, one BUFx4 and two nets apart from that layout, and on it sign-off's electrical and slack groups pass in a run of their own (setup +3.9 ps at SS, hold +1.4 ps at FF). The top's DRC on the earlier layout found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 249,541 markers in 18 rules that stock blocks break too. The top's sign-off figures below (wiring, slacks at the pins, recovery, IR drop, power) come from that release run. The project's reports below ran on the final layout. Whether the design as a whole is signed off is stated in the README.
+Both levels are signed off at release on this layout: ``SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS carob_jam: 30 passed; not applicable: frozen, antenna, rebuilt, faults``. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 249,543 markers in 18 rules that stock blocks break too, which it does not judge. The sign-off figures below (wiring, slacks at the pins, recovery, IR drop, power) come from the two release runs of that last ``make signoff``, and the project's reports below ran in it too. Whether the design as a whole is signed off is stated in the README.
 
 ========================  ================================================================  ========
 item                      value                                                             run
@@ -73,10 +73,10 @@ layer  top                                             partition                
                                                                                      (R48)         wiring (R48)
 =====  ==============================================  ============================  ============  ============
 M1     cell pins and rails                             cell pins and rails           0 um          0 um
-M2     signals and rails                               signals and rails             57,413 um     42,352 um
-M3     signals                                         signals                       153,884 um    76,097 um
-M4     signals, west and east pins                     signals, pins                 101,792 um    70,450 um
-M5     signals, north pins, straps every 5.4 um (1)    signals, straps every 5.4 um  111,862 um    16,296 um
+M2     signals and rails                               signals and rails             57,547 um     42,352 um
+M3     signals                                         signals                       153,885 um    76,097 um
+M4     signals, west and east pins                     signals, pins                 101,659 um    70,450 um
+M5     signals, north pins, straps every 5.4 um (1)    signals, straps every 5.4 um  111,859 um    16,296 um
 M6     signals, straps every 5.4 um                    signals, straps as its pins   133,119 um    11,882 um
 M7     signals, straps every 10.8 um                   not used                      67,437 um     0 um
 M8     power mesh only                                 not used                      0 um          0 um
@@ -85,7 +85,7 @@ M9     power mesh only, the block's supply pins        not used                 
 
 (1) and one more pair of M5 straps just inside the central column's east row ends (VDD at x = 163.580 um, VSS at 163.388 um).
 
-The wiring is that of each level's release sign-off on R48's final layout: 625,507 um at the top, the partitions not counted, and 217,078 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
+The wiring is that of each level's release sign-off on R48's final layout: 625,506 um at the top, the partitions not counted, and 217,078 um in each partition. The top's routing check found no violation, no open net and no net above M7, and the partition's none above M6.
 
 The partition's abstract blocks M1 to M6 over its outline, so the top routes over the partitions on M7 alone.
 
@@ -228,7 +228,7 @@ rdi_rx, reg inputs       shift  input 0 to 4 ns        mean arrival of scan_clk
 rdi_tx, reg outputs      shift  output 0 to 4 ns       mean arrival of scan_clk
 =======================  =====  =====================  ==========================
 
-The worst slacks at the top's pins on R48's layout are given below, from the timing of the top's release sign-off run, whose slack group passed all 39 items. An RDI input is timed to its partition's pin, through the partition's view.
+The worst slacks at the top's pins on R48's layout are given below, from the timing of the top's release sign-off run (the slack records of its six timing runs, grouped by port), whose slack group passed all 39 items. An RDI input is timed to its partition's pin, through the partition's view.
 
 =======================  =====  ====================  ====================  ======
 ports                    mode   setup (corner)        hold (corner)         run
@@ -376,11 +376,11 @@ idle-ratio report     in the top's report                     written (R48)
 file list             one list for both levels                written (R48), 24 files
 ====================  ======================================  ==============================================================
 
-``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R48's file list names run R48 and commit 9dc9a71, and it records that the checkout held uncommitted changes. Those changes were to documents alone (the README, the design review table and R48's run record), which no flow stage reads. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
+``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R48's file list, from the last ``make signoff``, names run R48 and commit 6e2e88e, with a clean checkout. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
 
 The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (574 input pins in each corner's view, R48). The top's repair and sign-off check its wires against that limit, and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (8 by default). On 12 threads, with the partition's sign-off running beside the top's stages, R48's partition took 87 minutes from synthesis to GDS and its top about 3.5 hours from floorplan to GDS (46 minutes of detailed routing, 49 of ECO, 62 of setup trim and 9 of leaf trim).
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (12 by default, the count at which R48 was built; the count is not among a stage's recorded settings, and another count gives another layout). On 12 threads, with the partition's sign-off running beside the top's stages, R48's partition took 87 minutes from synthesis to GDS and its top about 3.5 hours from floorplan to GDS (46 minutes of detailed routing, 49 of ECO, 62 of setup trim and 9 of leaf trim).
 
 ==================================  ========================================================================
 command                             result

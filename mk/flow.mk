@@ -1,4 +1,4 @@
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 FLOW_DIR := $(abspath $(BUILD))/flow
 RTL_DIR ?= rtl
 CONSTRAINTS_DIR ?= constraints

@@ -164,7 +164,32 @@ logic cells, hierarchy    265,401         269,626
 power                     239.9 mW        241.3 mW
 ========================  ==============  ==============
 
-Not yet run
------------
+Release run of both levels
+--------------------------
 
-The top's release run on the final layout has not run, and no single ``make signoff`` has passed for R48, so R48 is not a release. A ``make signoff`` in the second clone was running its top release run at the end of this record.
+``make -k -j4 signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12 REPORT_THREADS=3`` ran again in a new clone of commit 6e2e88e, whose rtl/, constraints/, flow/, mk/ and Makefile equal those of c26d6b5, on the build folder of the second clone. Every flow stage's input hashes matched its record, so no stage ran again: the make ran both levels' release sign-off, the views and the project's reports, in 2 h, and ended with status 0 and no ``.failed`` marker::
+
+    SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS carob_jam: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's run gave the figures of its earlier release runs (setup +2.2 ps at SS, hold +3.2 ps at FF, IR 0.23%, mutants 30 of 30 and 19 of 20, survivor 94), with control mutant 90 proven equivalent. The top's run, on the final layout, gave:
+
+==========================  ============================================================
+check                       R48's final top
+==========================  ============================================================
+slack                       39 of 39; setup +3.9 ps at SS, hold +1.4 ps at FF
+electrical                  13 of 13
+IR drop                     1.54% VDD, 1.71% VSS
+DRC                         no violation on the 210 windows that the deck ran on, of
+                            the die's 1,050; 249,543 markers in 18 rules that stock
+                            blocks break too, not judged
+LVS, routing                pass; wiring 625,506 um, 512,384 vias
+gate-level simulation       24 of 24
+mutants                     28 of 30 and 19 of 20 (survivors 2, 18 and control 97)
+record                      19 of 19
+power                       241.31 mW at SS, 229.35 mW of it the SRAMs' Liberty power
+==========================  ============================================================
+
+Against the release run before the slew step, the final layout has one more cell (45,082 placed), 0.8 um less wire and two more vias, and its power and mean clock arrivals agree with it within 0.1 uW and 1 fs. The project's reports inside the same make passed with their negative cases and gave the figures above: flat timing (setup +0.0 ps at SS, hold +1.4 ps at FF, in both modes), the clock report (core_clk 498.1 to 590.9 ps, skew 92.8 ps, TX launch spread 24.0 ps, 16.8 ps inside each partition), Gray-bus (256.8 ps, 92.5 ps), idle ratio 12.1%, SLVT share 16.0%, cell classes (269,626 logic cells), the scan shift simulation (35 chains, 75,331 flops, 11,471 shift cycles), the four-state simulation and the floorplan check.
+
+R48 is release 1.2. Its stages were built from an empty build folder at 12 threads by ``make signoff`` in one clone across the restarts given above, and the leaf trim and the stages after it ran again in a second clone with a copy of that folder; this last make found them all current. No make has yet built R48's layout from an empty folder in a single run. The flow's thread count is not among a stage's recorded settings, so a stage that runs again at another count gives another layout; the default count is 12 from the commit that records this run, so that ``make signoff`` builds release 1.2's layout without it.

@@ -8,7 +8,7 @@ The picture is run R48's routed top (cell outlines, drawn by `make image-carob_j
 
 ## What is signed off, and what is not
 
-Run R48 lays out the RTL on main, with the D29 mend, at both levels (runs/r48_reenable.rst). The partition is signed off at release on its final layout: `SIGNOFF PASS jam_port: 28 passed`. The top is not yet signed off. Its release run on the layout before the leaf trim's slew step gave `SIGNOFF FAIL carob_jam (not signed off): 29 passed; failed: electrical`, for three pins of one net over the slew limit at SS, and commit c26d6b5 buffers that net in the leaf trim. On the final layout sign-off's electrical and slack groups pass in a run of their own (`--only electrical,slack`, SIGNOFF PARTIAL), and the project's flat timing, clock, Gray-bus, idle-ratio, SLVT share, cell-class, scan shift, four-state and floorplan reports pass with their negative cases. The top's release run has not yet run on the final layout, and the last stages ran in a second clone with a copy of the build folder, so no single `make signoff` has yet passed. Release 1.2 waits for that run. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) stays the last release, and R47's layout (runs/r46_new_rtl.rst), signed off at both levels for the RTL before D29, stays the last layout signed off at both levels.
+Release 1.2 is run R48's layout of the RTL on main, with the D29 mend (runs/r48_reenable.rst), signed off at release at both levels: `SIGNOFF PASS jam_port: 28 passed` and `SIGNOFF PASS carob_jam: 30 passed`. Both came from one `make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12` at commit 6e2e88e, whose flow inputs equal those of c26d6b5. That make ended with status 0: both release runs and every project report (flat timing, clock insertion, skew and TX launch spread, Gray-bus, idle ratio, SLVT share, cell classes, scan shift simulation, four-state simulation, floorplan check, each with its negative case) passed. It found every flow stage current. The stages had been built from an empty build folder by `make signoff` across restarts in one clone, and the leaf trim and the stages after it had run again in a second clone on a copy of that folder. No single make has yet built R48's layout from an empty folder. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) is the release before it.
 
 The RTL carries the mends of design review D24 to D29:
 
@@ -25,7 +25,7 @@ The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 
 
 ## Targets
 
-Figures are run R48's, on the layout that both levels' release runs signed off. Release 1.1's figures (run R42) are in runs/r42_release.rst.
+Figures are run R48's (release 1.2), from the last `make signoff` at commit 6e2e88e, on the layout that both levels' release runs signed off. Release 1.1's figures (run R42) are in runs/r42_release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,22 +42,22 @@ Figures are run R48's, on the layout that both levels' release runs signed off. 
 | TX launch spread at SS | 40 ps | 24.0 ps, of which 16.8 ps inside each partition, over its 15 ps share (21.9 ps at FF) | R48 |
 | rx_clk insertion and skew at SS | 350 ps, 80 ps | at most 296.3 ps and 51.5 ps for every port | R48 |
 | Gray-bus delay and skew | 700 ps, 150 ps | every copy 256.8 ps, 92.5 ps at SS (118.4 and 38.5 ps at FF) | R48 |
-| static IR drop | 2.0% top, 0.5% partition | partition 0.21% VDD, 0.23% VSS; top 1.54% VDD, 1.71% VSS (release run before the slew step) with each SRAM at its Liberty power | R48 |
+| static IR drop | 2.0% top, 0.5% partition | partition 0.21% VDD, 0.23% VSS; top 1.54% VDD, 1.71% VSS with each SRAM at its Liberty power | R48 |
 | idle power over full load | at most 15% | 12.1% at SS on the final netlists (partitions 10.9%, the top's own cells 18.7%) | R48 |
 | SLVT share | at most 28% of cells | 16.0% through the hierarchy after routing (partition 16.9%, top 11.3%) | R48 |
-| DRC, LVS, routing | clean | clean at both levels (the top's DRC and LVS from its release run before the slew step) | R48 |
+| DRC, LVS, routing | clean | clean at both levels (the top's DRC on the 210 windows that sign-off drew, of 1,050) | R48 |
 
 ## Status
 
-Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels with the mends of design review D24 to D29; the testbench with coverage of 100% of lines and branches at the top, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim on the routed layout that repairs slew and hold in both modes, a leaf trim at the top that slows early core_clk leaves by threshold voltage, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; a deterministic flow (R48's partition final stage, run again after a change of its script, wrote the same database); the partition's sign-off at release on R48's layout, with its figures recorded in runs/signoff.csv; the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
+Closed: `MATCH_RULES` set to 4; the specification, interface and review table; the Murphi models; the RTL of both levels with the mends of design review D24 to D29; the testbench with coverage of 100% of lines and branches at the top, and its runs from all-ones and random starts; constraints for both modes at both levels, with a driving cell on every partition input; the flow from synthesis through placement, clock trees (with the top's core_clk trunk, its matched partition feeds and its scan_clk branches), routing, an ECO stage on the extracted layout that keeps the wires of unchanged TX and clock nets, a setup trim on the routed layout that repairs slew and hold in both modes, a leaf trim at the top that slows early core_clk leaves by threshold voltage, final views and GDS at both levels; every top port buffered in its io strip; the mirrored partitions placed right in the merged GDS; the top's power grid of dense M8 and M9 straps, and its static drop with the SRAMs at their Liberty power; a deterministic flow (R48's partition final stage, run again after a change of its script, wrote the same database); both levels' sign-off at release on R48's layout (release 1.2), whose figures stay within runs/signoff.csv's record (taken on R47's layout, with the partition's power renewed on R48's); the project's own reports (flat timing, clock insertion, skew and TX launch spread, Gray-bus skew, idle ratio, SLVT share, cell classes, scan shift simulation with random data inputs, four-state simulation, floorplan and utilisation check, views manifest), each with a negative case.
 
-Open: the top's release run on R48's final layout, and one clean `make signoff` of both levels for release 1.2 (see above); the cell count, 269,626 logic cells through the hierarchy against about 201,000 (run R48), for the causes that the specification's sizes give (signoff/pending, cell_count).
+Open: the cell count, 269,626 logic cells through the hierarchy against about 201,000 (run R48), for the causes that the specification's sizes give (signoff/pending, cell_count).
 
 The RTL was frozen at commit a6cd6c0 and has changed since only for faults found by the project's reports and at the ports: design review D2 (commit 3bdda28), D24 (0ae04a5), D25 to D28 (b40622a) and D29 (8569f8a).
 
 Die: 299.808 x 349.920 um (104,909 um2), core 2.16 um inside it, under the locked goal of 106,120 um2. The partition's outline, 110.16 x 86.40 um, is set in the flow's floorplan settings and was frozen with the RTL. The top's cells are sized at 1.24 times their synthesised area over 0.52, which gives a central column of 27.90 um.
 
-In R48's release runs the mutant check caught 30 of 30 mutants and 19 of 20 control mutants in the partition, and 28 of 30 and 19 of 20 at the top (its release run before the slew step). No bench run can catch the survivors below, for the reasons given after the table.
+In R48's release runs the mutant check caught 30 of 30 mutants and 19 of 20 control mutants in the partition, and 28 of 30 and 19 of 20 at the top. No bench run can catch the survivors below, for the reasons given after the table.
 
 | survivor | mutant | caught by |
 |---|---|---|
@@ -97,7 +97,8 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
 - Inside each partition the TX launch spread at SS is 16.8 ps, over the 15 ps share that the specification gives the partition of the 40 ps (R48, against 14.2 ps in R47). The spread through the hierarchy is 24.0 ps. The partition's own clock skew rose from 55.4 to 82.0 ps in R48's layout, and the cause in its tree was not looked into.
 - Flat timing meets setup at SS with +0.0 ps (R48), on the path from u_port7's elastic buffer base register through the partition's output to the top's release logic (`u_release.g_group[1].age[0]`), whose 208.9 ps wire crosses from the east edge to the central column. The partition alone meets setup by +2.2 ps and the top with its views by +3.9 ps.
-- Sign-off's equivalence proof of partition control mutant 90 (rtl/jam_elastic_read.sv line 114, `drop_flit` taken without `port_enable`) did not finish within its limit in the first of R48's two partition release runs, which counted it as a survivor (18 of 20). The second run and CI found it equivalent. With port_enable high, ready is low in the run state only in the first cycle of an enable, where the enable's own skip moves the base by the same step as the mutant's drop.
+- Sign-off's equivalence proof of partition control mutant 90 (rtl/jam_elastic_read.sv line 114, `drop_flit` taken without `port_enable`) did not finish within its limit in the first of R48's three partition release runs, which counted it as a survivor (18 of 20). The other two, release 1.2's among them, and CI found it equivalent. With port_enable high, ready is low in the run state only in the first cycle of an enable, where the enable's own skip moves the base by the same step as the mutant's drop.
+- The flow's thread count (`FLOW_THREADS`, 12 by default) is not among a stage's recorded settings, so a stage run again at another count is not redone but would give another layout, and a build folder can hold stages made at different counts. R48's stages all ran at 12.
 - The leaf trim repeats the setup trim's search for top leaves and its estimate of the partitions' latest sink, because the two stages' scripts are inputs of different stages. Its hold repair acts only on endpoints that miss, so it leaves the hold that its swaps take: on R48's top the worst func hold at FF went from 3.0 to 1.4 ps.
 - In shift, flat timing refers the tester's timing to the mean scan_clk arrival over every register, the partitions' own included, while the top's sign-off, which sees the partitions as views, refers it to the top's own registers. The top's shift hold repair takes the flat mean from the views' register counts and mean latencies, an estimate that left 2.1 ps between the two on R37's layout and is given 3 ps; R41's layout passes flat shift timing with 3.4 ps at SS and 3.0 ps at FF.
 - A capture cycle on scan_clk is not a specified mode, and flat shift timing leaves the deselected D pins and the synchronisers' first stages without a hold check; in such a cycle the rx-to-core paths inside the partitions would be live (see the integration notes).
