@@ -3,7 +3,7 @@ carob-jam integration notes
 
 ``carob_jam`` is placed in the chip as one hard block on ASAP7. It holds the eight port partitions ``jam_port`` (``u_port0`` to ``u_port7``), the 32 flit buffer SRAMs and the top's own logic, and it has one supply domain (VDD, VSS). Ports 0-3 face die A on the west edge, ports 4-7 face die B on the east edge, and the chip's PLL, the management controller and the tester connect on the north edge. What is seen at the pins is specified in carob-jam interface (sections Top ports and Registers), and the behaviour behind it in the carob-jam specification.
 
-The layout described here is run R48's final layout, of the RTL on main with the fixes of design review D24 to D29; it is release 1.2. Both levels were built by ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim), which ran last in a second clone with a copy of that build folder. A last ``make signoff`` in a new clone on that folder found every stage current, ran both levels' release sign-off and the project's reports, and passed. Figures that rest on estimates are listed under Estimates.
+The layout described here is run R48's final layout, of the RTL on main with the fixes of design review D24 to D29; it is release 1.2. Both levels were built by ``make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12`` from an empty build folder, and across its restarts each stage whose inputs kept their content hash was reused. The top is its own routed layout, with no functional ECO, and its last stage is the leaf trim (carob-jam specification, section Leaf trim), which ran last in a second clone with a copy of that build folder. A last ``make signoff`` in a new clone on that folder found every stage current, ran both levels' release sign-off and the project's reports, and passed. Run R49 then built the same layout again from an empty build folder in one ``make signoff RUN=R49 SIGNOFF_ARGS=--release`` at commit e525632, which passed both release runs and the reports with the same figures (runs/r49_rebuild.rst). Figures that rest on estimates are listed under Estimates.
 
 Both levels are signed off at release on this layout: ``SIGNOFF PASS jam_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults`` and ``SIGNOFF PASS carob_jam: 30 passed; not applicable: frozen, antenna, rebuilt, faults``. The top's DRC found no violation on the 210 windows that its deck ran on, of the die's 1,050, and it left 249,543 markers in 18 rules that stock blocks break too, which it does not judge. The sign-off figures below (wiring, slacks at the pins, recovery, IR drop, power) come from the two release runs of that last ``make signoff``, and the project's reports below ran in it too. Whether the design as a whole is signed off is stated in the README.
 
@@ -376,11 +376,11 @@ idle-ratio report     in the top's report                     written (R48)
 file list             one list for both levels                written (R48), 24 files
 ====================  ======================================  ==============================================================
 
-``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R48's file list, from the last ``make signoff``, names run R48 and commit 6e2e88e, with a clean checkout. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
+``make views`` copies the Gray-bus and idle-ratio reports to build/views/reports and writes a file list (build/views/manifest.txt) with the size and sha256 sum of every view, the commit and the run named by ``RUN=``. R48's file list, from the last ``make signoff``, names run R48 and commit 6e2e88e, with a clean checkout. R49's file list, which names commit e525632 with a clean checkout, is copied into its run record; the GDS files carry their write time in their headers, so their sums change from one build to the next. The top's timing model is written with the corner's standard cells, the SRAM's view and the partition's view of that corner loaded, so that it carries arcs on the pins that pass through them.
 
 The SDC files name their budget references with ``at_mean_arrival`` from the sign-off tool's support file, which must be present when they are read. The Liberty views are written from the ``func`` constraints without their driving cells, so that the top does not count a driver into the partition's arcs a second time, and with scan_en and scan_in left free so that they keep the shift arcs. Every data input of the partition's views carries a ``max_transition`` of 250 ps (574 input pins in each corner's view, R48). The top's repair and sign-off check its wires against that limit, and the chip must keep to it too wherever it drives a partition input itself.
 
-The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (12 by default, the count at which R48 was built; the count is not among a stage's recorded settings, and another count gives another layout). On 12 threads, with the partition's sign-off running beside the top's stages, R48's partition took 87 minutes from synthesis to GDS and its top about 3.5 hours from floorplan to GDS (46 minutes of detailed routing, 49 of ECO, 62 of setup trim and 9 of leaf trim).
+The views are rebuilt from a clean checkout with the commands below. The build folder is set by ``BUILD`` and the flow's threads by ``FLOW_THREADS`` (12 by default, the count at which R48 was built; the count is not among a stage's recorded settings, and another count gives another layout). On 12 threads, with the partition's sign-off running beside the top's stages, R48's partition took 87 minutes from synthesis to GDS and its top about 3.5 hours from floorplan to GDS (46 minutes of detailed routing, 49 of ECO, 62 of setup trim and 9 of leaf trim). R49, on another machine of the same kind with 15 cores, took 37 minutes for the partition and 116 minutes for the top, and its whole ``make signoff`` 4 hours 16 minutes.
 
 ==================================  ========================================================================
 command                             result

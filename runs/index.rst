@@ -79,4 +79,6 @@ R48  carob_jam  8569f8a      sign-off FAIL        +3.9    0       +1.4     0    
 R48  carob_jam  8569f8a      leaf trim, partial   +3.9    0       +1.4     0         -    45,082 placed; electrical and slack PASS     r48_reenable
 R48  jam_port   8569f8a      released, PASS       +2.2    0       +3.2     0         0    release 1.2; mutants 30/30, control 19/20    r48_reenable
 R48  carob_jam  8569f8a      released, PASS       +3.9    0       +1.4     0         0    release 1.2; IR 1.54% VDD, 1.71% VSS         r48_reenable
+R49  jam_port   8569f8a      released, PASS       +2.2    0       +3.2     0         0    release 1.2 from an empty folder, as R48     r49_rebuild
+R49  carob_jam  8569f8a      released, PASS       +3.9    0       +1.4     0         0    release 1.2 from an empty folder, as R48     r49_rebuild
 ===  =========  ===========  ===================  ======  ======  =======  ========  ===  ===========================================  =========================

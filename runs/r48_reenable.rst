@@ -192,4 +192,4 @@ power                       241.31 mW at SS, 229.35 mW of it the SRAMs' Liberty 
 
 Against the release run before the slew step, the final layout has one more cell (45,082 placed), 0.8 um less wire and two more vias, and its power and mean clock arrivals agree with it within 0.1 uW and 1 fs. The project's reports inside the same make passed with their negative cases and gave the figures above: flat timing (setup +0.0 ps at SS, hold +1.4 ps at FF, in both modes), the clock report (core_clk 498.1 to 590.9 ps, skew 92.8 ps, TX launch spread 24.0 ps, 16.8 ps inside each partition), Gray-bus (256.8 ps, 92.5 ps), idle ratio 12.1%, SLVT share 16.0%, cell classes (269,626 logic cells), the scan shift simulation (35 chains, 75,331 flops, 11,471 shift cycles), the four-state simulation and the floorplan check.
 
-R48 is release 1.2. Its stages were built from an empty build folder at 12 threads by ``make signoff`` in one clone across the restarts given above, and the leaf trim and the stages after it ran again in a second clone with a copy of that folder; this last make found them all current. No make has yet built R48's layout from an empty folder in a single run. The flow's thread count is not among a stage's recorded settings, so a stage that runs again at another count gives another layout; the default count is 12 from the commit that records this run, so that ``make signoff`` builds release 1.2's layout without it.
+R48 is release 1.2. Its stages were built from an empty build folder at 12 threads by ``make signoff`` in one clone across the restarts given above, and the leaf trim and the stages after it ran again in a second clone with a copy of that folder; this last make found them all current. Run R49 (runs/r49_rebuild.rst) built the same layout again from an empty folder in a single ``make signoff``, with the same figures. The flow's thread count is not among a stage's recorded settings, so a stage that runs again at another count gives another layout; the default count is 12 from the commit that records this run, so that ``make signoff`` builds release 1.2's layout without it.

@@ -8,7 +8,7 @@ The picture is run R48's routed top (cell outlines, drawn by `make image-carob_j
 
 ## What is signed off, and what is not
 
-Release 1.2 is run R48's layout of the RTL on main, with the D29 mend (runs/r48_reenable.rst), signed off at release at both levels: `SIGNOFF PASS jam_port: 28 passed` and `SIGNOFF PASS carob_jam: 30 passed`. Both came from one `make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12` at commit 6e2e88e, whose flow inputs equal those of c26d6b5. That make ended with status 0: both release runs and every project report (flat timing, clock insertion, skew and TX launch spread, Gray-bus, idle ratio, SLVT share, cell classes, scan shift simulation, four-state simulation, floorplan check, each with its negative case) passed. It found every flow stage current. The stages had been built from an empty build folder by `make signoff` across restarts in one clone, and the leaf trim and the stages after it had run again in a second clone on a copy of that folder. No single make has yet built R48's layout from an empty folder. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) is the release before it.
+Release 1.2 is run R48's layout of the RTL on main, with the D29 mend (runs/r48_reenable.rst), signed off at release at both levels: `SIGNOFF PASS jam_port: 28 passed` and `SIGNOFF PASS carob_jam: 30 passed`. Both came from one `make signoff RUN=R48 SIGNOFF_ARGS=--release FLOW_THREADS=12` at commit 6e2e88e, whose flow inputs equal those of c26d6b5. That make ended with status 0: both release runs and every project report (flat timing, clock insertion, skew and TX launch spread, Gray-bus, idle ratio, SLVT share, cell classes, scan shift simulation, four-state simulation, floorplan check, each with its negative case) passed. It found every flow stage current. Run R49 (runs/r49_rebuild.rst) then built the layout again with one `make signoff RUN=R49 SIGNOFF_ARGS=--release` from an empty build folder at commit e525632, in 4 h 16 min on a machine of 15 cores, and that make ended with status 0: both release runs passed again (`SIGNOFF PASS jam_port: 28 passed`, `SIGNOFF PASS carob_jam: 30 passed`), and every figure that the run record compares with R48's came out the same, slacks, power, IR drop, wiring (625,506 um, 512,384 vias), mutants and the project's reports among them. Its file list of the views, with each file's sha256, is in the run record. Release 1.1 (commit b81c95d, run R42, runs/r42_release.rst) is the release before it.
 
 The RTL carries the mends of design review D24 to D29:
 
@@ -25,7 +25,7 @@ The functional ECO that put the D24 fix into release 1.1's routed top (runs R44 
 
 ## Targets
 
-Figures are run R48's (release 1.2), from the last `make signoff` at commit 6e2e88e, on the layout that both levels' release runs signed off. Release 1.1's figures (run R42) are in runs/r42_release.rst.
+Figures are run R48's (release 1.2), from the last `make signoff` at commit 6e2e88e, on the layout that both levels' release runs signed off. Run R49, which built the layout again from an empty folder, gave the same figures wherever its record compares them. Release 1.1's figures (run R42) are in runs/r42_release.rst.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -95,7 +95,7 @@ Known weaknesses, found by the mutants, the models, the project's reports or rev
 - OpenROAD's multi-mode scenes (define_scene with both modes' constraints) would let every repair see both modes at once; in this OpenROAD build a session with both modes crashed on the shift constraints' reference-pin input delays, so the modes are repaired one session at a time.
 - The top's clock balance still puts about 1,400 BUFx2 delay cells on core_clk, most of them ahead of clock gates, because the tree builder, confined to the taps, does not balance gated against free branches; it is set at SS only, so at FF the top's chains run faster against the partitions' trees and the top carries about 3,000 hold buffers at the partitions' inputs. A chain ahead of each row's gated tap took 250 cells off but left one large gate 24 ps late, for a cause not found (R27).
 - The clock-domain tracing procedure is repeated between the scan stage and the floorplan check.
-- Inside each partition the TX launch spread at SS is 16.8 ps, over the 15 ps share that the specification gives the partition of the 40 ps (R48, against 14.2 ps in R47). The spread through the hierarchy is 24.0 ps. The partition's own clock skew rose from 55.4 to 82.0 ps in R48's layout, and the cause in its tree was not looked into.
+- Inside each partition the TX launch spread at SS is 16.8 ps, over the 15 ps share that the specification gives the partition of the 40 ps (R48, against 14.2 ps in R47). The spread through the hierarchy is 24.0 ps. On R48's partition, as R49 built it again, the 256 TX flops hang on 34 leaf buffers of the partition's core_clk register tree, fed by three BUFx12f buffers of the tree's second level, two at x = 35 um and one at x = 71 um, whose outputs switch between 200.6 and 201.7 ps. A leaf beside them sees its input at 206.3 ps, and a leaf within 11 um of the west edge, 24 to 31 um from its driver on a net of 13 or 17 leaves, at up to 218.8 ps; the leaves add 31 to 35 ps. The tree stage places the second level at the centres of clusters drawn from all of the partition's 3,600 core_clk registers, whose arrivals it balances together (237 to 292 ps), and no stage balances the TX leaves among themselves. The partition's own clock skew rose from 55.4 to 82.0 ps in R48's layout, and the cause in its tree was not looked into.
 - Flat timing meets setup at SS with +0.0 ps (R48), on the path from u_port7's elastic buffer base register through the partition's output to the top's release logic (`u_release.g_group[1].age[0]`), whose 208.9 ps wire crosses from the east edge to the central column. The partition alone meets setup by +2.2 ps and the top with its views by +3.9 ps.
 - Sign-off's equivalence proof of partition control mutant 90 (rtl/jam_elastic_read.sv line 114, `drop_flit` taken without `port_enable`) did not finish within its limit in the first of R48's three partition release runs, which counted it as a survivor (18 of 20). The other two, release 1.2's among them, and CI found it equivalent. With port_enable high, ready is low in the run state only in the first cycle of an enable, where the enable's own skip moves the base by the same step as the mutant's drop.
 - The flow's thread count (`FLOW_THREADS`, 12 by default) is not among a stage's recorded settings, so a stage run again at another count is not redone but would give another layout, and a build folder can hold stages made at different counts. R48's stages all ran at 12.
